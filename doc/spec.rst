@@ -1,0 +1,328 @@
+Snohomish-ATTN specification
+============================
+
+Snohomish-ATTN is the shared-KV attention engine of one cluster of the
+inference accelerator. It holds 2,048 tokens of keys and values for one KV
+head and runs up to eight query contexts (slots) against them in one pass.
+The engine ``attn_engine`` is built from eight identical hardened partitions
+``attn_part`` (instances ``u_part0`` to ``u_part7``), each holding 256 tokens,
+around a spine of top logic. The process is ASAP7 and the core clock runs at
+800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+Ports, message formats, registers, ordering rules and resets are given in the
+interface specification (doc/interface.rst). This document gives the
+arithmetic, the units and their pipelines, the throughput, the floorplan and
+the clocks. The reference model in ``model/`` follows this document bit for
+bit.
+
+Operation
+---------
+
+A query is loaded into a slot, converted from BF16 to scaled FP8 by the top,
+and broadcast to all partitions, which store it in their query memory. A query
+with the last flag set starts a pass over every loaded slot. In each partition
+the pass visits every token of the partition's 256 in row order, and within a
+token every active slot in increasing slot order. For each token-context pair
+the partition computes the score, updates the slot's running maximum and sum,
+and merges the weighted value into the slot's FP32 accumulators.
+
+When a slot has seen its last token, every partition sends the slot's running
+maximum ``m`` and sum ``l`` to the top. The top takes the global maximum ``M``
+and broadcasts it. Each partition scales its sum and accumulators by
+``2^(m - M)`` and streams them to the top, which sums the eight partials,
+divides by the summed ``l`` and returns the result as BF16.
+
+The top converts the queries with a scale that includes ``log2(e)``, so the
+engine uses powers of two throughout.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Where
+     - Rules
+   * - BF16
+     - query elements, result elements, scale register
+     - sign, 8-bit exponent (bias 127), 7-bit fraction. Exponent 0 reads as
+       zero (subnormals are flushed). Exponent 255 is infinity (fraction 0) or
+       NaN.
+   * - FP8 E4M3 (OCP)
+     - stored queries, keys, values
+     - sign, 4-bit exponent (bias 7), 3-bit fraction, subnormals at exponent
+       0, no infinity. 0x7F and 0xFF are NaN and read as zero by the dot
+       product and the value merge. The largest value is 448 (0x7E).
+   * - FP32
+     - scores, running maximum and sum, accumulators, link words
+     - IEEE binary32. Every result whose magnitude is below 2^-126 is +0, and
+       every zero result is +0. No input is ever subnormal. Rounding is to
+       nearest, ties to even (RNE).
+
+An E4M3 value is an integer multiple of 2^-9. We write it as ``X * 2^-9`` with
+
+* ``X = m`` for exponent ``e = 0``,
+* ``X = (8 + m) << (e - 1)`` for ``e >= 1``,
+
+signed by the sign bit, so that ``|X| <= 229,376``.
+
+Query conversion
+----------------
+
+Each query element ``q`` (BF16) is multiplied by the scale ``c`` (BF16, the
+SCALE register) and rounded to E4M3.
+
+* If ``q`` or ``c`` is NaN, or one is infinite and the other zero, the element
+  is 0x00 and the query's NaN status bit is set.
+* Else, if ``q`` or ``c`` is infinite, the element is 448 with the product's
+  sign, and the saturation status bit is set.
+* Else the product ``P = q * c`` is exact (a 16-bit significand). If
+  ``|P| > 448`` the element is 448 with the sign of ``P`` and the saturation
+  status bit is set. Otherwise ``P`` is rounded RNE to the nearest E4M3 value,
+  subnormal spacing (2^-9) included. A result of zero is encoded 0x00.
+
+Dot product
+-----------
+
+The score of a pair is
+
+``S = sum over j = 0..63 of Xq[j] * Xk[j]``  (exact integer, ``|S| < 2^42``)
+
+``s = RNE_fp32(S * 2^-18)``
+
+so the sum is exact and rounded once. A score is a multiple of 2^-18 with a
+magnitude below 2^24. Zero gives +0.
+
+Power of two
+------------
+
+The engine evaluates ``2^-D`` only for ``D = a - b >= 0``, where ``a`` and
+``b`` are scores, running maxima or the global maximum. All of these are
+multiples of 2^-18, so ``D`` is computed exactly in fixed point. The function
+``E(D)`` is defined as follows.
+
+1. If ``b`` is minus infinity, ``E = +0``.
+2. ``N = floor(D * 2^16)``. If ``N >= 126 * 2^16``, ``E = +0``.
+3. ``i = N >> 16`` and ``f = N mod 2^16``.
+4. If ``f = 0``, ``E = 2^-i`` (FP32 exponent field ``127 - i``, fraction 0).
+5. Else ``u = 2^16 - f``, ``j = u >> 10`` and ``r = u mod 2^10``, and
+
+   ``y = T[j] + (((T[j+1] - T[j]) * r) >> 10)``
+
+   ``E = y * 2^(-i - 17)``: FP32 exponent field ``126 - i`` and fraction
+   ``(y - 65536) << 7``.
+
+``T[j] = round(65536 * 2^(j/64))`` for ``j = 0..64``:
+
+.. code-block:: text
+
+   65536  66250  66971  67700  68438  69183  69936  70698
+   71468  72246  73032  73828  74632  75444  76266  77096
+   77936  78785  79642  80510  81386  82273  83169  84074
+   84990  85915  86851  87796  88752  89719  90696  91684
+   92682  93691  94711  95743  96785  97839  98905  99982
+   101070 102171 103283 104408 105545 106694 107856 109031
+   110218 111418 112631 113858 115098 116351 117618 118899
+   120194 121502 122825 124163 125515 126882 128263 129660
+   131072
+
+The result has at most 17 significant bits, so the low 7 fraction bits of
+every ``E`` are zero. Its relative error against ``2^-D`` is below 2^-15.
+
+Online softmax
+--------------
+
+Each slot keeps ``m`` (FP32, minus infinity at the start of a pass) and ``l``
+(FP32, +0 at the start). For a pair with score ``s``:
+
+* ``m' = max(m, s)``
+* ``alpha = E(m' - m)`` (zero while ``m`` is minus infinity)
+* ``p = E(m' - s)``
+* ``l' = add(mul(l, alpha), p)``
+
+``mul`` and ``add`` are FP32 operations rounded RNE, with the zero rules
+above. The new maximum must be known before the next pair of the same slot
+compares, which makes the compare and select a loop. The scheduler issues the
+pairs of one slot at least 16 cycles apart (see Slot scheduler), so the loop
+may take up to 16 cycles.
+
+Value merge
+-----------
+
+Each slot has 64 FP32 accumulators ``A[0..63]`` in the accumulator banks. For
+a pair with ``p``, ``alpha`` and the token's value elements ``v[j]`` (E4M3,
+NaN read as zero):
+
+* on the first token of the pass (row 0): ``A[j] = mulv(p, v[j])``, written
+  without reading the bank,
+* on every other token: ``A[j] = add(mul(A[j], alpha), mulv(p, v[j]))``.
+
+``mulv`` is the FP32 product rounded RNE. Because ``p`` has 17 significant
+bits and ``v`` at most 4, it is exact unless it underflows. Stale bank
+contents never enter the arithmetic, because the first token writes without
+reading. No accumulator can overflow: ``|A| <= 256 * 448``.
+
+Drain and merge at the top
+--------------------------
+
+After the slot's last token each partition sends ``(m, l)``. The top forms
+``M = max(m_0 .. m_7)`` (minus infinity counts as the least value) and sends
+it to all partitions. Each partition computes ``g = E(M - m)`` and sends
+``mul(l, g)`` and ``mul(A[j], g)`` for ``j = 0..63``.
+
+The top sums each quantity over the eight partitions in a fixed tree,
+
+``sum(x) = add(add(add(x0, x1), add(x2, x3)), add(add(x4, x5), add(x6, x7)))``
+
+giving ``L = sum(mul(l_p, g_p))`` and ``Y[j] = sum(mul(A_p[j], g_p))``. The
+result element is ``Y[j] / L``, rounded RNE to BF16 from the exact quotient,
+with magnitudes below 2^-126 flushed to +0. ``L`` is at least 1 while any
+token is scored. If ``L`` is zero every element is +0 and status bit 3 is set.
+
+A partial with ``m`` minus infinity and ``l`` zero has ``g = 0`` and adds
+zero. It first occurs with the variable-length change, but the top's maximum,
+sum and divide handle it from the first release, and the block-merge unit
+test (``tests/``) drives it.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``attn_part``
+     - partition top: command decode, fill registers, unit instances
+   * - ``attn_sched``
+     - pass sequencing, SRAM read scheduling, stalls, drain and bank
+       arbitration
+   * - ``attn_dot``
+     - ``LANES`` products a cycle, exact sum, one rounding to the FP32 score
+   * - ``attn_softmax``
+     - per-slot ``m`` and ``l`` registers, ``E`` for ``alpha`` and ``p``,
+       the ``l`` update
+   * - ``attn_vacc``
+     - ``LANES`` products ``mulv(p, v[j])`` a cycle
+   * - ``attn_merge``
+     - reads ``LANES`` accumulators, ``add(mul(A, alpha), pv)``, writes them
+       back; in the drain it forms ``mul(A, g)``
+   * - ``attn_link``
+     - credit counter and link word register
+   * - ``attn_kvmem``
+     - four key and four value ``fakeram_256x128``, fill and read ports
+   * - ``attn_qmem``
+     - one ``fakeregfile_64x64``; slot ``s`` at rows ``8s`` to ``8s+7``, eight
+       elements a row
+   * - ``attn_accmem``
+     - four ``fakeregfile_64x64``; row ``8s+k`` of bank ``b`` holds
+       accumulators ``8k+2b`` and ``8k+2b+1`` of slot ``s``
+
+``LANES`` is a parameter of ``attn_part`` (4 or 8, the divisors of 64 in the
+accepted range), chosen at the first synthesis. Each pair takes
+``64 / LANES`` cycles on each unit.
+
+Memories
+~~~~~~~~
+
+Key SRAM ``b`` (``b = 0..3``) holds elements ``16b`` to ``16b+15`` of token
+``t`` at row ``t``, element ``16b+k`` at bits ``[8k+7:8k]``, and value SRAM
+``b`` likewise. A fill beat writes two SRAMs of one kind (see the interface
+specification). A key read loads all four key SRAMs at one row into the
+512-bit key hold register, which serves every slot of the token. The value
+SRAMs are read separately, at the row of the pair in the value merge, into
+the 512-bit value hold register. The two reads are separate because the last
+slots of a token still need its values while the first slot of the next token
+already needs the next key, and because the macro drives its output unknown in
+any cycle without a read.
+
+The register files are 1R1W. A merge read and a write-back can share a bank in
+one cycle, but two reads cannot, so the drain and the value merge never read
+the banks together.
+
+Slot scheduler
+~~~~~~~~~~~~~~
+
+* A pass starts once a start command has arrived and every drain of the
+  previous pass has finished. Its slots are those whose header commands
+  arrived before the start command.
+* Pairs are issued token by token and, within a token, slot by slot. The
+  pairs of one slot are issued at least 16 cycles apart, so with fewer than
+  ``16 / (64 / LANES)`` active slots the scheduler leaves gaps.
+* A fill write always wins its SRAM. A compute read that meets a fill write
+  waits, and the compute pipeline stalls with it. Because the beats of a token
+  go key, key, value, value, a fill burst delays a compute read by at most two
+  cycles.
+* When a slot's last pair has been merged, the partition sends its ``(m, l)``
+  word. A partition sends the ``(m, l)`` words of every active slot in slot
+  order before any drain word of the pass.
+* Drains start after the last merge of the pass, one slot at a time in the
+  order of the drain commands, and send one word a cycle while credits
+  remain.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``attn_engine``
+     - engine top: port registers, reset synchronizers and pipelines,
+       partition instances with ``part_id`` tied off
+   * - ``attn_qconv``
+     - BF16 to E4M3 conversion, 16 elements a beat; header, row and start
+       commands
+   * - ``attn_kvsteer``
+     - KV fill steering by token: bits [10:8] select the partition and bits
+       [7:0] the row
+   * - ``attn_lsemerge``
+     - link FIFOs, global maximum, drain commands, the eight-way sums
+   * - ``attn_norm``
+     - division by ``L``, rounding to BF16, result beats
+   * - ``attn_regs``
+     - registers in the ``clk`` domain behind the request/acknowledge
+       crossing from ``reg_clk``
+
+The top matches link words by link: element ``j`` is summed once all eight
+links have delivered it. Fill stalls shift the partitions against each other
+by hundreds of cycles, so the link FIFOs and credits cover each link's round
+trip rather than any alignment between links. The top sums two elements a
+cycle (two adder trees and two dividers), so that a drain of 33 words a slot
+runs at the link's rate.
+
+Throughput
+----------
+
+At ``LANES = 8`` a partition retires one pair every eight cycles and the
+engine one pair a cycle. A pass of eight slots is
+``256 * 8 * 8 = 16,384`` cycles of pairs in each partition. The overhead is
+the pipeline latency, the ``(m, l)`` exchange and the drain of
+``8 * 33 = 264`` words. The next queries load while the drain runs, because a
+slot is free for a new query once all eight partitions have sent its
+``(m, l)``. We expect about 16,700 cycles a pass against the goal of 16,800
+(``pass_cycles * lanes / 8``). The workload run of the testbench measures it
+as ``FIGURE pass_cycles N``, the mean over three back-to-back passes of eight
+slots over 2,048 tokens.
+
+Clocks and resets
+-----------------
+
+* ``clk`` (800 MHz) clocks all logic but the register port. ``reg_clk``
+  (100 MHz, asynchronous) clocks only the register port's side of the
+  request/acknowledge crossing in the top.
+* Resets are synchronous inside, because no ASAP7 scan flip-flop has an
+  asynchronous reset. Each raw reset passes a two-stage synchronizer in its
+  own domain. The core reset is then pipelined to each partition's ``rst_n``.
+* Clock gates (ICG cells behind the wrapper ``attn_clkgate``, test enable on
+  ``scan_en``) stop the partition datapath and the top merge when idle. Every
+  gate enable is forced on while its domain is in reset, so the synchronous
+  reset reaches the registers behind it.
+* In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` high.
+  Chains never mix clock domains and never end on a synchronizer's first
+  stage.
+
+The clock tree, floorplan, power grid and their budgets are derived in the
+implementation notes (doc/implementation.rst).
