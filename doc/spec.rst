@@ -56,8 +56,8 @@ Number formats
        product and the value merge. The largest value is 448 (0x7E).
    * - FP32
      - scores, running maximum and sum, accumulators, link words
-     - IEEE binary32. Every result whose magnitude is below 2^-126 is +0, and
-       every zero result is +0. No input is ever subnormal. Rounding is to
+     - IEEE binary32. Every result whose magnitude after rounding is below
+       2^-126 is +0, and every zero result is +0. No input is ever subnormal. Rounding is to
        nearest, ties to even (RNE).
 
 An E4M3 value is an integer multiple of 2^-9. We write it as ``X * 2^-9`` with
@@ -177,8 +177,9 @@ The top sums each quantity over the eight partitions in a fixed tree,
 
 giving ``L = sum(mul(l_p, g_p))`` and ``Y[j] = sum(mul(A_p[j], g_p))``. The
 result element is ``Y[j] / L``, rounded RNE to BF16 from the exact quotient,
-with magnitudes below 2^-126 flushed to +0. ``L`` is at least 1 while any
-token is scored. If ``L`` is zero every element is +0 and status bit 3 is set.
+with magnitudes below 2^-126 after rounding flushed to +0. ``L`` is at least 1 while any
+token is scored. If ``L`` is zero every element is +0 and status bit [19] of the result
+header is set.
 
 A partial with ``m`` minus infinity and ``l`` zero has ``g = 0`` and adds
 zero. It first occurs with the variable-length change, but the top's maximum,
@@ -257,7 +258,8 @@ Slot scheduler
 * When a slot's last pair has been merged, the partition sends its ``(m, l)``
   word. A partition sends the ``(m, l)`` words of every active slot in slot
   order before any drain word of the pass.
-* Drains start after the last merge of the pass, one slot at a time in the
+* The top sends the drain commands of a pass in increasing slot order.
+  Drains start after the last merge of the pass, one slot at a time in the
   order of the drain commands, and send one word a cycle while credits
   remain.
 
