@@ -1,0 +1,53 @@
+set design attn_part
+
+# FLOORPLAN
+set core_utilization 0.54
+set core_aspect 1.5
+set core_margin_rows 4
+set core_margin_sites 30
+
+set sram_master fakeram_256x128
+set regfile_master fakeregfile_64x64
+set key_sram_pattern *key*
+set value_sram_pattern *val*
+set query_regfile_pattern *qmem*
+set acc_regfile_pattern *acc*
+
+# The row grid (0.27 um) meets the M4 track grid (0.048 um) every 2.16 um, so
+# macro corners snap there in y and their M4 pins sit on tracks.
+set macro_grid_y 2.160
+
+set sram_channel 10.80
+set regfile_channel 5.40
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+set regfile_gap_y 2.16
+
+set tap_distance 25
+
+set pin_layer M5
+set pin_min_distance 0.192
+
+# POWER GRID
+set rail_width 0.018
+set strap_m5_width 0.120
+set strap_m5_spacing 0.072
+set strap_m5_pitch 2.700
+set strap_m5_offset 0.300
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.400
+set strap_m6_offset 0.513
+set sram_power 0.0035
+set regfile_power 0.0020
+
+# SCAN
+set scan_chains 8
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
+set sync_first_stage_pattern *meta*
+
+# PLACEMENT
+set place_density 0.68
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
