@@ -249,8 +249,8 @@ raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
    * - 0x00
      - ID
      - read
-     - 0x41540801
-     - [31:16] 0x4154, [15:8] ``LANES``, [7:0] release 1
+     - 0x41540401
+     - [31:16] 0x4154, [15:8] ``LANES`` (4), [7:0] release 1
    * - 0x01
      - SCALE
      - read, write

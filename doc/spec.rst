@@ -298,16 +298,21 @@ runs at the link's rate.
 Throughput
 ----------
 
-At ``LANES = 8`` a partition retires one pair every eight cycles and the
-engine one pair a cycle. A pass of eight slots is
-``256 * 8 * 8 = 16,384`` cycles of pairs in each partition. The overhead is
-the pipeline latency, the ``(m, l)`` exchange and the drain of
-``8 * 33 = 264`` words. The next queries load while the drain runs, because a
-slot is free for a new query once all eight partitions have sent its
-``(m, l)``. We expect about 16,700 cycles a pass against the goal of 16,800
-(``pass_cycles * lanes / 8``). The workload run of the testbench measures it
-as ``FIGURE pass_cycles N``, the mean over three back-to-back passes of eight
-slots over 2,048 tokens.
+Each pair takes ``64 / LANES`` cycles in a partition. We build ``LANES = 4``,
+the accepted value whose first synthesis came nearest the planned 26,000 cells
+(24,006 cells, against 35,389 at eight lanes). A partition then retires one
+pair every 16 cycles and the engine half a pair a cycle, so a pass of eight
+slots is ``256 * 8 * 16 = 32,768`` cycles of pairs in each partition. The
+overhead is the pipeline latency, the ``(m, l)`` exchange and the drain of
+``8 * 33 = 264`` words, about 300 cycles, and it does not grow with the pair
+time. The next queries load while the drain runs, because a slot is free for
+a new query once all eight partitions have sent its ``(m, l)``.
+
+The goal scales the pass to eight lanes: ``pass_cycles * lanes / 8`` must be
+at most 16,800 cycles. We expect about ``(32,768 + 300) * 4 / 8 = 16,534``.
+The workload run of the testbench measures it as ``FIGURE pass_cycles N``
+(the mean over three back-to-back passes of eight slots over 2,048 tokens)
+and ``FIGURE lanes N``.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,66 @@
+include = "signoff/attn_part.limits.toml"
+design = "designs/attn_part.json"
+
+[files]
+synth = "build/attn_part/synth/attn_part.v"
+def = "build/attn_part/final/attn_part.def"
+gds = "build/attn_part/final/attn_part.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/attn_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/attn_part_shift.sdc"]
+
+# PORT BUDGETS
+# Every partition pin is registered inside, and its other end is a spine
+# register at most about half a spine away, so each side of the boundary
+# gets 60% of the period (implementation notes, partition port budgets).
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["part_id"]
+reason = "the partition index is tied off at the top and read only by the variable-length change"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+# Liberty gives about 2.3 mW for a 256x128 SRAM, so each gets the top-up to
+# the stated 3.5 mW; the register file's Liberty already exceeds 2.0 mW.
+macro_mw.fakeram_256x128 = 1.2
