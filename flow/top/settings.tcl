@@ -1,0 +1,53 @@
+set design attn_engine
+set part_master attn_part
+
+# FLOORPLAN
+set channel 2.16
+set die_margin_rows 4
+set spine_rows 200
+set part_halo_x 1.08
+set part_halo_y 0.54
+set tap_distance 25
+set region_density 0.25
+# The merge and the normalize are left to the placer. Guided to the west end
+# with the query conversion, they overflowed global routing there.
+set west_units {attn_qconv}
+
+# PINS
+set west_layers {M4 M6}
+set edge_layer M7
+set edge_pin_pitch 0.192
+
+# POWER GRID
+set rail_width 0.018
+set strap_m7_width 0.544
+set strap_m7_spacing 1.0
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.0
+set strap_m8_width 1.6
+set strap_m8_spacing 3.4
+set strap_m8_pitch 10.0
+set strap_m8_offset 2.5
+set strap_m9_width 1.6
+set strap_m9_spacing 3.4
+set strap_m9_pitch 10.0
+set strap_m9_offset 2.5
+set bump_pitch 40.0
+set bump_pad 16.0
+set feed_step 4.0
+
+# SCAN
+set scan_chains {64 clk 65 clk 66 clk 67 reg_clk}
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
+set sync_first_stage_pattern *meta*
+
+# PLACEMENT
+set place_density 0.60
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# VIEWS OF THE PARTITION
+set view_dir $::env(VIEW_DIR)
+set part_lef $view_dir/attn_part.lef
+set part_lib $view_dir/attn_part_slow.lib
