@@ -124,3 +124,11 @@ $(TOP_IMAGE): flow/top/image.tcl $(TOP_PLACE)
 .PHONY: top-route-check
 top-route-check: $(TOP_PLACE)
 	$(call top_stage,route_check)
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed top, in every mode and corner. The views
+# of the partition come from this build.
+.PHONY: top-early
+top-early: $(TOP_PLACE)
+	signoff run signoff/attn_engine.toml -j 4 --early $(TOP_BUILD)/place_detail/place.def \
+	  --out $(BUILD)/signoff/attn_engine.early
