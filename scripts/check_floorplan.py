@@ -164,7 +164,24 @@ def check_outline(checker, placed, settings, row_height):
     checker.check(abs(core_ratio / aspect - 1) <= ASPECT_TOLERANCE, "core ratio %.4f" % core_ratio)
 
 
-def check_macros(checker, placed, settings, sizes, blocks, row_height, site_width):
+def check_halos(checker, placed, settings, sizes, blocks, macros):
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    keepouts = [(name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
+                for name, (_, _, box) in macros.items()]
+    intruders = []
+    for name, (master, location) in placed.components.items():
+        if master in blocks or location is None or master not in sizes:
+            continue
+        box = box_of(location, sizes[master])
+        for macro, keepout in keepouts:
+            if overlaps(box, keepout):
+                intruders.append("%s in the halo of %s" % (name, macro))
+                break
+    checker.check(not intruders, "no cell inside a macro halo", "; ".join(intruders[:5]))
+
+
+def check_macros(checker, placed, settings, sizes, blocks, row_height, site_width, legalized):
     die = placed.die
     core = placed.core()
     macros = {}
@@ -184,20 +201,12 @@ def check_macros(checker, placed, settings, sizes, blocks, row_height, site_widt
     clashes = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlaps(macros[a][2], macros[b][2])]
     checker.check(not clashes, "macros do not overlap", " ".join("%s/%s" % pair for pair in clashes))
 
-    halo_x = float(settings["macro_halo_x"])
-    halo_y = float(settings["macro_halo_y"])
-    keepouts = [(name, (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y))
-                for name, (_, _, box) in macros.items()]
-    intruders = []
-    for name, (master, location) in placed.components.items():
-        if master in blocks or location is None or master not in sizes:
-            continue
-        box = box_of(location, sizes[master])
-        for macro, keepout in keepouts:
-            if overlaps(box, keepout):
-                intruders.append("%s in the halo of %s" % (name, macro))
-                break
-    checker.check(not intruders, "no cell inside a macro halo", "; ".join(intruders[:5]))
+    # Global placement leaves cells over macros and their halos, and only
+    # legalization clears them, so an unlegalized DEF is not judged on this.
+    if legalized:
+        check_halos(checker, placed, settings, sizes, blocks, macros)
+    else:
+        print("not judged: cells clear of the macro halos, before legalization")
 
     middle = (die[0] + die[2]) / 2
     for kind, master, pattern, channel, pairs in (
@@ -338,6 +347,7 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF written at the floorplan")
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--unlegalized", action="store_true", help="the DEF is from before detailed placement")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -363,7 +373,7 @@ def main():
     placed = Def(args.placed)
     check_floorplan(checker, floorplan, settings, sizes, blocks, row_height)
     check_outline(checker, placed, settings, row_height)
-    check_macros(checker, placed, settings, sizes, blocks, row_height, site_width)
+    check_macros(checker, placed, settings, sizes, blocks, row_height, site_width, not args.unlegalized)
     check_pins(checker, placed, 6)
     check_chains(checker, placed, settings)
     checker.check(max_layer is not None and max_layer <= 6, "routing layers of the flow end at M%s" % max_layer)
