@@ -79,7 +79,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_slot"
+      "+test=one_slot",
+      "+test=mixed",
+      "+test=special",
+      "+test=fill_during_pass",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=regs"
     ]
   },
   "flow": {
