@@ -1,9 +1,11 @@
 Implementation notes
 ====================
 
-These notes derive the floorplans, the clock and power budgets and the scan
-structure of both levels from the data flow in the specification. Figures
-that come from a run name it; the others are estimates and say so.
+These notes give the budgets that tie the two levels together: clock, port
+timing and power. The floorplan, grid and scan of each level are derived in
+the Partition implementation notes (doc/partition.rst) and the Engine top
+floorplan (doc/engine.rst). Figures that come from a run name it; the others
+are estimates and say so.
 
 Partition floorplan
 -------------------

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+with estimated parasitics unless a row says otherwise. WNS, TNS and hold are
+in ps; hold before the clock tree is indicative only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`part_synth_01`
+     - ``attn_part``
+     - synthesis at 8 and 4 lanes
+     - met in the synthesis estimate
+     -
+     -
+     -
+     -
+     - 24,006 cells at 4 lanes, 35,389 at 8
+   * - :doc:`part_place_01`
+     - ``attn_part``
+     - detailed placement
+     - +32.6
+     - 0
+     - -6.7
+     - not routed
+     - not run
+     - core 211.41 x 140.94 um, 25,721 cells, 53.9% at the floorplan
+   * - :doc:`top_place_01`
+     - ``attn_engine``
+     - detailed placement, trial global route
+     - +20.5
+     - 0
+     - +29.8
+     - 0 (trial route)
+     - not run
+     - die 867.24 x 342.36 um, 45,623 cells
