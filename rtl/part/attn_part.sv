@@ -355,11 +355,11 @@ module attn_part #(
   // A beat in F1 is written one cycle later into the two SRAMs of its beat,
   // and no compute read ever meets a fill write.
   for (genvar beat = 0; beat < 4; beat++) begin : g_fill_check
-    assert property (@(posedge clk) disable iff (!rst_q)
+    assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
       f1_valid_q && f1_beat_q == 2'(beat) |=> sram_write == (8'b0000_0011 << (2 * beat)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_q) !(key_read && (|sram_write[3:0])));
-  assert property (@(posedge clk) disable iff (!rst_q) !(value_read && (|sram_write[7:4])));
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(key_read && (|sram_write[3:0])));
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1) !(value_read && (|sram_write[7:4])));
 
 endmodule

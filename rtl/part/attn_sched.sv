@@ -594,8 +594,8 @@ module attn_sched #(
 
   // A new merge request never cuts the previous one short, and a drain
   // request never meets a pair at S0.
-  assert property (@(posedge pipe_clk) disable iff (!rst_n)
+  assert property (@(posedge pipe_clk) disable iff (rst_n !== 1'b1)
     !(s_q[3].valid && g_q[0].valid && g_q[0].count != final_count(g_q[0].drain)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(inject && c3_q.valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(inject && c3_q.valid));
 
 endmodule

@@ -124,18 +124,18 @@ module attn_kvsteer (
   // E+2, and the partition samples it at E+3. The checks start from the port register rather than
   // from kv_valid and kv_ready, because a testbench that drives the port from a timed process can
   // make the simulator sample those inputs after their update.
-  assert property (@(posedge clk) disable iff (!port_enable)
+  assert property (@(posedge clk) disable iff (port_enable !== 1'b1)
     $past(port_valid, 2) |-> fill_data[0] == $past(port_data, 2) && fill_data[1] == $past(port_data, 2));
 
-  assert property (@(posedge clk) disable iff (!port_enable)
+  assert property (@(posedge clk) disable iff (port_enable !== 1'b1)
     fill_valid != 8'd0 |-> $past(port_valid, 2));
 
-  assert property (@(posedge clk) disable iff (!port_enable)
+  assert property (@(posedge clk) disable iff (port_enable !== 1'b1)
     $past(data_beat, 2) |-> fill_valid == 8'd1 << $past(token[10:8], 2)
                             && fill_addr[0] == $past(token[7:0], 2) && fill_addr[1] == $past(token[7:0], 2)
                             && fill_beat[0] == $past(beat, 2) && fill_beat[1] == $past(beat, 2));
 
-  assert property (@(posedge clk) disable iff (!port_enable)
+  assert property (@(posedge clk) disable iff (port_enable !== 1'b1)
     $past(port_valid && !in_burst, 2) |-> fill_valid == 8'd0);
 
 endmodule
