@@ -64,3 +64,17 @@ workload = "test=workload"
 # Liberty gives about 2.3 mW for a 256x128 SRAM, so each gets the top-up to
 # the stated 3.5 mW; the register file's Liberty already exceeds 2.0 mW.
 macro_mw.fakeram_256x128 = 1.2
+
+# PARTITION BENCH
+# Drives the partition alone through its pins and compares every link word
+# with the model's, so FP32 intermediates that the engine's BF16 results
+# round away are checked too.
+[[extra_bench]]
+top = "attn_part_tb"
+files = ["tests/unit/attn_part_tb.sv"]
+plusargs = [
+  "+case=workload_p5 +credit_delay=9 +stalls=1 +burst=1 +seed=5",
+  "+case=mixed_p6 +credit_delay=3 +stalls=1 +seed=13",
+  "+case=special_p3 +credit_delay=4 +burst=1 +seed=17",
+  "+case=special_p7 +credit_delay=6 +stalls=1 +seed=19",
+]
