@@ -1,0 +1,23 @@
+# Snohomish-ATTN build. The tool layer is in tools/tools.mk; the flow of each
+# level is in mk/part.mk and mk/top.mk.
+
+SHELL := /bin/bash
+PYTHON ?= python3
+BUILD ?= build
+
+.PHONY: all ci test cases model-test signoff clean
+
+all: ci
+
+include tools/tools.mk
+include mk/part.mk
+include mk/top.mk
+include mk/verify.mk
+include mk/ci.mk
+
+# REFERENCE MODEL AND VECTORS
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) -m pytest -q model
