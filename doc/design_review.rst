@@ -127,14 +127,15 @@ README as open.
      - No change: the budgets count from the mean clock arrival at the port
        registers (the SDC uses the sign-off helper for it), so the insertion
        delay cancels in both setup and hold.
-     - The top's timing at sign-off (port budgets and hold at the ports).
+     - The early sign-off of the placed top (port budgets as written, both
+       modes, passes); the top's timing after its clock tree, not yet run.
    * - D2
      - The command bus has no ready, so a new query could overwrite a slot
        that a partition slowed by fill still reads.
      - high
      - The top sends a slot's header and rows only once all eight partitions
        have sent the slot's ``(m, l)`` of the current pass.
-     - Bench run ``fill_during_pass`` with back-to-back passes.
+     - Bench run ``fill_during_pass`` with back-to-back passes (passes).
    * - D3
      - The top's IR run had no stated load for the eight partitions, whose
        timing views carry no power.
@@ -142,7 +143,8 @@ README as open.
      - Sign-off loads each hardened block with its own run's power by
        default; the partition's run includes the SRAM top-up, so the top's
        grid carries the partitions' cells, clock tree and SRAMs.
-     - Sign-off ``ir`` at the top, with the partition's power in its record.
+     - Sign-off ``ir`` at the top, with the partition's power in its record
+       (not yet run).
    * - D4
      - Forwarding of the reserved length field is never exercised before the
        top is frozen: a swapped or dropped byte passes every first-release
@@ -150,5 +152,32 @@ README as open.
      - medium
      - The field's place is fixed (query header bits [31:16] to
        ``cmd_data[15:0]`` of the header command).
-     - A top-level test that drives distinct nonzero lengths per slot and
-       checks them at all eight partitions' header commands.
+     - The unit test ``unit-length``, which drives distinct nonzero lengths
+       per slot and checks them at all eight partitions' header commands
+       (passes; a copy of the top that forwards the previous query's length
+       fails it).
+   * - D5
+     - The partition's drain takes ``g = E(M - m)`` with a finite ``m``. A
+       partial with ``m`` minus infinity, which only the variable-length
+       change produces, would get a wrong ``g`` and drain non-zero words.
+     - medium
+     - None in the first release, where every partition scores all its
+       tokens. The change's patch must give ``g = 0`` for ``m`` minus
+       infinity (rule 1 of the power of two).
+     - The change's bench with fully masked partitions.
+   * - D6
+     - Placing the merge and normalize at the spine's west end beside the
+       result pins crowds the eight link FIFOs and two adder trees into one
+       end: global routing overflowed in every trial (5% to 16% of the die).
+     - low
+     - The merge and normalize are left free and settle near the middle of
+       the spine, where the links meet; the result bus runs west instead.
+     - Run top_place_01 (trial global route, no overflow).
+   * - D7
+     - The top's two adder trees (14 FP32 adders) and 4,096 link FIFO bits
+       give 35,163 cells against a planned 15,000.
+     - low
+     - No change: both are needed for a drain at one word a cycle and a
+       credit round trip of eight words. The count is within sign-off's
+       size limit.
+     - The size check at sign-off; run top_place_01.
