@@ -129,6 +129,6 @@ top-route-check: $(TOP_PLACE)
 # Constraints and taps of the placed top, in every mode and corner. The views
 # of the partition come from this build.
 .PHONY: top-early
-top-early: $(TOP_PLACE)
+top-early: $(TOP_PLACE) $(TOP_PART_LEF) $(TOP_PART_LIBS)
 	signoff run signoff/attn_engine.toml -j 4 --early $(TOP_BUILD)/place_detail/place.def \
 	  --out $(BUILD)/signoff/attn_engine.early
