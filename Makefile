@@ -11,6 +11,7 @@ all: ci
 
 include tools/tools.mk
 include mk/part.mk
+include mk/part_backend.mk
 include mk/top.mk
 include mk/verify.mk
 include mk/ci.mk

@@ -289,3 +289,206 @@ uncertainty, with ideal clocks.
 Logic takes over 85% of every one of these paths, so they shorten only in the
 RTL. The worst is the rounding of the dot product into the score register,
 the others the FP32 products of the scaling units.
+
+Partition back end
+------------------
+
+The partition ``attn_part`` goes from its detailed placement to a routed,
+filled database, its GDS and the views that the engine top reads. Each stage
+writes its own database, so a change reruns only the stages after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Writes
+   * - ``cts``
+     - ``place_detail/place.odb``
+     - ``cts/cts.odb``
+   * - ``route``
+     - ``cts/cts.odb``
+     - ``route/route.odb``
+   * - ``fill``
+     - ``route/route.odb``
+     - ``final/attn_part.odb``, ``.def``, ``.v``, ``.spef``
+   * - ``gds``
+     - ``final/attn_part.def``
+     - ``final/attn_part.gds``
+   * - ``views``
+     - ``final/attn_part.odb`` and ``.spef``
+     - ``views/attn_part.lef``, ``views/attn_part_{slow,typical,fast}.lib``
+
+The make targets are ``part-cts``, ``part-route``, ``part-fill``,
+``part-gds``, ``part-views`` and ``part-final`` (GDS and views), with
+``part-signoff`` for the whole sign-off run and ``part-signoff-quick`` for
+slack and electrical checks between layouts.
+
+Corners
+~~~~~~~
+
+From the clock tree on, every stage loads the slow (SS) and the fast (FF)
+Liberty of the three flavors, with the memories' single view in both. Setup
+is repaired at the slow corner and hold at the fast one in the same session.
+The constraints are read again once the tree stands, with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival at the registers.
+
+Clock tree
+~~~~~~~~~~
+
+The clock budget gives a partition 230 ps from its clock pin to every sink.
+
+* The tree is built from LVT buffers (BUFx4 to BUFx16f, BUFx16f at the root)
+  with clock wires priced on M5, a skew bound of 25 ps and a sink slew of
+  50 ps. The builder estimates 230.7 to 241.6 ps of insertion at the slow
+  corner and 10.9 ps of skew (measured).
+* The 18 clock pins of the 13 memories are taken off ``clk`` before the tree
+  is built, because the builder would give them a macro tree of their own,
+  clocked ahead of the registers. Each memory then gets a copy of the nearest
+  ungated leaf buffer, fed from that leaf's input and placed halfway to the
+  memory.
+* The registers next to the SRAMs are all behind the key and value clock
+  gates, which the memories must not share, so the nearest ungated leaf lies
+  8 to 89 um away. Joining the pins straight to the nearest leaf net loaded
+  one leaf with eight register-file pins and cost 2,900 hold buffers. With a
+  copy of the leaf buffer the tree stage needs about 1,700.
+
+Hold
+~~~~
+
+The memories need 50 ps of hold on every input at every corner, by their
+Liberty. Hold is repaired to a margin of 10 ps, which covers the few
+picoseconds that flat timing at the top reads worse than the partition
+alone. The HB delay cells are barred by the platform and are freed for each
+hold repair only. A delay cell on a long net can break the 320 ps slew limit
+at the slow corner, so slew is repaired after hold and hold once more with the
+delay cells barred again.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and the clock on M4 to M6, with the capacity of
+every layer cut by 25% for global routing. After global routing the design
+is repaired once more on the routed estimates. Every input port that meets
+logic before a buffer then gets one (BUFx2), because timing repair takes
+some of the port buffers out. The detailed route may use M1 to M6, the
+layers that the partition owns. The kit
+has no antenna rules and no diode cell, so the stage stops on any antenna
+violation instead of repairing it.
+
+Fill is placed after detailed routing from the plain fillers of the three
+flavors alone, because decap cells carry metal that can break spacing to the
+wires. The fill stage checks that every site of every row holds a cell, and
+writes the final DEF and database before extraction.
+
+Views
+~~~~~
+
+Each timing view is written in a session that loads one corner only, because
+with several corners loaded every view takes the slow clock-to-output and
+hides hold at the top. The constraints are copied without their
+``set_driving_cell`` lines, since the driving cell of the clock port would be
+counted into every arc. The abstract comes with the slow session. The views
+are read with the routed parasitics of the fill stage.
+
+Results
+~~~~~~~
+
+.. list-table:: Timing by stage (measured)
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS, SS (ps)
+     - Hold WNS, SS (ps)
+     - Hold WNS, FF (ps)
+   * - ``place_detail``
+     - placement, ideal clock
+     - 32.6
+     - n/a
+     - -6.7
+   * - ``cts``
+     - placement
+     - 34.9
+     - 20.6
+     - 10.1
+   * - ``route``
+     - global routes
+     - 10.2
+     - 22.6
+     - 12.0
+   * - ``fill``
+     - extracted
+     - 42.2
+     - 13.3
+     - 8.9
+   * - sign-off
+     - extracted afresh
+     - 50.5
+     - 10.7
+     - 7.4
+
+TNS is 0 in every row after the clock tree. The partition ends with 28,970
+cells besides taps, fill and macros (5.6% SLVT), of which 2,705 are hold
+cells (1,977 of them HB delay cells), and 372,888 fillers.
+
+.. list-table:: Clock tree at sign-off (measured)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Mean arrival at the registers, SS, TT, FF
+     - 215.0, 156.6 and 125.0 ps
+   * - Skew between registers joined by a path
+     - 36.1 ps
+   * - Spread of the port registers about the mean
+     - 9.9 ps (limit 30 ps)
+   * - Worst clock slew at typical
+     - 46.9 ps (limit 60 ps)
+
+The detailed route ends with five markers of its own checker, each in the gap
+of 10 or 20 nm between two macros that stand back to back (at x = 45.88 um
+in the key half, 168.73 um in the value half and 168.69 um between the
+accumulator bank pairs). The macros' LEFs block M1 to M4 over their whole
+area, and the site grid keeps the pairs from abutting exactly. The sign-off
+router check does not count them and passes with no violation.
+
+The whole sign-off run passes every check of the layout, timing, logic and
+decks. Its verdict is FAIL only because the run record has no row for the
+partition yet, and the mutant score of the bench stays open on the pending
+list.
+
+A first sign-off run had failed the electrical check on 14 hold delay cells
+over the 320 ps slew limit at SS and on two inputs whose first loads were
+logic. Slew repair after hold and the port buffers of the routing stage
+cleared both. The partition was synthesized again between the two runs,
+after a change to the RTL assertions, with the same cell count.
+
+.. list-table:: Electrical check before and after (measured)
+   :header-rows: 1
+
+   * - Item
+     - First run
+     - Second run
+   * - Slew at SS, func and shift
+     - 14 pins over, worst 392.5 ps (``hold4669/Y``)
+     - pass
+   * - Port buffers
+     - ``cmd_valid``, ``fill_valid`` meet logic
+     - pass
+   * - Setup and hold slack (ps)
+     - 71.4 and 7.6
+     - 50.5 and 7.4
+
+Open points
+~~~~~~~~~~~
+
+* The back-to-back macro pairs should abut exactly or stand at least one
+  spacing apart, which is a change of the floorplan.
+* The memories are clocked 20 to 36 ps after the register mean (214.8 ps)
+  at the slow corner, through the long wire from the nearest ungated leaf.
+  A leaf of their own under the gated branches' parent would come nearer.
+* Hold repair spends about 1,000 cells on the 10 ps margin at the routing
+  stage alone. A smaller margin should be tried against the top's flat
+  timing once that exists.
