@@ -87,7 +87,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=regs"
+      "+test=regs",
+      "+test=sweep"
     ]
   },
   "flow": {

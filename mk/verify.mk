@@ -30,7 +30,8 @@ UNIT_MODELS := rtl/models/fakeregfile_64x64.v $(UNIT_RAM) $(UNIT_CELLS)
 UNIT_GEN_DEPENDS := tests/unit/case_files.py model/attn_model.py tests/cases/kv_main.hex \
   tests/cases/workload_info.hex tests/cases/workload_queries.hex
 
-UNIT_PART_CASES := workload_p0 workload_p5 one_slot_p0 workload3_p2 mixed_p6 special_p3 special_p7
+UNIT_PART_CASES := workload_p0 workload_p5 one_slot_p0 workload3_p2 mixed_p6 special_p3 special_p7 sweep_p0 \
+  sweep_p4
 UNIT_PART_VECTORS := $(foreach c,$(UNIT_PART_CASES),$(foreach k,info cmd link,tests/cases/unit_part_$(c)_$(k).hex))
 UNIT_MERGE_CASES := empty_one empty_mixed lagging
 UNIT_MERGE_VECTORS := $(foreach c,$(UNIT_MERGE_CASES),$(foreach k,info link drain results,tests/cases/unit_merge_$(c)_$(k).hex))
@@ -38,7 +39,8 @@ UNIT_LENGTH_VECTORS := $(foreach k,info queries results,tests/cases/unit_length_
 
 $(UNIT_PART_VECTORS) &: tests/unit/gen_part.py $(UNIT_GEN_DEPENDS) tests/cases/one_slot_info.hex \
   tests/cases/one_slot_queries.hex tests/cases/mixed_info.hex tests/cases/mixed_queries.hex \
-  tests/cases/special_info.hex tests/cases/special_queries.hex tests/cases/kv_special.hex
+  tests/cases/special_info.hex tests/cases/special_queries.hex tests/cases/kv_special.hex \
+  tests/cases/sweep_info.hex tests/cases/sweep_queries.hex tests/cases/kv_sweep.hex
 	$(UNIT_PYTHON) tests/unit/gen_part.py --out tests/cases
 
 $(UNIT_MERGE_VECTORS) &: tests/unit/gen_merge.py $(UNIT_GEN_DEPENDS)
@@ -88,7 +90,9 @@ UNIT_PART_RUNS := \
   workload3_p2:+credit_delay=5,+stalls=1,+burst=1,+seed=11 \
   mixed_p6:+credit_delay=3,+stalls=1,+seed=13 \
   special_p3:+credit_delay=4,+burst=1,+seed=17 \
-  special_p7:+credit_delay=6,+stalls=1,+seed=19
+  special_p7:+credit_delay=6,+stalls=1,+seed=19 \
+  sweep_p0:+credit_delay=5,+seed=23 \
+  sweep_p4:+credit_delay=2,+stalls=1,+seed=29
 
 $(UNIT_PART_DIR)/attn_part_tb: $(UNIT_PART_FILES) $(UNIT_DEPENDS)
 	$(call unit_bench,part,attn_part_tb,$(UNIT_PART_FILES))

@@ -77,4 +77,6 @@ plusargs = [
   "+case=mixed_p6 +credit_delay=3 +stalls=1 +seed=13",
   "+case=special_p3 +credit_delay=4 +burst=1 +seed=17",
   "+case=special_p7 +credit_delay=6 +stalls=1 +seed=19",
+  "+case=sweep_p0 +credit_delay=5 +seed=23",
+  "+case=sweep_p4 +credit_delay=2 +stalls=1 +seed=29",
 ]

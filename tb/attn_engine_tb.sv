@@ -338,7 +338,11 @@ module attn_engine_tb;
     string path;
     if (kv_set == kv_set_loaded)
       return;
-    path = (kv_set == 0) ? "tests/cases/kv_main.hex" : "tests/cases/kv_special.hex";
+    case (kv_set)
+      0: path = "tests/cases/kv_main.hex";
+      1: path = "tests/cases/kv_special.hex";
+      default: path = "tests/cases/kv_sweep.hex";
+    endcase
     require_file(path);
     for (int line = 0; line < KV_LINES; line++)
       kv_words[line] = EMPTY_LINE;
@@ -368,7 +372,7 @@ module attn_engine_tb;
     case_kv_set = int'(case_info[0]);
     case_scale = case_info[1][15:0];
     case_passes = int'(case_info[2]);
-    if (case_kv_set > 1 || case_passes < 1 || case_passes > MAX_PASSES) begin
+    if (case_kv_set > 2 || case_passes < 1 || case_passes > MAX_PASSES) begin
       $display("BENCH ERROR: %s_info.hex is malformed", name);
       $display("BENCH FAIL (bad vectors)");
       $finish;
@@ -1489,13 +1493,14 @@ module attn_engine_tb;
       "workload", "fill_during_pass": load_case("workload");
       "mixed", "backpressure": load_case("mixed");
       "special": load_case("special");
+      "sweep": load_case("sweep");
       default: load_case("one_slot");
     endcase
 
     case (test_name)
       "workload": run_workload(1'b0);
       "fill_during_pass": run_workload(1'b1);
-      "one_slot": run_plain(0);
+      "one_slot", "sweep": run_plain(0);
       "mixed": run_mixed();
       "special": run_special();
       "backpressure": run_backpressure();

@@ -340,7 +340,11 @@ module attn_part_tb;
     $readmemh(path, commands);
     load({"unit_part_", case_name, "_link"}, path);
     $readmemh(path, expected);
-    load(info[4] == 0 ? "kv_main" : "kv_special", path);
+    case (info[4])
+      0: load("kv_main", path);
+      1: load("kv_special", path);
+      default: load("kv_sweep", path);
+    endcase
     $readmemh(path, kv);
     command_count = int'(info[0]);
     word_count = int'(info[1]);

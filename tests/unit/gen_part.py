@@ -23,6 +23,8 @@ CASES = [
     ("mixed_p6", "mixed", 6, 4),
     ("special_p3", "special", 3, 1),
     ("special_p7", "special", 7, 1),
+    ("sweep_p0", "sweep", 0, 1),
+    ("sweep_p4", "sweep", 4, 1),
 ]
 
 
