@@ -44,3 +44,12 @@ in ps; hold before the clock tree is indicative only.
      - 0 (trial route)
      - not run
      - die 867.24 x 342.36 um, 45,623 cells
+   * - :doc:`part_route_01`
+     - ``attn_part``
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +50.5
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 beyond stock markers
+     - core 211.41 x 140.94 um, 28,970 cells, 57.3%
