@@ -14,6 +14,7 @@ include mk/part.mk
 include mk/part_backend.mk
 include mk/top.mk
 include mk/verify.mk
+include mk/checks.mk
 include mk/ci.mk
 
 # REFERENCE MODEL AND VECTORS
