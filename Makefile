@@ -13,6 +13,7 @@ include tools/tools.mk
 include mk/part.mk
 include mk/part_backend.mk
 include mk/top.mk
+include mk/top_backend.mk
 include mk/verify.mk
 include mk/checks.mk
 include mk/ci.mk

@@ -317,3 +317,250 @@ The worst functional paths stay inside the query conversion (input register
 to the E4M3 code) and the merge's adder trees. Every path to and from the
 partitions meets with over 260 ps. One net still misses the 320 ps slew
 limit, by 19 ps.
+
+Engine top back end
+-------------------
+
+The engine top ``attn_engine`` goes from its detailed placement to a routed
+and filled database, and to a GDS that holds the partition's own layout in
+each of the eight ``attn_part`` instances. Each stage writes its own
+database, so a change reruns only the stages after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Reads
+     - Writes
+   * - ``cts``
+     - ``place_detail/place.odb``
+     - ``cts/cts.odb``
+   * - ``route``
+     - ``cts/cts.odb``
+     - ``route/route.odb``
+   * - ``fill``
+     - ``route/route.odb``
+     - ``final/attn_engine.odb``, ``.def``, ``.v``, ``.sdc``, ``.spef``
+   * - ``gds``
+     - ``final/attn_engine.def`` and the partition's GDS
+     - ``final/attn_engine.gds``
+
+The make targets are ``top-cts``, ``top-route``, ``top-fill``, ``top-gds``
+and ``top-final``, with ``top-signoff`` for the whole sign-off run and
+``top-signoff-quick`` for slack and electrical checks between layouts. The
+layout tool's own options and commands of these stages sit in the tool
+layer's back-end hook.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+From the clock tree on, the stages read the partition's own views, which
+the partition back end writes from its routed and extracted database one
+corner at a time. The slow corner loads the slow view and the fast corner
+the fast view. The placement was made with the abstract in the top's view
+folder, so the clock tree stage first checks that both abstracts are the
+same file.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south-west corner on M7, crosses ``u_part4`` and
+meets its first buffer at the west end of the spine. The trunk runs along
+the spine to a hub near its middle (x = 410 um) and splits there into a
+west and an east arm. Each arm ends in two column buffers, one for each
+partition column, which stand in the spine under the middle of the
+partitions' spine edges and drive both clock pins of their column.
+
+* The tree builder treats each partition clock pin as a sink whose
+  insertion delay comes from the view (``max_clock_tree_path``, about
+  235 ps at the slow corner), so the top's registers are balanced against
+  the registers inside the partitions. They land about 240 ps behind the
+  partition pins.
+* The builder laid the trunk out in hops of about 100 um with BUFx4 to
+  BUFx16f. The stage takes out every trunk buffer that stands closer than
+  230 um to the one before the next, and sizes the rest, the arms and the
+  column buffers to BUFx24. Since the trunk is shared by every sink, this
+  moves the partition pins and the registers alike. It brought the pins
+  from 527 to 391 ps at the slow corner (late, on the placement estimate).
+* Clock nets above the register level keep to M6 and M7
+  (``set_routing_layers -clock``) and carry a rule of double width and
+  spacing there (``clock_double``). On M4 and M5, where global routing put
+  them without the layer range, the four trunk hops alone took 510 ps.
+* The register tree uses LVT buffers (BUFx4 to BUFx16f), a skew bound of
+  30 ps and a sink slew of 70 ps at the slow corner.
+* ``reg_clk`` gets its own tree of six buffers for its 63 registers. The
+  stage checks that every clock port drives a buffer, and adds one where the
+  builder left a clock without a tree.
+
+The floorplan places the partitions on the site grid, which leaves their M5
+pins between the top's M5 tracks (by 6 to 24 nm), and the router then finds
+no access to 3,424 partition pins. The clock tree stage therefore moves each
+partition along x onto the tracks before anything else. The shift is far
+inside the row halo, and the V6 arrays of the grid stay on the partitions'
+horizontal M6 straps.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The constraints are read again once the tree stands, with
+``::clock_tree_built`` set, so that the port budgets count from the mean
+clock arrival. ``scan_en`` stays free in every stage, so that shift paths
+get hold repair too. Setup is repaired at the slow corner and hold at the
+fast one in the same session, with a setup margin of 5 ps and a hold
+margin of 10 ps. The HB delay cells are freed for hold repair only.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and the clock trunk on M6 and M7, with 10% of
+every layer's capacity held back in global routing. The global route ends
+with 109 gcell edges over the reduced capacity and none over the real one.
+After repair on the global routes, every port without a buffer of its own
+gets one (BUFx2). The kit has no antenna rules and no diode cell, so the
+stage stops on any antenna violation found on the global routes.
+
+The detailed route runs on M1 to M7. Over the partitions only M7 is free,
+and M8 and M9 carry power alone. The routed clock arms came out up to 50 ps
+apart at the slow corner, and hold then failed at the fast corner by 23 ps
+(TNS -1,508 ps, mostly port registers of the query and KV inputs). The
+stage therefore evens out the routed tree and repairs hold once more on
+extracted wires, rerouting what changes.
+
+Fill and GDS
+~~~~~~~~~~~~
+
+Fill is placed after routing from the plain fillers of the three flavors,
+because decap cells carry metal that can break spacing to the wires. The
+stage checks that every site of every row holds a cell and writes the final
+database and DEF before extraction, which drops the router's patches.
+
+The GDS is merged in KLayout from the final DEF, the kit's cell GDS and the
+partition's GDS. The partition's vias and generated cells take the prefix
+``attn_part_``, so that none of them can stand in for a top cell of the same
+name, and its standard cells are taken from the top's copy. If the
+partition's GDS is missing, the partition stays an empty cell and the stage
+prints a warning.
+
+Results
+~~~~~~~
+
+.. list-table:: Timing by stage, functional mode (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup WNS, SS
+     - Hold WNS, SS
+     - Setup WNS, FF
+     - Hold WNS, FF
+     - Hold TNS
+   * - ``place_detail``
+     - placement, ideal clocks
+     - 74.0
+     - 30.1
+     - n/a
+     - n/a
+     - 0
+   * - ``cts``
+     - placement
+     - 4.6
+     - 13.5
+     - 302.5
+     - 10.0
+     - 0
+   * - ``route``, global
+     - global routes
+     - 47.9
+     - 24.0
+     - 331.7
+     - 10.3
+     - 0
+   * - ``fill``
+     - extracted
+     - 40.6
+     - 17.0
+     - 338.7
+     - 7.8
+     - 0
+
+Setup TNS is 0 in every row. The detailed route ends with no violation.
+
+.. list-table:: Clock arrival, extracted, early and late (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+   * - ``u_part2/clk``, ``u_part6/clk`` (nearest)
+     - 370 to 418
+     - 254 to 288
+   * - ``u_part1/clk``, ``u_part5/clk`` (farthest)
+     - 397 to 450
+     - 278 to 316
+   * - Partition pins, spread of late arrivals
+     - 31.7
+     - 27.9
+   * - ``clk`` registers of the top (9,772), mean
+     - 679 (655 to 695)
+     - 437 (421 to 454)
+   * - ``reg_clk`` registers (63), mean
+     - 118 (117 to 119)
+     - 69 (68 to 70)
+
+The registers inside a partition follow its clock pin by 180 to 240 ps at
+the slow corner, by its view. Across the engine the clock therefore reaches
+its sinks between about 550 and 695 ps at the slow corner.
+
+Sign-off
+~~~~~~~~
+
+The first whole sign-off run of the routed top fails on five checks, of
+which none is in the back-end stages. Timing passes in both modes at every
+corner, with clocks, electrical limits and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - pass, setup +55.0 ps, hold +1.3 ps
+   * - ``clocks``
+     - pass, skew 42.4 ps, port skew 22.1 ps, clock slew 49.8 ps
+   * - ``routing``
+     - pass, no router violation
+   * - ``drc``
+     - fail, 59,867 markers of V6.S.1-2-3 in the via stacks of the core
+       grid from M2 to M7
+   * - ``ir``
+     - fail, VDD 3.17% at ``u_part4`` and VSS 2.51% at ``u_part1``,
+       against 2.0%
+   * - ``structure``
+     - fail, 16 unread ``reg_wdata`` bits not allowed, and an allowance for
+       ``u_part*/part_id`` that matches nothing
+   * - ``crossings``
+     - fail, 1,641 crossings without an entry (both raw resets and the
+       register port)
+   * - ``record``
+     - error, no recorded run of the top yet
+
+Open points
+~~~~~~~~~~~
+
+* The core grid's connection from M2 to M7 needs a cut pitch at V6, like
+  the partition grid's 0.078 um, to clear V6.S.1-2-3.
+* The static drop is worst under the partitions, whose supply pins the M7
+  straps reach every 10.8 um. The top's grid over them needs more metal or
+  more feed points to come under 2.0%.
+* The clock reaches the partition pins 418 to 450 ps after the ``clk`` port
+  at the slow corner, against a budget of 320 ps, and the top's registers
+  up to 695 ps, against the limit of 600 ps for every sink. About 100 ps go
+  on the way from the south-west corner over ``u_part4`` to the first
+  buffer in the spine, which a ``clk`` pin at the west end of the spine
+  would save.
+* The partitions should be placed on the M5 track grid by the floorplan
+  (an x origin on a multiple of 48 nm), and the shift in the clock tree
+  stage then taken out.
+* The repair on the global routes adds about 9,800 buffers on long spine
+  nets and 5,300 hold cells, which is more than the placement stage
+  estimated.

@@ -132,3 +132,10 @@ top-route-check: $(TOP_PLACE)
 top-early: $(TOP_PLACE) $(TOP_PART_LEF) $(TOP_PART_LIBS)
 	signoff run signoff/attn_engine.toml -j 4 --early $(TOP_BUILD)/place_detail/place.def \
 	  --out $(BUILD)/signoff/attn_engine.early
+
+# FEED POINTS
+# The sign-off configuration includes the bump feed points that the pdn stage
+# writes; this copies them to the committed file after a floorplan change.
+.PHONY: top-sources
+top-sources: $(TOP_PDN)
+	cp $(TOP_BUILD)/pdn/power_sources.toml signoff/attn_engine.sources.toml
