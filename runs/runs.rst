@@ -53,3 +53,12 @@ in ps; hold before the clock tree is indicative only.
      - 0
      - 0 beyond stock markers
      - core 211.41 x 140.94 um, 28,970 cells, 57.3%
+   * - :doc:`top_route_01`
+     - ``attn_engine``
+     - routed, GDS, whole sign-off: FAIL (drc, ir, structure, crossings, record)
+     - +55.0
+     - 0
+     - +1.3
+     - 0 over real capacity
+     - 59,867 (V6.S.1-2-3)
+     - die 867.24 x 342.36 um
