@@ -24,3 +24,15 @@ cases:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# SIGN-OFF
+# Every level from synthesis to GDS, the sign-off command at each level (the
+# partition first, since the top's levels check reads its run), then the
+# project's own scripts. Each step runs even when one before it failed.
+signoff:
+	@failed=0; \
+	for step in part-final part-signoff top-final top-signoff check-own; do \
+	  echo "signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff step $$step: FAIL"; }; \
+	done; \
+	test $$failed -eq 0

@@ -181,3 +181,14 @@ README as open.
        credit round trip of eight words. The count is within sign-off's
        size limit.
      - The size check at sign-off; run top_place_01.
+   * - D8
+     - The port handshake flops (``q_ready``, ``kv_ready``, ``res_valid`` and
+       ``reg_ack``) sample the raw ``rst_n`` or ``reg_rst_n`` to close the
+       ports on the first edge of a reset, so an asynchronous input reaches
+       flops that are no synchronizer and can go metastable as the reset
+       asserts.
+     - medium
+     - Open: the ports should close on the synchronized reset, a few cycles
+       later, and the interface specification's reset rule be restated to
+       match.
+     - Sign-off crossings at the top (fails now, see the pending list).
