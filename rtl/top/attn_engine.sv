@@ -63,7 +63,6 @@ module attn_engine (
     .handshake_rst_n(handshake_rst_n),
     .reg_clk(reg_clk),
     .reg_port_rst_n(reg_port_rst_n),
-    .reg_rst_n(reg_rst_n),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

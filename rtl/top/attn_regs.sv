@@ -7,7 +7,6 @@ module attn_regs #(
   input  logic        handshake_rst_n,
   input  logic        reg_clk,
   input  logic        reg_port_rst_n,
-  input  logic        reg_rst_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -40,7 +39,7 @@ module attn_regs #(
       reg_rdata <= 32'd0;
     end else begin
       req_port <= reg_req;
-      reg_ack <= reg_rst_n && ack_port;
+      reg_ack <= ack_port;
       if (ack_port && !reg_ack) begin
         reg_rdata <= rdata_core;
       end

@@ -33,8 +33,9 @@ module attn_rstgen (
     end
   end
 
-  // The raw reset also closes the ports at once, before the synchronized copy arrives.
-  assign port_enable = rst_n && core_rst_n;
+  // The ports close one cycle ahead of the logic behind them, so no beat is taken at the edge
+  // that resets it, and open once that logic has left reset.
+  assign port_enable = half_rst_n[0] && core_rst_n;
 
   // REGISTER PORT RESET
 
