@@ -188,7 +188,10 @@ README as open.
        flops that are no synchronizer and can go metastable as the reset
        asserts.
      - medium
-     - Open: the ports should close on the synchronized reset, a few cycles
-       later, and the interface specification's reset rule be restated to
-       match.
-     - Sign-off crossings at the top (fails now, see the pending list).
+     - The ports close on the synchronized reset, one cycle ahead of the
+       logic behind them (the fifth ``clk`` edge, the third ``reg_clk``
+       edge), and the interface specification's reset rule says so. The
+       testbench holds the ports to exactly those edges (one edge fewer
+       fails it).
+     - Bench runs ``reset_core``, ``reset_reg``, ``reset_min``; sign-off
+       crossings at the top on the next layout.

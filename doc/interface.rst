@@ -316,10 +316,14 @@ clock gate latency and, for ``reg_rst_n``, its synchronizer into ``clk``.
 Reset is sampled on ``clk`` edges (or ``reg_clk`` edges), so the clock must
 run during it.
 
-No port accepts a transfer while the logic behind it is in reset: ``q_ready``
-and ``kv_ready`` are low and ``res_valid`` is low from the first ``clk`` edge
-that samples ``rst_n`` low until the reset has left the partitions, and
-``reg_ack`` stays low during ``reg_rst_n``. A transfer offered in the first
+No port accepts a transfer while the logic behind it is in reset. The raw
+resets reach only their synchronizers, so a port closes a few edges after its
+reset is asserted and one cycle before the logic behind it enters reset:
+``q_ready`` and ``kv_ready`` are low and ``res_valid`` is low from the fifth
+``clk`` edge that samples ``rst_n`` low until the reset has left the
+partitions, and ``reg_ack`` is low from the third ``reg_clk`` edge that
+samples ``reg_rst_n`` low until that reset ends. A beat taken in the edges
+before the port closes is lost in the reset. A transfer offered in the first
 cycle after a reset ends is accepted once the ready rises.
 
 A register access met by a reset:

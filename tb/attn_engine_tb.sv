@@ -10,6 +10,8 @@ module attn_engine_tb;
   localparam int QUERY_LINES = 5 * MAX_QUERIES;
   localparam int INFO_LINES = 3 + 2 * MAX_PASSES;
   localparam int KV_READY_LATENCY = 32;     // clk cycles from rst_n rising to kv_ready
+  localparam int PORT_CLOSE_EDGES = 4;      // clk edges sampling rst_n low before the ports must be closed
+  localparam int REG_CLOSE_EDGES = 2;       // reg_clk edges sampling reg_rst_n low before reg_ack must be low
   localparam int STALL_LIMIT = 40000;       // clk cycles without a beat while work is pending
   localparam int REG_TIMEOUT = 4000;        // clk cycles for one register access
   localparam int CYCLE_LIMIT = 400000;
@@ -410,6 +412,7 @@ module attn_engine_tb;
   logic        reset_seen = 1'b0;
   logic        rst_at_edge = 1'b0;
   int          cycles_out_of_reset = 0;
+  int          edges_in_reset = 0;
   int          kv_ready_latency_max = 0;
   logic        kv_ready_risen = 1'b0;
   int          idle_cycles = 0;
@@ -649,11 +652,13 @@ module attn_engine_tb;
 
     // ports during and after core reset
     if (!rst_at_edge) begin
-      if (q_ready !== 1'b0 || kv_ready !== 1'b0 || res_valid !== 1'b0)
+      edges_in_reset++;
+      if (edges_in_reset > PORT_CLOSE_EDGES && (q_ready !== 1'b0 || kv_ready !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("port open during rst_n: q_ready %b kv_ready %b res_valid %b", q_ready, kv_ready, res_valid));
       cycles_out_of_reset = 0;
       kv_ready_risen = 1'b0;
     end else if (reset_seen) begin
+      edges_in_reset = 0;
       cycles_out_of_reset++;
       if (kv_ready === 1'b1 && !kv_ready_risen) begin
         kv_ready_risen = 1'b1;
@@ -706,6 +711,7 @@ module attn_engine_tb;
   logic        reg_rst_at_edge = 1'b0;
   logic        reg_req_at_edge = 1'b0;
   logic        reg_reset_seen = 1'b0;
+  int          reg_edges_in_reset = 0;
   logic        reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen = '0;
   logic [31:0] reg_rdata_captured = '0;
@@ -787,9 +793,11 @@ module attn_engine_tb;
       fail("reg_ack unknown");
 
     if (!reg_rst_at_edge) begin
-      if (reg_ack !== 1'b0)
+      reg_edges_in_reset++;
+      if (reg_edges_in_reset > REG_CLOSE_EDGES && reg_ack !== 1'b0)
         fail("reg_ack high during reg_rst_n");
     end else if (reg_reset_seen) begin
+      reg_edges_in_reset = 0;
       if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_at_edge)
         fail("reg_ack rose without reg_req");
       if (reg_ack === 1'b0 && reg_ack_seen && reg_req_at_edge)
