@@ -585,7 +585,8 @@ module attn_engine_tb;
     end
 
     // result sink
-    if (res_moved)
+    // A beat shown in the edges before the port closes is lost in the reset.
+    if (res_moved && rst_at_edge)
       check_result_beat(res_data_seen);
 
     // Work in flight is dropped when rst_n falls, but work queued during the reset is offered
