@@ -10,11 +10,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The spine rows reach M7 through stacked vias, and the M7 straps run over
+# The spine has M5 and M6 straps of its own, like the partitions, so that
+# the stacks from the rails stop at M5 and leave the M6 tracks between the
+# straps to the clock trunk and the spine's buses. The M7 straps run over
 # the partitions, whose obstructions end at M6.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_m5_spacing \
+    -pitch $strap_m5_pitch -offset $strap_m5_offset
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
+    -pitch $strap_m6_pitch -offset $strap_m6_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
     -pitch $strap_m7_pitch -offset $strap_m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_spacing \
@@ -22,9 +28,11 @@ add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -spacing $strap_m8_sp
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -spacing $strap_m9_spacing \
     -pitch $strap_m9_pitch -offset $strap_m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays above M6 break the kit's cut spacing, so every
 # connect there takes a cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
