@@ -1,16 +1,21 @@
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_trunk_buffer BUFx24_ASAP7_75t_L
-set clock_trunk_hop 230
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_hop 220
+set clock_column_buffers 0
+set clock_entry_inset 3.0
+set clock_pad_buffer BUFx24_ASAP7_75t_SL
+set clock_pad_step 40.0
+set clock_pad_limit 12
 set clock_trunk_layers M6-M7
 set clock_max_skew 30
 set clock_max_slew 70
 set clock_ndr clock_double
 set clock_ndr_layers {M6 M7}
+set clock_ndr_width *2
+set clock_ndr_spacing *2
 set part_clock_pin clk
-set part_pin_budget 320.0
-set small_clock_registers 10
 
 # TIMING REPAIR
 set setup_margin 5
@@ -83,6 +88,23 @@ proc rise_arrival {pin clock corner} {
         return {}
     }
     list $early $late
+}
+
+# Mean late arrival of the rising clock edge over a list of pins, in ps.
+proc mean_late_arrival {pins clock corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [rise_arrival $pin $clock $corner]
+        if {[llength $arrival]} {
+            set sum [expr {$sum + [lindex $arrival 1]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no clock arrival at any of [llength $pins] pins"
+    }
+    expr {$sum / $count}
 }
 
 proc spread {values} {

@@ -45,88 +45,144 @@ foreach inst [$block getInsts] {
     puts [format "%s moved by %.3f um onto the M5 tracks" [$inst getName] [expr {double($shift) / $micron}]]
 }
 
-# TREE
-# Each partition clock pin is a sink whose insertion delay the tree builder
-# takes from the partition's timing view, so the top's registers land level
-# with the registers inside the partitions.
+# PARTITION CLOCK TREE
+# The eight partition clock pins get a tree of our own. A trunk runs from
+# the port to the middle of the spine, and from there an arm of equal length
+# runs to the middle of each half, where one buffer drives the clock pins of
+# the four partitions of that half (clock_column_buffers puts a buffer in
+# front of each column). The buffers stand on the spine's centre line no
+# more than clock_trunk_hop apart, so the arms are symmetric about the
+# middle. Shorter hops, inverters and a buffer for each column all came out
+# slower once routed.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set columns [dict create]
+set pin_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $part_master} continue
+    lassign [pin_point [$inst findITerm $part_clock_pin]] x y
+    dict lappend columns $x [$inst findITerm $part_clock_pin]
+    lappend pin_rows $y
+}
+set column_x [lsort -integer [dict keys $columns]]
+if {[llength $column_x] != 4} {
+    error "expected the partition clock pins in four columns, found [llength $column_x]"
+}
+set spine_y [expr {([tcl::mathfunc::min {*}$pin_rows] + [tcl::mathfunc::max {*}$pin_rows]) / 2}]
+set hub_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]
+
+set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_cells {}
+set trunk_nets {}
+
+# Places a trunk buffer with its input on the given net and returns its
+# output net.
+proc trunk_buffer {name input x y} {
+    set inst [odb::dbInst_create $::block $::trunk_master clkbuf_trunk_$name]
+    set output [odb::dbNet_create $::block clknet_trunk_$name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x - [$::trunk_master getWidth] / 2.0)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_cells $inst
+    lappend ::trunk_nets $output
+    puts [format "trunk buffer %s at %.1f %.1f um" [$inst getName] [expr {$x / $::micron}] [expr {$y / $::micron}]]
+    return $output
+}
+
+proc hop_count {from to} {
+    expr {max(1, int(ceil(abs($to - $from) / double($::clock_trunk_hop * $::micron))))}
+}
+
+# Buffers along the centre line from one x to another in equal hops, the
+# last one at the far end, and returns the last output net.
+proc trunk_line {name input from to} {
+    set hops [hop_count $from $to]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set input [trunk_buffer ${name}_$hop $input [expr {$from + $hop * ($to - $from) / double($hops)}] $::spine_y]
+    }
+    return $input
+}
+
+# The port net feeds the trunk alone. The partition pins and the top's
+# registers and clock gates leave it; the registers come back on a tap at the
+# hub.
+set port_net [[$block findBTerm clk] getNet]
+set register_loads {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] ne $part_master} {
+        lappend register_loads $iterm
+    }
+    $iterm disconnect
+}
+
+# The trunk enters the spine at its west end, in the row nearest the port.
+set core [$block getCoreArea]
+set entry_x [expr {[$core xMin] + round($clock_entry_inset * $micron)}]
+set entry_y [expr {[tcl::mathfunc::min {*}$pin_rows] + round($clock_entry_inset * $micron)}]
+set entry [trunk_buffer entry $port_net $entry_x $entry_y]
+set hub [trunk_line hub $entry $entry_x $hub_x]
+
+# The register tap stands beside the hub on the hub's own input, because the
+# register tree is deeper than the arms and the partitions' trees together.
+set hub_input [[[lindex $trunk_cells end] findITerm A] getNet]
+set register_tap [trunk_buffer registers $hub_input $hub_x [expr {$spine_y - 2 * $row_height * $micron}]]
+foreach iterm $register_loads {
+    $iterm connect $register_tap
+}
+
+# The tree builder and the later repairs keep these cells, and every trunk
+# net but the register tap, below which the register tree is built.
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
+}
+set_dont_touch [get_nets [$port_net getName]]
+foreach net $trunk_nets {
+    if {$net ne $register_tap} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# REGISTER TREE
+# The tree builder takes the top's registers and clock gates below the
+# register tap, and reg_clk from its port. The partition pins are off the
+# clock while it runs.
 set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none]
 run_hook top_backend
 clock_tree_synthesis {*}$cts_options
 
-# TRUNK
-# The builder runs the shared trunk from the port to the middle of the spine
-# in short hops of small buffers, which spends the partition pins' budget.
-# The trunk keeps only buffers at least clock_trunk_hop apart, and these and
-# every buffer from the middle out to a partition pin take the largest
-# clock buffer. The trunk is shared by every sink, so thinning it keeps the
-# balance.
-proc buffer_loads {net} {
-    lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-
-proc distance {first second} {
-    lassign [center $first] x1 y1
-    lassign [center $second] x2 y2
-    expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($::micron)}
-}
-
-set net [[$block findBTerm clk] getNet]
-set trunk {}
-while {1} {
-    set loads [buffer_loads $net]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
-    lappend trunk $inst
-    set net [[$inst findITerm Y] getNet]
-}
-set hub [lindex $trunk end]
-
-set kept [list [lindex $trunk 0]]
-for {set index 1} {$index < [llength $trunk] - 1} {incr index} {
-    set inst [lindex $trunk $index]
-    if {[distance [lindex $kept end] [lindex $trunk [expr {$index + 1}]]] <= $clock_trunk_hop} {
-        # The buffer's loads move to its input net, and the buffer goes.
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [buffer_loads $output] {
-            $iterm disconnect
-            $iterm connect $input
+# PARTITION ARMS
+# The arms go in once the register tree stands, so that the tree builder
+# balances the registers among themselves and not against the partitions'
+# deepest sinks.
+unset_dont_touch [get_nets [$hub getName]]
+foreach {side side_x side_columns} [list west $west_x [lrange $column_x 0 1] east $east_x [lrange $column_x 2 3]] {
+    set arm [trunk_line $side $hub $hub_x $side_x]
+    foreach column $side_columns {
+        set leaf $arm
+        if {$clock_column_buffers} {
+            set leaf [trunk_line column[lsearch $column_x $column] $arm $side_x $column]
         }
-        puts "trunk [$inst getName] taken out"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    } else {
-        lappend kept $inst
+        foreach iterm [dict get $columns $column] {
+            $iterm connect $leaf
+        }
     }
 }
-lappend kept $hub
 
-set sized [dict create]
-foreach inst $kept {
-    dict set sized $inst 1
+foreach inst $trunk_cells {
+    set_dont_touch [get_cells [$inst getName]]
 }
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $part_master} continue
-    set net [[$inst findITerm $part_clock_pin] getNet]
-    while {1} {
-        set driver [[$net getFirstOutput] getInst]
-        if {$driver eq $hub || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        dict set sized $driver 1
-        set net [[$driver findITerm A] getNet]
+foreach net $trunk_nets {
+    if {$net ne $register_tap} {
+        set_dont_touch [get_nets [$net getName]]
     }
-}
-set trunk_master [[ord::get_db] findMaster $clock_trunk_buffer]
-foreach inst [dict keys $sized] {
-    puts [format "trunk %s at %.1f %.1f um: %s to %s" [$inst getName] \
-        {*}[lmap value [center $inst] { expr {$value / $micron} }] \
-        [[$inst getMaster] getName] $clock_trunk_buffer]
-    $inst swapMaster $trunk_master
 }
 
 # SMALL CLOCKS
@@ -151,7 +207,8 @@ foreach clock_name {clk reg_clk} {
 # TRUNK RULE
 # Every clock net above the register level, the nets into the partition
 # clock pins included, gets double width and spacing on M6 and M7.
-create_ndr -name $clock_ndr -width [list [join $clock_ndr_layers :] *2] -spacing [list [join $clock_ndr_layers :] *2]
+create_ndr -name $clock_ndr -width [list [join $clock_ndr_layers :] $clock_ndr_width] \
+    -spacing [list [join $clock_ndr_layers :] $clock_ndr_spacing]
 set ruled 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -179,6 +236,43 @@ detailed_placement
 # PROPAGATED CONSTRAINTS
 read_built_constraints
 estimate_parasitics -placement
+
+# REGISTER LATENCY
+# The top's registers are clocked in the middle of the span of the
+# partition's own sinks, which its latency report gives from the clock pin.
+# Buffers go in at the register tap until the mean arrival of the top's
+# registers is within half a buffer of that.
+set latency_text [read [open $view_dir/latency_slow.txt]]
+if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $latency_text -> part_early part_late]} {
+    error "no latency line in $view_dir/latency_slow.txt"
+}
+set part_pins [lmap cell [get_cells -filter "ref_name == $part_master" *] { get_pins [get_full_name $cell]/$part_clock_pin }]
+set top_pins [lmap pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set pin
+}]
+set target [expr {[mean_late_arrival $part_pins clk slow] + ($part_early + $part_late) / 2}]
+set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+for {set pad 1} {$pad <= $clock_pad_limit} {incr pad} {
+    set gap [expr {$target - [mean_late_arrival $top_pins clk slow]}]
+    puts [format "top registers %.1f ps ahead of the partition sinks' middle" $gap]
+    if {$gap < $clock_pad_step / 2} break
+    # The pad goes right behind the register tap and takes over all its loads.
+    set loads [lmap iterm [$register_tap getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set pad_inst [odb::dbInst_create $block $pad_master clkbuf_pad_$pad]
+    set pad_net [odb::dbNet_create $block clknet_pad_$pad]
+    $pad_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $pad_net
+    }
+    [$pad_inst findITerm A] connect $register_tap
+    [$pad_inst findITerm Y] connect $pad_net
+    $pad_inst setLocation {*}[[$block findInst clkbuf_trunk_registers] getLocation]
+    $pad_inst setPlacementStatus PLACED
+    set_dont_touch [get_cells clkbuf_pad_$pad]
+    estimate_parasitics -placement
+}
 
 write_clock_report $stage_dir/clock_built.txt
 report_clock_latency -include_internal_latency -digits 1 > $stage_dir/latency_built.txt
