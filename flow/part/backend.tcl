@@ -1,6 +1,8 @@
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set memory_clock_buffer BUFx16f_ASAP7_75t_SL
+set memory_clock_levels 1
 set clock_max_skew 25
 set clock_max_slew 50
 set memory_clock_pins {clk wclk rclk}

@@ -42,11 +42,12 @@ run_hook cts
 clock_tree_synthesis {*}$cts_options
 
 # MEMORIES ON THE REGISTER TREE
-# Each memory gets a copy of the nearest ungated leaf buffer, fed from that
-# leaf's own input and placed halfway to the memory, so it is clocked at the
-# depth of the registers and neither wire gets a slow edge. The registers
-# next to the memories are all behind clock gates, which the memories must
-# not share.
+# Each memory gets a buffer of its own on the register tree, fed
+# memory_clock_levels buffers above the nearest ungated leaf and placed
+# halfway from that level's buffer to the memory, so that neither wire gets a
+# slow edge. It is the largest clock buffer, because a memory's clock pins
+# load it far more than a leaf's registers do. The registers next to the
+# memories are all behind clock gates, which the memories must not share.
 proc clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -81,6 +82,7 @@ foreach inst [$block getInsts] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set index 0
 dict for {memory pins} $memory_pins {
   lassign [lindex $pins 0] first_pin root
@@ -102,20 +104,29 @@ dict for {memory pins} $memory_pins {
     error "no ungated leaf buffer of [$root getName] for [$memory getName]"
   }
 
+  set feed [[$best findITerm A] getNet]
+  set source $best
+  for {set level 0} {$level < $memory_clock_levels} {incr level} {
+    set driver [[$feed getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set source $driver
+    set feed [[$driver findITerm A] getNet]
+  }
+
   incr index
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$index]
+  set buffer [odb::dbInst_create $block $memory_buffer_master clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach entry $pins {
     [lindex $entry 0] connect $net
   }
-  lassign [$best getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  lassign [$source getLocation] source_x source_y
+  $buffer setLocation [expr {($source_x + $x) / 2}] [expr {($source_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s: %d clock pins on %s, a copy of %s from %.1f um away" [$memory getName] \
-    [llength $pins] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  puts [format "%s: %d clock pins on %s, fed beside %s, %.1f um from the nearest leaf %s" [$memory getName] \
+    [llength $pins] [$buffer getName] [$source getName] [expr {double($best_distance) / $dbu}] [$best getName]]
 }
 global_connect
 detailed_placement
