@@ -81,15 +81,24 @@ set trunk_cells {}
 set trunk_nets {}
 
 # Places a trunk buffer with its input on the given net and returns its
-# output net.
+# output net. The buffer goes on the site nearest to the point, in the row
+# that holds it, and stays there: legalizing moves the cells around it, so
+# that the arms keep their lengths.
 proc trunk_buffer {name input x y} {
     set inst [odb::dbInst_create $::block $::trunk_master clkbuf_trunk_$name]
     set output [odb::dbNet_create $::block clknet_trunk_$name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
-    $inst setLocation [expr {round($x - [$::trunk_master getWidth] / 2.0)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
+    foreach row [$::block getRows] {
+        lassign [$row getOrigin] row_x row_y
+        if {$y >= $row_y && $y < $row_y + [[$row getSite] getHeight]} break
+    }
+    set site [[$row getSite] getWidth]
+    set left [expr {$row_x + round(($x - [$::trunk_master getWidth] / 2.0 - $row_x) / double($site)) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
     lappend ::trunk_cells $inst
     lappend ::trunk_nets $output
     puts [format "trunk buffer %s at %.1f %.1f um" [$inst getName] [expr {$x / $::micron}] [expr {$y / $::micron}]]
@@ -100,12 +109,12 @@ proc hop_count {from to} {
     expr {max(1, int(ceil(abs($to - $from) / double($::clock_trunk_hop * $::micron))))}
 }
 
-# Buffers along the centre line from one x to another in equal hops, the
-# last one at the far end, and returns the last output net.
-proc trunk_line {name input from to} {
+# Buffers along a row from one x to another in equal hops, the last one at
+# the far end, and returns the last output net.
+proc trunk_line {name input from to y} {
     set hops [hop_count $from $to]
     for {set hop 1} {$hop <= $hops} {incr hop} {
-        set input [trunk_buffer ${name}_$hop $input [expr {$from + $hop * ($to - $from) / double($hops)}] $::spine_y]
+        set input [trunk_buffer ${name}_$hop $input [expr {$from + $hop * ($to - $from) / double($hops)}] $y]
     }
     return $input
 }
@@ -128,7 +137,7 @@ set core [$block getCoreArea]
 set entry_x [expr {[$core xMin] + round($clock_entry_inset * $micron)}]
 set entry_y [expr {[tcl::mathfunc::min {*}$pin_rows] + round($clock_entry_inset * $micron)}]
 set entry [trunk_buffer entry $port_net $entry_x $entry_y]
-set hub [trunk_line hub $entry $entry_x $hub_x]
+set hub [trunk_line hub $entry $entry_x $hub_x $spine_y]
 
 # The register tap stands beside the hub on the hub's own input, because the
 # register tree is deeper than the arms and the partitions' trees together.
@@ -164,11 +173,14 @@ clock_tree_synthesis {*}$cts_options
 # deepest sinks.
 unset_dont_touch [get_nets [$hub getName]]
 foreach {side side_x side_columns} [list west $west_x [lrange $column_x 0 1] east $east_x [lrange $column_x 2 3]] {
-    set arm [trunk_line $side $hub $hub_x $side_x]
+    # The arms run two rows above the trunk, whose buffers stand where the
+    # west arm ends.
+    set arm_y [expr {$spine_y + 2 * $row_height * $micron}]
+    set arm [trunk_line $side $hub $hub_x $side_x $arm_y]
     foreach column $side_columns {
         set leaf $arm
         if {$clock_column_buffers} {
-            set leaf [trunk_line column[lsearch $column_x $column] $arm $side_x $column]
+            set leaf [trunk_line column[lsearch $column_x $column] $arm $side_x $column $arm_y]
         }
         foreach iterm [dict get $columns $column] {
             $iterm connect $leaf
@@ -240,8 +252,9 @@ estimate_parasitics -placement
 # REGISTER LATENCY
 # The top's registers are clocked in the middle of the span of the
 # partition's own sinks, which its latency report gives from the clock pin.
-# Buffers go in at the register tap until the mean arrival of the top's
-# registers is within half a buffer of that.
+# Buffers go in at the register tap while the mean arrival of the top's
+# registers is at least a buffer's delay early, so that they never come
+# after the middle.
 set latency_text [read [open $view_dir/latency_slow.txt]]
 if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $latency_text -> part_early part_late]} {
     error "no latency line in $view_dir/latency_slow.txt"
@@ -256,7 +269,7 @@ set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
 for {set pad 1} {$pad <= $clock_pad_limit} {incr pad} {
     set gap [expr {$target - [mean_late_arrival $top_pins clk slow]}]
     puts [format "top registers %.1f ps ahead of the partition sinks' middle" $gap]
-    if {$gap < $clock_pad_step / 2} break
+    if {$gap < $clock_pad_step} break
     # The pad goes right behind the register tap and takes over all its loads.
     set loads [lmap iterm [$register_tap getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
     set pad_inst [odb::dbInst_create $block $pad_master clkbuf_pad_$pad]
