@@ -18,7 +18,9 @@ set port_buffer_pattern {^(BUF|HB)}
 # ROUTING
 set route_layer_adjustment 0.25
 set detail_top_layer M6
-set detail_bottom_layer M1
+# The router keeps off M1. Its short M1 jogs on cell pins leave a V0 of the
+# cell narrower than the M1 over it (V0.M1.AUX.3 at sign-off).
+set detail_bottom_layer M2
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
