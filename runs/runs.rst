@@ -62,3 +62,21 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 59,867 (V6.S.1-2-3)
      - die 867.24 x 342.36 um
+   * - :doc:`part_route_02`
+     - ``attn_part``
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +27.4
+     - 0
+     - +8.4 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers
+     - core 211.41 x 140.94 um, 27,992 cells, 7.1% SLVT
+   * - :doc:`top_route_02`
+     - ``attn_engine``
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +61.2
+     - 0
+     - +7.5
+     - 0 over real capacity
+     - 0 beyond stock markers
+     - die 867.24 x 342.36 um, 59,577 cells
