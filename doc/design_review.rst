@@ -93,10 +93,11 @@ README as open.
        a partition tree of 215 to 250 ps miss 600 ps.
      - medium
      - 320 ps to each partition clock pin, 230 ps inside, 50 ps for derates;
-       double width and spacing on M6 and M7 and low-threshold clock buffers
-       in the top.
-     - The flat insertion script, with the partition's own figure checked
-       at its first clock tree.
+       low-threshold clock buffers at both levels. The kit's table of M6 and
+       M7 widths has no double width, so the trunk keeps the default width.
+     - The flat insertion script (510.8 to 585.7 ps at SS, run
+       top_route_02), with the partition's own figure checked at its clock
+       tree (119 to 189 ps, run part_route_02).
    * - R10
      - IR counted the SRAM power twice: Liberty already gives about 2.3 mW
        (256x128) and 4.4 mW (64x64 with both clocks), so adding the full

@@ -228,30 +228,88 @@ Power grid
      - rails along the spine rows
      - 0.018 um
      - row
+   * - M5
+     - vertical straps in the spine
+     - 0.120 um
+     - 10.8 um
+   * - M6
+     - horizontal straps in the spine
+     - 0.288 um
+     - 5.4 um
    * - M7
      - vertical straps over the whole die
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
    * - M8
      - horizontal straps
-     - 1.6 um
-     - 10.0 um
+     - 1.5 um
+     - 5.0 um
    * - M9
      - vertical straps
-     - 1.6 um
-     - 10.0 um
+     - 1.5 um
+     - 5.0 um
 
-The spine rails reach M7 through stacked vias. The M7 straps land on the
-partitions' M6 supply straps wherever they cross, through V6 arrays at a cut
-pitch of 0.078 um. V7 and V8 use a cut pitch of 0.114 um, because the default
-arrays above M6 break the kit's cut spacing. The stages give M8 and M9 the
-extraction rules' resistance, which the platform lacks.
+The spine has M5 and M6 straps of its own, like the partitions. The rails
+reach M5 by stacked vias only under the M5 straps, so the M6 tracks between
+the M6 straps stay free for the clock trunk and the spine's buses. In the
+first layout the rails went straight up to M7 at every M7 strap, which put a
+via pad on M6 at every rail, made the clock trunk zigzag around them, and
+left 59,867 V6 spacing markers in the stacks. The M7 straps land on the
+partitions' M6 supply straps wherever they cross. V6 uses a cut pitch of
+0.078 um and V7 and V8 one of 0.114 um, because the default arrays above M6
+break the kit's cut spacing. The stages give M8 and M9 the extraction rules'
+resistance, which the platform lacks. M8 and M9 keep 1.0 um between the VDD
+and VSS straps, which the kit asks of wires wider than 1 um.
 
 Each supply is fed from a bump every 40 um in each direction, the VSS array
-offset by half a pitch in both. Each bump is centred on the nearest M9 strap
-of its net and feeds it at points 4 um apart under its 16 um pad. The pdn
-stage writes these points as the sign-off ``power.sources`` (990 for VDD and
-840 for VSS in this run) to ``build/attn_engine/pdn/power_sources.toml``.
+offset by half a pitch in both. Each bump feeds the M9 straps of its net
+under its 16 um pad (three straps at the 5 um pitch) at points 4 um apart.
+The pdn stage writes these points as the sign-off ``power.sources`` to
+``build/attn_engine/pdn/power_sources.toml``, and ``make top-sources``
+copies them to ``signoff/attn_engine.sources.toml``.
+
+Sign-off's drop analysis loads each partition as one current at its supply
+pins, and reads the worst drop at the node where that current enters, under
+the middle of the partition. The top's share of the drop is 2.0%. We sized
+the grid on the pdn stage's database with the partitions' own power
+(60.5 mW each) and the same analysis, run outside sign-off:
+
+.. list-table:: Worst static drop of the top at the partitions (pdn stage)
+   :header-rows: 1
+
+   * - M7 pitch
+     - M8 and M9
+     - VDD
+     - VSS
+   * - 10.8 um
+     - 1.6 um at 10.0 um
+     - 3.17%
+     - 2.50%
+   * - 10.8 um, straps 1.088 um wide
+     - 1.6 um at 10.0 um
+     - 3.02%
+     - 2.23%
+   * - 5.4 um
+     - 1.6 um at 10.0 um
+     - 2.34%
+     - 2.22%
+   * - 5.4 um
+     - 2.0 um at 10.0 um
+     - 2.09%
+     - 1.98%
+   * - 2.7 um
+     - 1.6 um at 10.0 um
+     - 2.10%
+     - 1.84%
+   * - 5.4 um
+     - 1.5 um at 5.0 um
+     - 1.39%
+     - 1.48%
+
+The M7 pitch sets how far a partition's current runs along its own M6 straps
+before it reaches the top, and the M8 and M9 pitch sets how many straps each
+bump feeds. The spine's own M5 and M6 straps left the figure unchanged
+(1.38% and 1.48%).
 
 Scan
 ----
@@ -365,32 +423,54 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the south-west corner on M7, crosses ``u_part4`` and
-meets its first buffer at the west end of the spine. The trunk runs along
-the spine to a hub near its middle (x = 410 um) and splits there into a
-west and an east arm. Each arm ends in two column buffers, one for each
-partition column, which stand in the spine under the middle of the
-partitions' spine edges and drive both clock pins of their column.
+meets the first trunk buffer at the west end of the spine. The partition
+pins get a tree of our own, built by the clock tree stage before and after
+the tree builder runs:
 
-* The tree builder treats each partition clock pin as a sink whose
-  insertion delay comes from the view (``max_clock_tree_path``, about
-  235 ps at the slow corner), so the top's registers are balanced against
-  the registers inside the partitions. They land about 240 ps behind the
-  partition pins.
-* The builder laid the trunk out in hops of about 100 um with BUFx4 to
-  BUFx16f. The stage takes out every trunk buffer that stands closer than
-  230 um to the one before the next, and sizes the rest, the arms and the
-  column buffers to BUFx24. Since the trunk is shared by every sink, this
-  moves the partition pins and the registers alike. It brought the pins
-  from 527 to 391 ps at the slow corner (late, on the placement estimate).
+* A trunk of BUFx24 SLVT buffers runs along the spine's centre line to a hub
+  at the middle of the die (x = 433.6 um), with no hop longer than 220 um.
+* From the hub an arm runs to the middle of each half (x = 216.8 and
+  650.4 um), where one buffer drives the clock pins of the four partitions of
+  that half. The arms are mirror images about the hub, so the eight pins see
+  the same delay, and the partition pins sit 108 um from the arm buffer and
+  27 um off the centre line.
+* The register tree hangs on a tap beside the hub, fed from the hub's input.
+  The tree builder takes the top's registers and clock gates below it while
+  the partition pins are off the clock, so that it balances the registers
+  among themselves and not against the partitions' deepest sinks. The arms
+  are added afterwards.
+* The top's registers are then clocked in the middle of the span of the
+  partitions' own sinks, taken from the partition's latency report at the
+  slow corner. BUFx24 pads go in at the register tap while the registers come
+  at least a pad's delay (40 ps) early on the placement estimate, so they
+  never land after the middle. In this run they needed none. The register
+  tree has a skew bound of 30 ps and a sink slew of 70 ps, with SLVT buffers
+  (BUFx4 to BUFx16f).
+* Every trunk buffer stands on the site nearest to its point and is fixed
+  there, the arms two rows above the trunk, so that legalizing cannot
+  lengthen one arm. Every trunk cell and net is kept from the later repairs
+  (``set_dont_touch``).
 * Clock nets above the register level keep to M6 and M7
-  (``set_routing_layers -clock``) and carry a rule of double width and
-  spacing there (``clock_double``). On M4 and M5, where global routing put
-  them without the layer range, the four trunk hops alone took 510 ps.
-* The register tree uses LVT buffers (BUFx4 to BUFx16f), a skew bound of
-  30 ps and a sink slew of 70 ps at the slow corner.
-* ``reg_clk`` gets its own tree of six buffers for its 63 registers. The
-  stage checks that every clock port drives a buffer, and adds one where the
-  builder left a clock without a tree.
+  (``set_routing_layers -clock``). On M4 and M5, where global routing put
+  them without the layer range in the first layout, the trunk hops alone
+  took 510 ps.
+* ``reg_clk`` gets its own tree for its 63 registers. The stage checks that
+  every clock port drives a buffer, and adds one where the builder left a
+  clock without a tree.
+
+We reached this shape by routing each candidate and reading the flat
+insertion delay at the slow corner (the trials of run top_route_02). With
+the builder's own trunk the pins came at 418 to 450 ps. Shorter hops (110
+and 80 um) made every sink 15 to 60 ps later once routed, because each BUFx24 stage costs about 40 ps while a
+220 um hop of wire costs about 40 ps too. Inverters (CKINVDCx20, 110 um
+hops) were later still, and their 12 fF input slowed the port's own driver
+by 22 ps. Without a buffer per column between the arm and the pins, the
+pins came at 369 to 377 ps, against 398 to 410 ps with one. The plan's
+double width and spacing on M6 and M7 (``clock_double``) is not in the
+kit's table of legal widths for those layers, so the router keeps the trunk
+at the default width (DRT-9973). A rule of 0.16 um, which is in the table,
+routed but put the sinks at 619.5 to 699.9 ps, against 608.9 to 669.7 ps at
+the default width.
 
 The floorplan places the partitions on the site grid, which leaves their M5
 pins between the top's M5 tracks (by 6 to 24 nm), and the router then finds
@@ -419,12 +499,14 @@ After repair on the global routes, every port without a buffer of its own
 gets one (BUFx2). The kit has no antenna rules and no diode cell, so the
 stage stops on any antenna violation found on the global routes.
 
-The detailed route runs on M1 to M7. Over the partitions only M7 is free,
-and M8 and M9 carry power alone. The routed clock arms came out up to 50 ps
-apart at the slow corner, and hold then failed at the fast corner by 23 ps
-(TNS -1,508 ps, mostly port registers of the query and KV inputs). The
-stage therefore evens out the routed tree and repairs hold once more on
-extracted wires, rerouting what changes.
+The detailed route runs on M2 to M7, and draws no M1 for the reason given
+in the partition's notes. Over the partitions only M7 is free, and M8 and
+M9 carry power alone. In the first layout the routed clock arms came out up
+to 50 ps apart at the slow corner, and hold then failed at the fast corner
+by 23 ps (TNS -1,508 ps, mostly port registers of the query and KV inputs).
+The stage therefore evens out the routed tree and repairs hold once more on
+extracted wires, rerouting what changes. The trunk and arms are now kept
+from this repair, which only reaches the register tree.
 
 Fill and GDS
 ~~~~~~~~~~~~
@@ -444,7 +526,7 @@ prints a warning.
 Results
 ~~~~~~~
 
-.. list-table:: Timing by stage, functional mode (ps)
+.. list-table:: Timing by stage, functional mode (ps, run top_route_02)
    :header-rows: 1
 
    * - Stage
@@ -463,60 +545,55 @@ Results
      - 0
    * - ``cts``
      - placement
-     - 4.6
-     - 13.5
-     - 302.5
+     - 34.3
+     - 23.3
+     - 280.0
      - 10.0
      - 0
    * - ``route``, global
      - global routes
-     - 47.9
-     - 24.0
-     - 331.7
-     - 10.3
+     - 55.6
+     - 27.3
+     - 307.9
+     - 10.9
      - 0
    * - ``fill``
      - extracted
-     - 40.6
-     - 17.0
-     - 338.7
-     - 7.8
+     - 40.2
+     - 15.1
+     - 336.3
+     - 10.0
      - 0
 
-Setup TNS is 0 in every row. The detailed route ends with no violation.
+Setup TNS is 0 in every row. The global route ends with 12 gcell edges over
+the reduced capacity and none over the real one, and the detailed route
+with no violation.
 
-.. list-table:: Clock arrival, extracted, early and late (ps)
+.. list-table:: Clock arrival at SS, extracted, early and late (ps, run top_route_02)
    :header-rows: 1
 
    * - Sinks
-     - SS
-     - FF
-   * - ``u_part2/clk``, ``u_part6/clk`` (nearest)
-     - 370 to 418
-     - 254 to 288
-   * - ``u_part1/clk``, ``u_part5/clk`` (farthest)
-     - 397 to 450
-     - 278 to 316
-   * - Partition pins, spread of late arrivals
-     - 31.7
-     - 27.9
-   * - ``clk`` registers of the top (9,772), mean
-     - 679 (655 to 695)
-     - 437 (421 to 454)
-   * - ``reg_clk`` registers (63), mean
-     - 118 (117 to 119)
-     - 69 (68 to 70)
+     - Arrival
+   * - Partition clock pins (eight, fill stage)
+     - 333.2 to 336.1 early, 377.7 to 381.1 late
+   * - ``reg_clk`` registers (63, fill stage)
+     - 111.4 to 114.2, mean of early and late
+   * - Registers and memories inside the partitions (flat)
+     - 529.2 to 585.7 late
+   * - ``clk`` registers of the top (9,772, flat)
+     - 510.8 to 553.6 late
 
-The registers inside a partition follow its clock pin by 180 to 240 ps at
-the slow corner, by its view. Across the engine the clock therefore reaches
-its sinks between about 550 and 695 ps at the slow corner.
+The flat figures come from the project's flat timing script, which reads
+both levels with their own parasitics. The earliest sinks are the top's
+registers and the partitions' register files, the latest the partitions'
+link and fill registers at their pin edge.
 
 Sign-off
 ~~~~~~~~
 
-The first whole sign-off run of the routed top fails on five checks, of
-which none is in the back-end stages. Timing passes in both modes at every
-corner, with clocks, electrical limits and routing.
+The whole sign-off run of top_route_02 passes every check; the first run on
+the same layout failed only on the pending row for DRC, which the clean deck
+left with nothing to cover.
 
 .. list-table::
    :header-rows: 1
@@ -524,43 +601,33 @@ corner, with clocks, electrical limits and routing.
    * - Check
      - Result
    * - ``slack``
-     - pass, setup +55.0 ps, hold +1.3 ps
+     - pass, setup +61.2 ps, hold +7.5 ps (partitions by their views)
    * - ``clocks``
-     - pass, skew 42.4 ps, port skew 22.1 ps, clock slew 49.8 ps
-   * - ``routing``
-     - pass, no router violation
-   * - ``drc``
-     - fail, 59,867 markers of V6.S.1-2-3 in the via stacks of the core
-       grid from M2 to M7
+     - pass, skew 44.7 ps, port skew 20.1 ps, clock slew 47.2 ps at TT
    * - ``ir``
-     - fail, VDD 3.17% at ``u_part4`` and VSS 2.51% at ``u_part1``,
-       against 2.0%
-   * - ``structure``
-     - fail, 16 unread ``reg_wdata`` bits not allowed, and an allowance for
-       ``u_part*/part_id`` that matches nothing
-   * - ``crossings``
-     - fail, 1,641 crossings without an entry (both raw resets and the
-       register port)
-   * - ``record``
-     - error, no recorded run of the top yet
+     - pass, VDD 1.40% at ``u_part6`` and VSS 1.51% at ``u_part5``, against
+       2.0%
+   * - ``drc``
+     - pass, no marker beyond the rules that stock blocks break (609 of the
+       die's 3,045 windows)
+   * - ``routing``, ``lvs``, ``grid``, ``levels``
+     - pass
+   * - ``mutants``
+     - pass, 27 of 30 and 18 of 20 caught
+   * - ``coverage``
+     - pass, lines 100%, branches 99.8%
 
 Open points
 ~~~~~~~~~~~
 
-* The core grid's connection from M2 to M7 needs a cut pitch at V6, like
-  the partition grid's 0.078 um, to clear V6.S.1-2-3.
-* The static drop is worst under the partitions, whose supply pins the M7
-  straps reach every 10.8 um. The top's grid over them needs more metal or
-  more feed points to come under 2.0%.
-* The clock reaches the partition pins 418 to 450 ps after the ``clk`` port
-  at the slow corner, against a budget of 320 ps, and the top's registers
-  up to 695 ps, against the limit of 600 ps for every sink. About 100 ps go
-  on the way from the south-west corner over ``u_part4`` to the first
-  buffer in the spine, which a ``clk`` pin at the west end of the spine
-  would save.
+* The top reaches the partition clock pins at 377.7 to 381.1 ps, against
+  the plan's 320 ps. The engine's own limits hold only because the
+  partitions' trees take 119 to 189 ps instead of 230 ps; flat insertion
+  keeps 14 ps of margin at the slow corner.
+* About 50 ps go on the way from the south-west corner over ``u_part4`` to
+  the first trunk buffer (read at its input on the final layout), because
+  the port's driver is the cluster's BUFx4. A ``clk`` pin at the west end of
+  the spine would save most of it.
 * The partitions should be placed on the M5 track grid by the floorplan
   (an x origin on a multiple of 48 nm), and the shift in the clock tree
   stage then taken out.
-* The repair on the global routes adds about 9,800 buffers on long spine
-  nets and 5,300 hold cells, which is more than the placement stage
-  estimated.

@@ -3,8 +3,8 @@ Implementation notes
 
 These notes give the budgets that tie the two levels together: clock, port
 timing and power. The floorplan, grid and scan of each level are derived in
-the Partition implementation notes (doc/partition.rst) and the Engine top
-floorplan (doc/engine.rst). Figures that come from a run name it; the others
+the Partition implementation notes and the Engine top
+floorplan. Figures that come from a run name it; the others
 are estimates and say so.
 
 Partition floorplan
@@ -54,6 +54,11 @@ there into arms of equal delay to the four partition columns. The top
 balances its own registers, port registers included, against the
 partitions' internal latency taken from their timing views. SRAM clock pins
 hang on the register tree.
+
+As built, the top reaches the partition pins at 378 to 381 ps and a
+partition's own tree takes 119 to 189 ps at the slow corner, so the split
+differs from the budget while the total holds (Engine top floorplan, Clock
+tree; runs top_route_02 and part_route_02).
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay cancels in the port timing at both levels.

@@ -3,7 +3,7 @@ Snohomish-ATTN interface specification
 
 This document gives what is seen at the ports of ``attn_engine`` and
 ``attn_part``: signals, message formats, registers, ordering rules and
-resets. The arithmetic is defined in the specification (doc/spec.rst).
+resets. The arithmetic is defined in the Snohomish-ATTN specification.
 
 Engine ports
 ------------

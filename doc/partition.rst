@@ -339,20 +339,23 @@ Clock tree
 
 The clock budget gives a partition 230 ps from its clock pin to every sink.
 
-* The tree is built from LVT buffers (BUFx4 to BUFx16f, BUFx16f at the root)
-  with clock wires priced on M5, a skew bound of 25 ps and a sink slew of
-  50 ps. The builder estimates 230.7 to 241.6 ps of insertion at the slow
-  corner and 10.9 ps of skew (measured).
+* The tree is built from SLVT buffers (BUFx4 to BUFx16f, BUFx16f at the
+  root) with clock wires priced on M5, a skew bound of 25 ps and a sink slew
+  of 50 ps. With LVT buffers the sinks lay 171 to 244 ps behind the clock pin
+  at the slow corner, which left the engine's flat insertion 70 ps over its
+  600 ps. SLVT brought them to 134 to 200 ps, for about 300 more SLVT cells.
 * The 18 clock pins of the 13 memories are taken off ``clk`` before the tree
   is built, because the builder would give them a macro tree of their own,
-  clocked ahead of the registers. Each memory then gets a copy of the nearest
-  ungated leaf buffer, fed from that leaf's input and placed halfway to the
-  memory.
+  clocked ahead of the registers. Each memory then gets a BUFx16f SLVT fed
+  one level above the nearest ungated leaf buffer and placed halfway from
+  that level's buffer to the memory. A copy of the leaf buffer fed beside the
+  leaf, as in the first layout, reached the memories last of all sinks
+  (244 ps at the slow corner, 75 ps of it in the leaf copy driving the
+  register files' two clock pins).
 * The registers next to the SRAMs are all behind the key and value clock
   gates, which the memories must not share, so the nearest ungated leaf lies
   8 to 89 um away. Joining the pins straight to the nearest leaf net loaded
-  one leaf with eight register-file pins and cost 2,900 hold buffers. With a
-  copy of the leaf buffer the tree stage needs about 1,700.
+  one leaf with eight register-file pins and cost 2,900 hold buffers.
 
 Hold
 ~~~~
@@ -372,10 +375,12 @@ Signals route on M2 to M6 and the clock on M4 to M6, with the capacity of
 every layer cut by 25% for global routing. After global routing the design
 is repaired once more on the routed estimates. Every input port that meets
 logic before a buffer then gets one (BUFx2), because timing repair takes
-some of the port buffers out. The detailed route may use M1 to M6, the
-layers that the partition owns. The kit
-has no antenna rules and no diode cell, so the stage stops on any antenna
-violation instead of repairing it.
+some of the port buffers out. The detailed route runs on M2 to M6 and
+draws no M1. With M1 allowed it drew 8,566 short M1 wires, some of them
+across a cell pin between two V1 cuts, and sign-off's DRC then found V0 of
+the cell narrower than the M1 over it (V0.M1.AUX.3, run part_route_02). The
+kit has no antenna rules and no diode cell, so the stage stops on any
+antenna violation instead of repairing it.
 
 Fill is placed after detailed routing from the plain fillers of the three
 flavors alone, because decap cells carry metal that can break spacing to the
@@ -395,7 +400,7 @@ are read with the routed parasitics of the fill stage.
 Results
 ~~~~~~~
 
-.. list-table:: Timing by stage (measured)
+.. list-table:: Timing by stage (measured, run part_route_02)
    :header-rows: 1
 
    * - Stage
@@ -410,42 +415,43 @@ Results
      - -6.7
    * - ``cts``
      - placement
-     - 34.9
-     - 20.6
+     - 36.5
+     - 24.9
      - 10.1
    * - ``route``
      - global routes
-     - 10.2
-     - 22.6
-     - 12.0
+     - 16.8
+     - 32.7
+     - 10.8
    * - ``fill``
      - extracted
-     - 42.2
-     - 13.3
-     - 8.9
+     - 19.9
+     - 31.5
+     - 9.9
    * - sign-off
      - extracted afresh
-     - 50.5
-     - 10.7
-     - 7.4
+     - 27.4
+     - 31.2
+     - 8.4
 
-TNS is 0 in every row after the clock tree. The partition ends with 28,970
-cells besides taps, fill and macros (5.6% SLVT), of which 2,705 are hold
-cells (1,977 of them HB delay cells), and 372,888 fillers.
+TNS is 0 in every row after the clock tree. The partition ends with 27,992
+placed cells besides taps, fill and macros (7.1% SLVT). In part_route_01,
+with the LVT tree, setup at sign-off was 50.5 ps and hold 7.4 ps: the
+memories, now clocked ahead of the registers, take the setup margin.
 
-.. list-table:: Clock tree at sign-off (measured)
+.. list-table:: Clock tree at sign-off (measured, run part_route_02)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Mean arrival at the registers, SS, TT, FF
-     - 215.0, 156.6 and 125.0 ps
+     - 172.6, 129.0 and 106.6 ps
    * - Skew between registers joined by a path
-     - 36.1 ps
+     - 25.6 ps
    * - Spread of the port registers about the mean
-     - 9.9 ps (limit 30 ps)
+     - 19.2 ps (limit 62.5 ps)
    * - Worst clock slew at typical
-     - 46.9 ps (limit 60 ps)
+     - 35.5 ps (limit 60 ps)
 
 The detailed route ends with five markers of its own checker, each in the gap
 of 10 or 20 nm between two macros that stand back to back (at x = 45.88 um
@@ -454,12 +460,12 @@ accumulator bank pairs). The macros' LEFs block M1 to M4 over their whole
 area, and the site grid keeps the pairs from abutting exactly. The sign-off
 router check does not count them and passes with no violation.
 
-The whole sign-off run passes every check of the layout, timing, logic and
-decks. Its verdict is FAIL only because the run record has no row for the
-partition yet, and the mutant score of the bench stays open on the pending
-list.
+The whole sign-off run of part_route_02 gives SIGNOFF PASS, with 27 checks
+passed and the run recorded in runs/signoff.csv. The partition's static drop
+is 0.57% on VDD and 0.56% on VSS against its 1.0%, worst at the memory clock
+buffer beside the accumulator banks.
 
-A first sign-off run had failed the electrical check on 14 hold delay cells
+In part_route_01 a first sign-off run had failed the electrical check on 14 hold delay cells
 over the 320 ps slew limit at SS and on two inputs whose first loads were
 logic. Slew repair after hold and the port buffers of the routing stage
 cleared both. The partition was synthesized again between the two runs,
@@ -486,9 +492,13 @@ Open points
 
 * The back-to-back macro pairs should abut exactly or stand at least one
   spacing apart, which is a change of the floorplan.
-* The memories are clocked 20 to 36 ps after the register mean (214.8 ps)
-  at the slow corner, through the long wire from the nearest ungated leaf.
-  A leaf of their own under the gated branches' parent would come nearer.
+* The memories are now clocked up to 50 ps ahead of the latest registers
+  (119.1 ps against 189.0 ps at the slow corner), which costs setup on the
+  paths into them. A feed halfway between one level up and the leaf would
+  bring them to the registers' depth without raising the latest sink.
+* The latest sinks are the link and fill registers at the pin edge, far
+  from the tree's root; they set the partition's share of the engine's
+  600 ps.
 * Hold repair spends about 1,000 cells on the 10 ps margin at the routing
-  stage alone. A smaller margin should be tried against the top's flat
-  timing once that exists.
+  stage alone. Flat timing across both levels reads hold at +10.0 ps at FF
+  at worst, so a smaller margin could be tried.

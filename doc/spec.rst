@@ -10,7 +10,7 @@ around a spine of top logic. The process is ASAP7 and the core clock runs at
 800 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 Ports, message formats, registers, ordering rules and resets are given in the
-interface specification (doc/interface.rst). This document gives the
+interface specification. This document gives the
 arithmetic, the units and their pipelines, the throughput, the floorplan and
 the clocks. The reference model in ``model/`` follows this document bit for
 bit.
@@ -332,4 +332,13 @@ Clocks and resets
   stage.
 
 The clock tree, floorplan, power grid and their budgets are derived in the
-implementation notes (doc/implementation.rst).
+Implementation notes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``08cd420``, the last change to ``rtl/``. Both
+levels were laid out from it and signed off whole (runs part_route_02 and
+top_route_02). From there on an RTL change needs a reason from a sign-off
+report, the design review or a failing test, and the variable-length change
+is made as a patch in ``eco/`` that the build applies to a copy.
