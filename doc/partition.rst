@@ -343,7 +343,9 @@ The clock budget gives a partition 230 ps from its clock pin to every sink.
   root) with clock wires priced on M5, a skew bound of 25 ps and a sink slew
   of 50 ps. With LVT buffers the sinks lay 171 to 244 ps behind the clock pin
   at the slow corner, which left the engine's flat insertion 70 ps over its
-  600 ps. SLVT brought them to 134 to 200 ps, for about 300 more SLVT cells.
+  600 ps. SLVT brought them to 134 to 200 ps, and the memories' own buffers
+  below to 119.1 to 189.0 ps. The partition then has 1,974 SLVT cells, 358
+  more than before.
 * The 18 clock pins of the 13 memories are taken off ``clk`` before the tree
   is built, because the builder would give them a macro tree of their own,
   clocked ahead of the registers. Each memory then gets a BUFx16f SLVT fed
