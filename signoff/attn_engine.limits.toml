@@ -71,3 +71,10 @@ load_ff = 10.0
 figure = "pass_cycles_8_lanes"  # cycles of one eight-context pass over 2,048 tokens, scaled to eight lanes
 value = "bench_pass_cycles * bench_lanes / 8"
 max = 16800
+
+# OUTLINE
+# Two rows of four 54% partitions, channels and the spine, fixed at RTL
+# freeze (867.24 x 342.36 um die); the late change keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 296910

@@ -22,3 +22,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0               # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.040]
+
+# OUTLINE
+# The 3:2 partition at 54% starting utilization, fixed at RTL freeze
+# (214.65 x 143.10 um die); the late change keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 30717
