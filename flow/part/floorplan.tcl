@@ -113,12 +113,33 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+# Back to back, the macros' blockages face each other across the gap that the
+# site grid leaves, so the gap is kept at least at the widest spacing that any
+# routing layer of their shapes asks for wide metal.
+set macro_gap 0.0
+foreach master_name $macro_masters {
+  set master [[ord::get_db] findMaster $master_name]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach shape $shapes {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set spacing [um [$layer getSpacing [$master getWidth] [$master getHeight]]]
+    set macro_gap [expr {max($macro_gap, $spacing)}]
+  }
+}
+puts [format "gap between back-to-back macros: at least %.3f um" $macro_gap]
+
 proc pair_positions {x width channel count} {
   set lefts {}
   for {set pair 0} {$pair < $count} {incr pair} {
     set right [snap_up [expr {$x + $width + $channel}] $::site_width]
     lappend lefts $x $right
-    set x [snap_up [expr {$right + $width}] $::site_width]
+    set x [snap_up [expr {$right + $width + $::macro_gap}] $::site_width]
   }
   list $lefts [expr {$right + $width}]
 }
