@@ -59,14 +59,16 @@ set_output_delay {*}$register_edge -min 0 [get_ports {scan_out[67]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 
-# rst_n is asynchronous to clk until its two-flop synchronizer, and it also
-# closes the ports directly, so every path from it gets a bound of one clk
-# period.
+# rst_n reaches nothing but its two-flop synchronizer, which may take it at
+# any time. The bound of one clk period keeps the wire to the synchronizer
+# within one cycle, so that the minimum reset length, counted in clk edges,
+# holds at the synchronizer.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 # The raw reset has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n enters a synchronizer in each domain and gates the acknowledge
-# directly, so it is bounded like rst_n instead of taking the reg_* budget.
+# reg_rst_n reaches nothing but its two synchronizers, one in each domain.
+# It is bounded like rst_n by the shorter clk period, because one of them is
+# clocked by clk, instead of taking the register port's budget.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports reg_rst_n]
 # Likewise it has no hold relation to either clock.
 set_false_path -hold -from [get_ports reg_rst_n]
