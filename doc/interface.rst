@@ -129,8 +129,12 @@ A query is five beats: a header and four data beats.
    * - [15:8]
      - tag, returned with the result
    * - [31:16]
-     - length, reserved: must be zero in this release, forwarded to the
-       partitions in the header command and otherwise ignored
+     - length. In the first release it is reserved: it must be zero, it is
+       forwarded to the partitions in the header command and otherwise
+       ignored. In the engine with the variable-length change it is the
+       context length (unsigned): the query attends to tokens 0 to
+       ``length - 1``, and zero or any value of 2,048 or more keeps the
+       whole set
    * - [255:32]
      - reserved, ignored
 
@@ -185,7 +189,10 @@ the next.
    * - [17]
      - status: a query element saturated to 448
    * - [18]
-     - status: the reserved length field was not zero
+     - status: the length field was not zero. The top is the same in both
+       engines, so the bit is set whenever the field is not zero, also where
+       a length of 2,048 or more masks nothing. In the engine with the
+       variable-length change it reads "a length was given"
    * - [19]
      - status: ``L`` was zero and every element is +0
    * - [255:20]
@@ -225,7 +232,9 @@ latency.
 A fill always wins its SRAM. A pass that reads a token while the token is
 rewritten uses, for the key and for the value separately, either the old or
 the new contents: the order is free. Results match the reference model only
-when no token is rewritten with other data during a pass. Fill never changes
+when no token is rewritten with other data during a pass. With the
+variable-length change this holds for each slot only of the tokens that it
+does not mask (see Variable-length contexts). Fill never changes
 the timing of results except through these stalls.
 
 Registers
@@ -335,6 +344,36 @@ A register access met by a reset:
 * ``reg_rst_n``: the access is abandoned and no acknowledge follows. Whether
   its write took effect is free. The host starts again after the reset.
 
+Variable-length contexts
+------------------------
+
+This section holds for the engine with the variable-length change. The
+masking of tokens beyond a query's length, and the arithmetic of a masked
+pair, are defined in the section Variable-length contexts of the
+Snohomish-ATTN specification. The top is unchanged, so every port of
+``attn_engine`` keeps its timing and format, and ID still reads 0x41540401.
+The host cannot tell the two engines apart through the registers.
+
+* A query's length applies to the pass that its slot joins. A query that
+  replaces a loaded one also replaces its length, so the latest query before
+  the start counts, as it does for the tag.
+* A slot may take a different length in each pass. The top sends the header
+  of the next query only once every partition has sent the slot's ``(m, l)``
+  word, which follows its last pair. The slot's drain may still be running
+  then, but it depends on ``m`` alone, so a new length never changes a
+  result of an earlier pass.
+* A token masked for a slot never reaches that slot's result. It may be
+  rewritten with other data during the pass, or never written since
+  power-up, and the slot's result is unchanged. Masked pairs still read
+  their rows, so fill stalls and result timing are as in the first release.
+* ``rst_n`` during a pass abandons the pass and frees every slot, as in the
+  first release (see Resets), and it returns every partition's limits to 256
+  (no mask). The reset value never reaches a pass, because a slot needs a
+  new query, with its own length, before it joins one. ``reg_rst_n`` alone
+  does not touch the lengths.
+* A partition that masks every pair of a slot sends the ``(m, l)`` word
+  0x00000000FF800000 for it, and 33 drain words of zero.
+
 Partition ports
 ---------------
 
@@ -359,7 +398,10 @@ registered at the pin and every output comes from a register.
    * - ``part_id``
      - in
      - 3
-     - partition index, tied off in the top; read by nothing in this release
+     - partition index ``p``, tied off to ``p`` for ``u_part<p>`` in the
+       top. Read by nothing in the first release. With the variable-length
+       change it is read at each header command, so it must hold its value
+       from reset on
    * - ``cmd_valid``, ``cmd_op``, ``cmd_slot``, ``cmd_row``, ``cmd_data``
      - in
      - 1, 2, 3, 3, 64
@@ -395,7 +437,9 @@ registered at the pin and every output comes from a register.
    * - 1
      - header
      - slot ``cmd_slot`` joins the next pass; ``cmd_data[15:0]`` is the
-       query's length field and ``cmd_data[63:16]`` is zero
+       query's length field and ``cmd_data[63:16]`` is zero. With the
+       variable-length change the partition stores the slot's limit, formed
+       from ``cmd_data[15:0]`` and ``part_id``
    * - 2
      - start
      - the next pass starts once the previous one has drained

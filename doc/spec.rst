@@ -142,8 +142,10 @@ Each slot keeps ``m`` (FP32, minus infinity at the start of a pass) and ``l``
 * ``l' = add(mul(l, alpha), p)``
 
 ``mul`` and ``add`` are FP32 operations rounded RNE, with the zero rules
-above. The new maximum must be known before the next pair of the same slot
-compares, which makes the compare and select a loop. The scheduler issues the
+above. In the engine with the variable-length change a masked pair takes the
+values given in Variable-length contexts instead. The new maximum must be
+known before the next pair of the same slot compares, which makes the compare
+and select a loop. The scheduler issues the
 pairs of one slot at least 16 cycles apart (see Slot scheduler), so the loop
 may take up to 16 cycles.
 
@@ -155,7 +157,8 @@ a pair with ``p``, ``alpha`` and the token's value elements ``v[j]`` (E4M3,
 NaN read as zero):
 
 * on the first token of the pass (row 0): ``A[j] = mulv(p, v[j])``, written
-  without reading the bank,
+  without reading the bank (+0 where the variable-length change masks the
+  pair),
 * on every other token: ``A[j] = add(mul(A[j], alpha), mulv(p, v[j]))``.
 
 ``mulv`` is the FP32 product rounded RNE. Because ``p`` has 17 significant
@@ -182,9 +185,129 @@ token is scored. If ``L`` is zero every element is +0 and status bit [19] of the
 header is set.
 
 A partial with ``m`` minus infinity and ``l`` zero has ``g = 0`` and adds
-zero. It first occurs with the variable-length change, but the top's maximum,
-sum and divide handle it from the first release, and the block-merge unit
-test (``tests/``) drives it.
+zero. It first occurs with the variable-length change (see Drain of a masked
+partition), but the top's maximum, sum and divide handle it from the first
+release, and the block-merge unit test (``tests/``) drives it.
+
+Variable-length contexts
+------------------------
+
+In the engine with the variable-length change each slot has a context length
+``length``, taken from the length field of its query header (see the
+interface specification). The slot attends to tokens 0 to ``length - 1`` and
+ignores the rest. A length of zero keeps the first release's meaning, the
+whole set, and so does any length of 2,048 or more. Traffic whose length
+fields are all zero gives exactly the first release's results. Note that
+``length`` has nothing to do with ``L``, the summed ``l`` at the top.
+
+The top is the same in both engines. It already forwards the field to every
+partition in the header command, and its merge, normalization and status bits
+are unchanged. The change is made as a partition ECO. In the partition the
+command decode keeps a limit for each slot, the scheduler issues a mask bit
+with each pair, the softmax and the value accumulate force the values below,
+and the drain handles a partition that scored nothing.
+
+The reference model computes both engines. By default it is the first
+release, in which a nonzero length field only sets status bit [18], and its
+variable-length switch gives the engine with the change.
+
+Limits
+~~~~~~
+
+Partition ``p`` reads its index on ``part_id``, which the top ties off to
+``p`` for ``u_part<p>``. Its local row ``t`` holds the global token
+``256 * p + t``. At each header command the partition stores, for that slot,
+the number of its rows below the length:
+
+* ``limit = 256`` for ``length = 0``,
+* ``limit = min(256, max(0, length - 256 * p))`` otherwise.
+
+The pair of row ``t`` and a slot is masked when ``t >= limit``. With
+``length = 300``, for example, ``u_part0`` keeps all 256 rows, ``u_part1``
+keeps rows 0 to 43 and ``u_part2`` to ``u_part7`` keep none.
+
+A pass uses the limit stored by the slot's latest header command before the
+start command. The mask of a pair is fixed when the pair is issued and goes
+with it down the pipeline, so a header that arrives later cannot change a
+pair already issued. ``rst_n`` sets every limit to 256. A slot joins a pass
+only through a header command, so the reset value never reaches a pass.
+
+Masked pairs
+~~~~~~~~~~~~
+
+A masked pair is issued and applied like any other, never skipped, but its
+score, ``alpha``, ``p`` and ``p * v`` term are selected constants. Nothing
+of its key or value reaches the arithmetic, so a masked token may hold any
+bit pattern, NaN included, or a row never written since power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Unmasked pair
+     - Masked pair
+   * - score
+     - ``s``, as in Dot product
+     - minus infinity (0xFF800000)
+   * - running maximum
+     - ``m' = max(m, s)``
+     - ``m' = m``
+   * - ``alpha``
+     - ``E(m' - m)``
+     - 1.0 (0x3F800000)
+   * - ``p``
+     - ``E(m' - s)``
+     - +0
+   * - running sum
+     - ``l' = add(mul(l, alpha), p)``
+     - ``l' = add(mul(l, 1.0), +0) = l``
+   * - ``p * v`` term
+     - ``mulv(p, v[j])``
+     - +0, whatever the bit pattern and sign of ``v[j]``
+   * - accumulator at row 0
+     - ``A[j]`` = the ``p * v`` term
+     - ``A[j] = +0``, written without reading the bank
+   * - accumulator at other rows
+     - ``A[j] = add(mul(A[j], alpha), term)``
+     - ``A[j] = add(mul(A[j], 1.0), +0) = A[j]``
+
+Because multiplying by 1.0 is exact and no operand is ever -0 or subnormal,
+a masked pair leaves ``m``, ``l`` and ``A`` bit for bit as they were. The
+exception is row 0, where the first-token write stores +0 in all 64
+accumulators.
+
+The masked rows of a partition are always its last rows, so the first pair
+that it scores for a slot, if any, is row 0. A partition with a limit ``n``
+between 1 and 255 ends the pass in the state that the first release reaches
+after rows 0 to ``n - 1``. A partition with a limit of 0 masks every pair of
+the slot. Its ``m`` stays minus infinity and its ``l`` stays +0, and the
+write at row 0 leaves +0 in every accumulator, so stale bank contents never
+enter. While ``m`` is minus infinity the value of ``alpha`` cannot show,
+because ``l`` and ``A`` are zero.
+
+Drain of a masked partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain depends on ``m`` alone, not on the limit. A partition whose ``m``
+is still minus infinity at the drain takes ``g = +0`` by rule 1 of the power
+of two. It sends the ``(m, l)`` word 0x00000000FF800000 and 33 drain words of
+zero, including the upper half of word 0. The first release's drain could
+assume a finite ``m``, so the partition must now hold to rule 1 there.
+
+At the top nothing changes. ``u_part0`` always scores token 0, so ``M`` is
+finite, the partition that holds it drains with ``g = 1`` and ``l >= 1``, and
+``L`` is at least 1. Status bit [19] therefore stays clear in the engine with
+the change too. A slot with ``length = 1`` returns the values of token 0,
+which BF16 holds without rounding, with NaN elements as +0.
+
+Throughput and schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A masked pair keeps its place in the schedule. It reads its key and value
+rows, takes ``64 / LANES`` cycles on each unit and waits for a fill write as
+an unmasked pair does. The schedule, the pass time and the throughput of
+Throughput are unchanged and do not depend on the lengths, so a short
+context takes as long as the whole set.
 
 Partition units
 ---------------

@@ -334,18 +334,32 @@ def power_of_two(a, b):
 
 # SOFTMAX AND MERGE
 
-def softmax_step(m, l, s):
-    """One pair of a slot; returns (m', l', alpha, p)."""
+def softmax_step(m, l, s, masked=None):
+    """One pair of a slot; returns (m', l', alpha, p).
+
+    A masked pair takes the score minus infinity, alpha 1.0 and p +0 by
+    selection, whatever its own score was.
+    """
+    if masked is not None:
+        s = np.where(masked, FP32_NEG_INF, s)
     m_new = fp32_max(m, s)
     alpha = power_of_two(m_new, m)
     p = power_of_two(m_new, s)
+    if masked is not None:
+        alpha = np.where(masked, FP32_ONE, alpha)
+        p = np.where(masked, 0, p)
     l_new = fp32_add(fp32_mul(l, alpha, "mul_l"), p, "add_l")
     return m_new, l_new, alpha, p
 
 
-def merge_step(accumulators, alpha, p, values, first):
-    """Value merge of one pair; `values` are FP32 bits of the value elements."""
+def merge_step(accumulators, alpha, p, values, first, masked=None):
+    """Value merge of one pair; `values` are FP32 bits of the value elements.
+
+    The p * v term of a masked pair is +0 by selection.
+    """
     weighted = fp32_mul(_int(p)[..., None], values, "mulv")
+    if masked is not None:
+        weighted = np.where(_int(masked)[..., None] != 0, 0, weighted)
     if first:
         return weighted
     scaled = fp32_mul(accumulators, _int(alpha)[..., None], "mul_a")
@@ -365,11 +379,26 @@ class PartitionState:
     accumulators: np.ndarray
 
 
-def partition_pass(keys, values, query_codes):
+def row_limits(lengths, part_ids):
+    """Rows below the context length, [partition, slot].
+
+    Local row t of partition part_id is token 256 * part_id + t. A length of
+    zero keeps the whole set.
+    """
+    lengths = _int(lengths)
+    part_ids = _int(part_ids)
+    below = np.clip(lengths[None, :] - ROWS * part_ids[:, None], 0, ROWS)
+    return np.where(lengths[None, :] == 0, ROWS, below)
+
+
+def partition_pass(keys, values, query_codes, lengths=None, part_ids=None):
     """Run one pass over the rows of one or more partitions.
 
     keys, values: E4M3 codes [partitions, 256, 64] (or [256, 64] for one).
     query_codes: E4M3 codes [slots, 64] in slot order.
+    lengths: context length of each slot, for the engine with the
+    variable-length change; None gives the first release, which scores
+    every row. part_ids: index of each partition (0 up by default).
     """
     keys = _int(keys)
     values = _int(values)
@@ -378,6 +407,14 @@ def partition_pass(keys, values, query_codes):
         keys = keys[None]
         values = values[None]
     query = e4m3_decode(_int(query_codes))
+
+    limits = None
+    if lengths is not None:
+        if part_ids is None:
+            if single:
+                raise ValueError("a single partition needs its part_id")
+            part_ids = np.arange(keys.shape[0])
+        limits = row_limits(lengths, np.atleast_1d(part_ids))
 
     totals = np.matmul(e4m3_decode(keys), query.T)
     scores = score_from_integer(totals)
@@ -388,8 +425,9 @@ def partition_pass(keys, values, query_codes):
     l = np.zeros(shape, dtype=np.int64)
     accumulators = np.zeros(shape + (ELEMENTS,), dtype=np.int64)
     for row in range(keys.shape[1]):
-        m, l, alpha, p = softmax_step(m, l, scores[:, row, :])
-        accumulators = merge_step(accumulators, alpha, p, value_bits[:, row, None, :], row == 0)
+        masked = None if limits is None else row >= limits
+        m, l, alpha, p = softmax_step(m, l, scores[:, row, :], masked)
+        accumulators = merge_step(accumulators, alpha, p, value_bits[:, row, None, :], row == 0, masked)
 
     if single:
         return PartitionState(m[0], l[0], accumulators[0])
@@ -552,6 +590,7 @@ class PassRecord:
     total: np.ndarray         # L per slot
     y: np.ndarray             # [slot, 64]
     results: list = field(default_factory=list)
+    limits: np.ndarray = None  # [partition, slot], with the variable-length change only
 
     def link_words(self, partition):
         """Link words of one partition in order: (m, l) words, then drains."""
@@ -562,27 +601,31 @@ class PassRecord:
         return words
 
 
-def run_pass(keys, values, scale, queries):
+def run_pass(keys, values, scale, queries, variable_length=False):
     """One pass: queries in arrival order, the last one carrying the last flag."""
     loaded = {}
     for query in queries:
         codes, status = convert_query(np.array(query.elements), scale)
         if query.length:
             status |= STATUS_LENGTH
-        loaded[query.slot] = (query.tag, status, codes)
+        loaded[query.slot] = (query.tag, status, codes, query.length & 0xFFFF)
     slots = sorted(loaded)
     query_codes = np.array([loaded[s][2] for s in slots])
+    lengths = [loaded[s][3] for s in slots] if variable_length else None
 
     shape = (PARTITIONS, ROWS, ELEMENTS)
-    state = partition_pass(_int(keys).reshape(shape), _int(values).reshape(shape), query_codes)
+    state = partition_pass(_int(keys).reshape(shape), _int(values).reshape(shape), query_codes,
+                           lengths, np.arange(PARTITIONS))
     maximum = global_maximum(state.m)
     g, lg, ag = drain(state, maximum)
     total = tree_sum(lg)
     y = tree_sum(ag)
 
     record = PassRecord(slots, query_codes, state, maximum, g, lg, ag, total, y)
+    if variable_length:
+        record.limits = row_limits(lengths, np.arange(PARTITIONS))
     for index, slot in enumerate(slots):
-        tag, status, _ = loaded[slot]
+        tag, status, _, _ = loaded[slot]
         elements, zero_sum = normalize(y[index], total[index])
         if zero_sum:
             status |= STATUS_ZERO_SUM
@@ -590,13 +633,15 @@ def run_pass(keys, values, scale, queries):
     return record
 
 
-def run_engine(kv, scale, passes):
+def run_engine(kv, scale, passes, variable_length=False):
     """Results of a run.
 
     kv: the 8,192 fill beats of tokens 0..2047 (or a (keys, values) pair of
     code arrays). passes: lists of Query objects or of five-beat lists, in
-    arrival order. Returns one PassRecord a pass; record.results is in slot
-    order.
+    arrival order. variable_length selects the engine with the change, in
+    which each query's length field limits its tokens; by default the first
+    release, which only flags a nonzero field. Returns one PassRecord a
+    pass; record.results is in slot order.
     """
     keys, values = kv if isinstance(kv, tuple) else kv_tokens(kv)
     if len(keys) != TOKENS:
@@ -607,5 +652,5 @@ def run_engine(kv, scale, passes):
         flags = [q.last for q in queries]
         if not queries or not flags[-1] or any(flags[:-1]):
             raise ValueError("exactly the last query of a pass carries the last flag")
-        records.append(run_pass(keys, values, scale, queries))
+        records.append(run_pass(keys, values, scale, queries, variable_length))
     return records

@@ -210,14 +210,22 @@ def slow_power(difference):
     return y * Fraction(2) ** (-i - 17)
 
 
-def slow_engine(keys, values, scale, elements):
-    """One slot over 2048 tokens, written from the arithmetic description."""
+def slow_engine(keys, values, scale, elements, length=0):
+    """One slot over 2048 tokens, written from the arithmetic description.
+
+    A nonzero length holds the state at every token from it on, apart from
+    the write of zero at row 0, as a masked pair does.
+    """
     query = [e4m3_value(slow_convert(h, scale)) for h in elements]
     partials = []
     for partition in range(8):
         m, l, acc = None, Fraction(0), [Fraction(0)] * 64
         for row in range(256):
             t = 256 * partition + row
+            if length and t >= length:
+                if row == 0:
+                    acc = [Fraction(0)] * 64
+                continue
             s = fp32(sum(q * e4m3_value(k) for q, k in zip(query, keys[t])))
             m_new = s if m is None or s > m else m
             alpha = Fraction(0) if m is None else slow_power(m_new - m)
@@ -227,13 +235,13 @@ def slow_engine(keys, values, scale, elements):
             acc = pv if row == 0 else [fp32(fp32(a * alpha) + w) for a, w in zip(acc, pv)]
             m = m_new
         partials.append((m, l, acc))
-    top = max(m for m, _, _ in partials)
+    top = max(m for m, _, _ in partials if m is not None)
 
     def tree(x):
         return fp32(fp32(fp32(x[0] + x[1]) + fp32(x[2] + x[3]))
                     + fp32(fp32(x[4] + x[5]) + fp32(x[6] + x[7])))
 
-    gains = [slow_power(top - m) for m, _, _ in partials]
+    gains = [Fraction(0) if m is None else slow_power(top - m) for m, _, _ in partials]
     total = tree([fp32(l * g) for (_, l, _), g in zip(partials, gains)])
     sums = [tree([fp32(acc[j] * g) for (_, _, acc), g in zip(partials, gains)]) for j in range(64)]
     return partials, gains, [round_fraction(y / total, 8) for y in sums]
@@ -264,14 +272,19 @@ def fp32_of(value):
     return float_bits(value, 23, 127)
 
 
-def test_end_to_end_against_fractions():
-    rng = np.random.default_rng(7)
+def fraction_case(seed):
+    rng = np.random.default_rng(seed)
     keys = rng.integers(0, 256, (am.TOKENS, am.ELEMENTS))
     keys = np.where((keys & 0x78) > 0x48, keys & 0xBF, keys)
     values = np.zeros((am.TOKENS, am.ELEMENTS), dtype=np.int64)
     values[:, :4] = rng.integers(0, 256, (am.TOKENS, 4))
     values[:, 4] = 0x7F
     elements = [int(x) for x in rng.integers(0x3F00, 0x4080, am.ELEMENTS) | (rng.integers(0, 2, am.ELEMENTS) << 15)]
+    return keys, values, elements
+
+
+def test_end_to_end_against_fractions():
+    keys, values, elements = fraction_case(7)
     scale = 0x3E39
 
     query = am.Query(2, elements, tag=0x33, last=True)
@@ -316,3 +329,173 @@ def test_replacement_and_status():
     words = record.link_words(0)
     assert len(words) == 2 + 2 * 33
     assert words[0] == am.ml_word(record.state.m[0, 0], record.state.l[0, 0])
+
+
+# VARIABLE LENGTH
+
+GARBAGE_CODES = [0x7F, 0xFF, 0x80, 0x00, 0x7E, 0xFE, 0x01, 0x87]
+
+
+def garbage(rng, shape):
+    """Every special E4M3 pattern and random codes."""
+    codes = rng.integers(0, 256, shape)
+    special = rng.random(shape) < 0.5
+    return np.where(special, rng.choice(GARBAGE_CODES, shape), codes)
+
+
+def random_queries(rng, lengths):
+    queries = []
+    for slot, length in enumerate(lengths):
+        elements = rng.integers(0x3F00, 0x4080, am.ELEMENTS) | (rng.integers(0, 2, am.ELEMENTS) << 15)
+        queries.append(am.Query(slot, [int(x) for x in elements], tag=slot, last=slot == len(lengths) - 1,
+                                length=length))
+    return queries
+
+
+def same_record(first, second):
+    arrays = ("m", "l", "accumulators")
+    return (all(np.array_equal(getattr(first.state, a), getattr(second.state, a)) for a in arrays)
+            and all(np.array_equal(getattr(first, a), getattr(second, a))
+                    for a in ("maximum", "g", "lg", "ag", "total", "y"))
+            and first.results == second.results)
+
+
+@pytest.mark.parametrize("length, part_id, limit", [
+    (0, 0, 256), (0, 7, 256), (1, 0, 1), (1, 1, 0), (255, 0, 255), (256, 0, 256), (256, 1, 0),
+    (257, 1, 1), (300, 1, 44), (300, 2, 0), (1792, 7, 0), (1793, 7, 1), (2047, 7, 255),
+    (2048, 7, 256), (2049, 7, 256), (65535, 7, 256),
+])
+def test_row_limits(length, part_id, limit):
+    assert int(am.row_limits([length], [part_id])[0, 0]) == limit
+
+
+def test_length_zero_gives_first_release():
+    keys, values, _ = fraction_case(11)
+    rng = np.random.default_rng(12)
+    queries = random_queries(rng, [0, 0, 2048, 2049, 65535, 0x8001, 0, 0])
+    first = am.run_engine((keys, values), 0x3E39, [queries])[0]
+    changed = am.run_engine((keys, values), 0x3E39, [queries], variable_length=True)[0]
+    assert same_record(first, changed)
+    assert (changed.limits == am.ROWS).all()
+    assert [r.status for r in changed.results] == [0, 0] + [am.STATUS_LENGTH] * 4 + [0, 0]
+
+
+def test_first_release_ignores_length():
+    keys, values, _ = fraction_case(13)
+    lengths = [1, 255, 300, 1024, 2047, 0, 7, 1100]
+    with_lengths = random_queries(np.random.default_rng(14), lengths)
+    without = random_queries(np.random.default_rng(14), [0] * 8)
+    first = am.run_engine((keys, values), 0x3E39, [with_lengths])[0]
+    plain = am.run_engine((keys, values), 0x3E39, [without])[0]
+    assert [r.elements for r in first.results] == [r.elements for r in plain.results]
+    assert [r.status for r in first.results] == [0 if n == 0 else am.STATUS_LENGTH for n in lengths]
+    changed = am.run_engine((keys, values), 0x3E39, [with_lengths], variable_length=True)[0]
+    moved = [a.elements != b.elements for a, b in zip(changed.results, plain.results)]
+    assert moved == [n != 0 for n in lengths]
+
+
+def test_masked_pair_holds_state():
+    rng = np.random.default_rng(15)
+    m = am.score_from_integer(rng.integers(-(1 << 30), 1 << 30, 8))
+    l = am.fp32_round(np.zeros(8, dtype=np.int64), rng.integers(1 << 23, 1 << 24, 8), -20)
+    garbage_scores = am.score_from_integer(rng.integers(-(1 << 40), 1 << 40, 8))
+    masked = np.ones(8, dtype=bool)
+    m_new, l_new, alpha, p = am.softmax_step(m, l, garbage_scores, masked)
+    assert np.array_equal(m_new, m) and np.array_equal(l_new, l)
+    assert (alpha == am.FP32_ONE).all() and (p == 0).all()
+
+    # no maximum yet: m stays minus infinity and l +0
+    start = np.full(8, am.FP32_NEG_INF)
+    m_new, l_new, alpha, p = am.softmax_step(start, np.zeros(8), garbage_scores, masked)
+    assert (m_new == am.FP32_NEG_INF).all() and (l_new == 0).all() and (p == 0).all()
+
+    accumulators = am.fp32_round(rng.integers(0, 2, (8, 64)), rng.integers(1 << 23, 1 << 24, (8, 64)), -30)
+    accumulators[:, :4] = 0
+    value_bits = am.e4m3_to_fp32(garbage(rng, (8, 64)))
+    held = am.merge_step(accumulators, alpha, p, value_bits, False, masked)
+    assert np.array_equal(held, accumulators)
+    assert (am.merge_step(accumulators, alpha, p, value_bits, True, masked) == 0).all()
+
+    # a selected +0 term, even where p is not zero
+    term = am.merge_step(accumulators, alpha, np.full(8, am.FP32_ONE), value_bits, True, masked)
+    assert (term == 0).all()
+
+
+def test_fully_masked_partition():
+    rng = np.random.default_rng(16)
+    keys = garbage(rng, (am.ROWS, am.ELEMENTS))
+    values = garbage(rng, (am.ROWS, am.ELEMENTS))
+    keys[0] = 0x7E
+    values[0] = 0x7F
+    codes = rng.integers(0x30, 0x40, (3, am.ELEMENTS))
+    state = am.partition_pass(keys, values, codes, lengths=[300, 1, 512], part_ids=2)
+    assert (state.m == am.FP32_NEG_INF).all()
+    assert (state.l == 0).all() and (state.accumulators == 0).all()
+
+    maximum = np.full(3, 0x41200000)
+    g, lg, ag = am.drain(am.PartitionState(state.m[None], state.l[None], state.accumulators[None]), maximum)
+    assert (g == 0).all() and (lg == 0).all() and (ag == 0).all()
+    assert am.ml_word(state.m[0], state.l[0]) == 0x00000000FF800000
+    assert am.drain_words(lg[0, 0], ag[0, 0]) == [0] * 33
+
+    # the same partition with its own index scores every row
+    whole = am.partition_pass(keys, values, codes, lengths=[300, 1, 512], part_ids=0)
+    assert (whole.m != am.FP32_NEG_INF).all()
+
+
+def test_masked_contents_never_show():
+    keys, values, _ = fraction_case(17)
+    rng = np.random.default_rng(18)
+    for length in (1, 255, 256, 300, 1152, 2047):
+        queries = random_queries(rng, [length])
+        dirty_keys, dirty_values = keys.copy(), values.copy()
+        dirty_keys[length:] = garbage(rng, dirty_keys[length:].shape)
+        dirty_values[length:] = garbage(rng, dirty_values[length:].shape)
+        clean = am.run_engine((keys, values), 0x3E39, [queries], variable_length=True)[0]
+        dirty = am.run_engine((dirty_keys, dirty_values), 0x3E39, [queries], variable_length=True)[0]
+        assert same_record(clean, dirty), length
+
+
+def test_length_one_returns_token_zero():
+    keys, values, _ = fraction_case(19)
+    values[0] = [0x7F, 0xFF, 0x80, 0x7E, 0xFE, 0x01, 0x81, 0x38] * 8
+    queries = random_queries(np.random.default_rng(20), [1])
+    record = am.run_engine((keys, values), 0x3E39, [queries], variable_length=True)[0]
+    expected = [0x0000, 0x0000, 0x0000, 0x43E0, 0xC3E0, 0x3B00, 0xBB00, 0x3F80] * 8
+    assert record.results[0].elements == expected
+    assert record.results[0].status == am.STATUS_LENGTH
+    assert int(record.total[0]) == am.FP32_ONE
+
+
+def test_latest_query_sets_length():
+    keys, values, _ = fraction_case(21)
+    rng = np.random.default_rng(22)
+    short, whole = random_queries(rng, [5]), random_queries(rng, [0])
+    replaced = [am.Query(0, short[0].elements, tag=1, length=5), am.Query(0, whole[0].elements, tag=2, last=True)]
+    record = am.run_engine((keys, values), 0x3E39, [replaced], variable_length=True)[0]
+    alone = am.run_engine((keys, values), 0x3E39, [whole], variable_length=True)[0]
+    assert record.results[0].elements == alone.results[0].elements
+    assert record.results[0].status == 0
+
+
+@pytest.mark.parametrize("length", [300, 1537])
+def test_masked_against_fractions(length):
+    keys, values, elements = fraction_case(23)
+    rng = np.random.default_rng(24)
+    keys[length:] = garbage(rng, keys[length:].shape)
+    values[length:] = garbage(rng, values[length:].shape)
+    scale = 0x3E39
+    query = am.Query(4, elements, tag=0x44, last=True, length=length)
+    record = am.run_engine((keys, values), scale, [[query]], variable_length=True)[0]
+
+    partials, gains, quotients = slow_engine(keys.tolist(), values.tolist(), scale, elements, length)
+    for partition, (m, l, acc) in enumerate(partials):
+        if m is None:
+            assert int(record.state.m[partition, 0]) == am.FP32_NEG_INF
+        else:
+            assert int(record.state.m[partition, 0]) == fp32_of(m)
+        assert int(record.state.l[partition, 0]) == fp32_of(l)
+        assert [int(a) for a in record.state.accumulators[partition, 0]] == [fp32_of(a) for a in acc]
+        assert int(record.g[partition, 0]) == fp32_of(gains[partition])
+    assert record.results[0].elements == [bf16_of(x) for x in quotients]
+    assert sum(m is None for m, _, _ in partials) == 8 - (length + 255) // 256

@@ -27,13 +27,25 @@ CASES = [
     ("sweep_p4", "sweep", 4, 1),
 ]
 
+# Cases of the engine with the variable-length change. Partitions 0 and 7 meet
+# the boundary lengths, partition 5 is whole, cut or masked by slot in each
+# pass, partition 4 is cut in its middle with garbage behind the cut, and
+# partition 6 is masked in every slot.
+LENGTH_CASES = [
+    ("length_bounds_p0", "length_bounds", 0, 2),
+    ("length_bounds_p7", "length_bounds", 7, 2),
+    ("length_workload_p5", "length_workload", 5, 3),
+    ("length_masked_p4", "length_masked", 4, 2),
+    ("length_masked_p6", "length_masked", 6, 2),
+]
+
 
 def command(op, number, slot=0, row=0, data=0):
     return (op << 76) | (slot << 72) | (row << 68) | (number << 64) | data
 
 
-def partition_case(kv, scale, passes, partition):
-    records = am.run_engine(kv, scale, passes)
+def partition_case(kv, scale, passes, partition, variable_length=False):
+    records = am.run_engine(kv, scale, passes, variable_length)
     commands = []
     link = []
     for number, (queries, record) in enumerate(zip(passes, records)):
@@ -57,9 +69,10 @@ def main():
     parser.add_argument("--out", default=cf.CASES)
     args = parser.parse_args()
 
-    for name, engine_case, partition, count in CASES:
+    runs = [case + (False,) for case in CASES] + [case + (True,) for case in LENGTH_CASES]
+    for name, engine_case, partition, count, variable_length in runs:
         kv, kv_set, scale, passes = cf.read_case(engine_case)
-        commands, link, slots = partition_case(kv, scale, passes[:count], partition)
+        commands, link, slots = partition_case(kv, scale, passes[:count], partition, variable_length)
         info = [len(commands), len(link), count, partition, kv_set] + slots
         prefix = os.path.join(args.out, "unit_part_" + name)
         cf.write_words(prefix + "_info.hex", info, 8, SCRIPT)
