@@ -16,35 +16,6 @@ set_top_wires
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# PARTITION PINS ON THE TRACKS
-# The floorplan places the partitions on the site grid, which leaves their M5
-# pins between the top's M5 tracks, where the router finds no access. Each
-# partition moves along x to the nearest position that puts its pins on the
-# tracks. The shift stays far inside the row halo, and the V6 arrays stay on
-# the partition's horizontal M6 straps.
-set pin_layer [[ord::get_db_tech] findLayer M5]
-set grid [$block findTrackGrid $pin_layer]
-lassign [$grid getGridPatternX 0] track_origin track_count track_step
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $part_master} continue
-    set pin_x ""
-    foreach iterm [$inst getITerms] {
-        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-        if {[$shape getTechLayer] eq $pin_layer} {
-            set box [$iterm getBBox]
-            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            break
-        }
-    }
-    set shift [expr {$track_origin + round(double($pin_x - $track_origin) / $track_step) * $track_step - $pin_x}]
-    if {$shift == 0} continue
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $shift}] $y
-    $inst setPlacementStatus FIRM
-    puts [format "%s moved by %.3f um onto the M5 tracks" [$inst getName] [expr {double($shift) / $micron}]]
-}
-
 # PARTITION CLOCK TREE
 # The eight partition clock pins get a tree of our own. A trunk runs from
 # the port to the middle of the spine, and from there an arm of equal length

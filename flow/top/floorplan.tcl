@@ -56,7 +56,34 @@ foreach name $partitions {
     } else {
         place_macro -macro_name $name -location [list $x $margin] -orientation MX -exact
     }
-    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The site grid leaves the partitions' M5 pins between the top's M5 tracks,
+# where the router finds no access. Each partition moves along x to the
+# nearest position that puts its pins on the tracks, a shift far inside the
+# channel and the row halo.
+set pin_layer [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+foreach name $partitions {
+    set inst [$block findInst $name]
+    set pin_x ""
+    foreach iterm [$inst getITerms] {
+        set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        if {[$shape getTechLayer] eq $pin_layer} {
+            set box [$iterm getBBox]
+            set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            break
+        }
+    }
+    if {$pin_x eq ""} {
+        error "$name has no pin on [$pin_layer getName]"
+    }
+    set shift [expr {$track_origin + round(double($pin_x - $track_origin) / $track_step) * $track_step - $pin_x}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+    puts [format "%s moved by %.3f um onto the M5 tracks" $name [expr {double($shift) / $micron}]]
 }
 
 # ROWS AND TAPS
