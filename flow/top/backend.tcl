@@ -11,10 +11,18 @@ set clock_pad_limit 12
 set clock_trunk_layers M6-M7
 set clock_max_skew 30
 set clock_max_slew 70
-set clock_ndr clock_double
+# The trunk wires take the narrowest wide width of the kit's width table on
+# M6 and M7 (0.16 um; twice the minimum is not in it), which cut the trunk
+# from the port to the partition pins by 40 ps. The port net alone stays at
+# the minimum width with a wider spacing: the port's driver is weak, and a
+# wide wire's larger capacitance made that stretch 11 ps slower.
+set clock_ndr clock_wide
 set clock_ndr_layers {M6 M7}
-set clock_ndr_width *2
-set clock_ndr_spacing *2
+set clock_ndr_width 0.16
+set clock_ndr_spacing 0.16
+set clock_port_ndr clock_port
+set clock_port_ndr_width 0.032
+set clock_port_ndr_spacing 0.096
 set part_clock_pin clk
 
 # TIMING REPAIR
@@ -70,7 +78,7 @@ proc read_built_constraints {} {
 # WIRES
 # M8 and M9 take the resistance of the extraction rules, which the platform
 # leaves out. Clock nets above the sinks keep to M6 and M7, where they get
-# the double-width rule, because on M4 and M5 the trunk alone took 250 ps.
+# the wide rule, because on M4 and M5 the trunk alone took 250 ps.
 proc set_top_wires {} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3

@@ -189,12 +189,16 @@ foreach clock_name {clk reg_clk} {
 
 # TRUNK RULE
 # Every clock net above the register level, the nets into the partition
-# clock pins included, gets double width and spacing on M6 and M7.
+# clock pins included, gets the wide rule on M6 and M7, and the port net its
+# own.
 create_ndr -name $clock_ndr -width [list [join $clock_ndr_layers :] $clock_ndr_width] \
     -spacing [list [join $clock_ndr_layers :] $clock_ndr_spacing]
+create_ndr -name $clock_port_ndr -width [list [join $clock_ndr_layers :] $clock_port_ndr_width] \
+    -spacing [list [join $clock_ndr_layers :] $clock_port_ndr_spacing]
+assign_ndr -ndr $clock_port_ndr -net [$port_net getName]
 set ruled 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || $net eq $port_net} continue
     set into_partition 0
     set into_register 0
     foreach iterm [$net getITerms] {
