@@ -1,10 +1,14 @@
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# BUFx4 is left out: with it the tree builder drove 100 um branches from
+# BUFx4 stages of 50 to 60 ps, and the latest register came at 254 ps.
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set memory_clock_buffer BUFx16f_ASAP7_75t_SL
-set memory_clock_levels 1
+set memory_clock_levels 0
 set clock_max_skew 25
-set clock_max_slew 50
+# The aim at the slow corner. At the typical corner, where sign-off reads the
+# clock pins against 60 ps, the largest slew came out at 52 ps.
+set clock_max_slew 65
 set memory_clock_pins {clk wclk rclk}
 
 # TIMING REPAIR
