@@ -3,13 +3,10 @@
 # BUFx4 stages of 50 to 60 ps, and the latest register came at 254 ps.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set memory_clock_buffer BUFx16f_ASAP7_75t_SL
-set memory_clock_levels 0
 set clock_max_skew 25
 # The aim at the slow corner. At the typical corner, where sign-off reads the
-# clock pins against 60 ps, the largest slew came out at 52 ps.
+# clock pins against 60 ps, the largest slew came out at 44 ps.
 set clock_max_slew 65
-set memory_clock_pins {clk wclk rclk}
 
 # TIMING REPAIR
 set setup_margin 5

@@ -14,122 +14,15 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-set block [ord::get_db_block]
-
-# MEMORY CLOCK PINS
-# The tree builder would give the memories a macro tree of their own, clocked
-# well ahead of the registers that feed them. Their pins are taken off the
-# clock here and hung on the register tree once it stands.
-set memory_pins {}
-set pin_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $memory_clock_pins && [$iterm getNet] ne "NULL"} {
-      dict lappend memory_pins $inst [list $iterm [$iterm getNet]]
-      $iterm disconnect
-      incr pin_count
-    }
-  }
-}
-puts "memory clock pins off the tree: $pin_count"
-
 # TREE
+# The memories' clock pins are sinks of the register tree like the
+# registers' own. The tree builder balances them with the registers (at the
+# slow corner 175.7 to 192.2 ps against 173.5 to 205.8 ps), where buffers of
+# our own beside the nearest ungated leaf came 70 ps early or 35 ps late,
+# since the registers next to the memories are all behind clock gates.
 set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 run_hook cts
 clock_tree_synthesis {*}$cts_options
-
-# MEMORIES ON THE REGISTER TREE
-# Each memory gets a buffer of its own on the register tree, fed
-# memory_clock_levels buffers above the nearest ungated leaf and placed
-# halfway from that level's buffer to the memory, so that neither wire gets a
-# slow edge. It is the largest clock buffer, because a memory's clock pins
-# load it far more than a leaf's registers do. The registers next to the
-# memories are all behind clock gates, which the memories must not share.
-proc clock_root {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return $net
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set box [$inst getBBox]
-  lappend leaf_buffers [list [$box xMin] [$box yMin] $inst [clock_root $output]]
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set memory_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
-set index 0
-dict for {memory pins} $memory_pins {
-  lassign [lindex $pins 0] first_pin root
-  lassign [pin_center $first_pin] x y
-
-  set best ""
-  foreach leaf $leaf_buffers {
-    lassign $leaf leaf_x leaf_y leaf_inst leaf_root
-    if {$leaf_root ne $root} {
-      continue
-    }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf buffer of [$root getName] for [$memory getName]"
-  }
-
-  set feed [[$best findITerm A] getNet]
-  set source $best
-  for {set level 0} {$level < $memory_clock_levels} {incr level} {
-    set driver [[$feed getFirstOutput] getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set source $driver
-    set feed [[$driver findITerm A] getNet]
-  }
-
-  incr index
-  set buffer [odb::dbInst_create $block $memory_buffer_master clkbuf_memory_$index]
-  set net [odb::dbNet_create $block clknet_memory_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins {
-    [lindex $entry 0] connect $net
-  }
-  lassign [$source getLocation] source_x source_y
-  $buffer setLocation [expr {($source_x + $x) / 2}] [expr {($source_y + $y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: %d clock pins on %s, fed beside %s, %.1f um from the nearest leaf %s" [$memory getName] \
-    [llength $pins] [$buffer getName] [$source getName] [expr {double($best_distance) / $dbu}] [$best getName]]
-}
-global_connect
-detailed_placement
 
 # PROPAGATED CONSTRAINTS
 # The port budgets count from the mean arrival at the registers, which the
