@@ -26,38 +26,45 @@ set_load 10 [all_outputs]
 set_max_transition 100 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered at the pin, and the other end is a spine register
-# about half a spine away, so each side gets 60% of the period.
+# Each interface gets what the routed top takes on its side of the pin, plus
+# a margin (Partition implementation notes, Port budgets). The top's side is
+# counted from the mean clock arrival at this partition's registers, the
+# late figure at the slow corner and the early one at the fast corner.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_budget [expr {0.6 * $period}]
-set output_budget [expr {0.6 * $period}]
 
 # COMMAND INTERFACE
 set command [get_ports {cmd_valid cmd_op* cmd_slot* cmd_row* cmd_data*}]
-set_input_delay {*}$outside -max $input_budget $command
-set_input_delay {*}$outside -min 0 $command
+set_input_delay {*}$outside -max 950 $command
+set_input_delay {*}$outside -min 50 $command
 
 # FILL INTERFACE
 set fill [get_ports {fill_valid fill_beat* fill_addr* fill_data*}]
-set_input_delay {*}$outside -max $input_budget $fill
-set_input_delay {*}$outside -min 0 $fill
+set_input_delay {*}$outside -max 975 $fill
+set_input_delay {*}$outside -min 50 $fill
 
 # LINK INTERFACE
-set_input_delay {*}$outside -max $input_budget [get_ports link_credit]
-set_input_delay {*}$outside -min 0 [get_ports link_credit]
+# The top captures the link words on registers clocked ahead of this
+# partition's own, so the words must stay 100 ps past the mean edge.
+set_input_delay {*}$outside -max 475 [get_ports link_credit]
+set_input_delay {*}$outside -min 50 [get_ports link_credit]
 set link [get_ports {link_valid link_data*}]
-set_output_delay {*}$outside -max $output_budget $link
-set_output_delay {*}$outside -min 0 $link
+set_output_delay {*}$outside -max 575 $link
+set_output_delay {*}$outside -min -100 $link
 
 # RESET AND TIE-OFFS
 set control [get_ports {rst_n part_id*}]
-set_input_delay {*}$outside -max $input_budget $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -max 700 $control
+set_input_delay {*}$outside -min 50 $control
 
 # SCAN INTERFACE
-set scan [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $input_budget $scan
-set_input_delay {*}$outside -min 0 $scan
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# In this mode the chains only load the scan inputs of the flops, which the
+# held enable leaves unselected. They keep the top's figures all the same.
+# scan_en is held in both modes and changes only between them, so it takes
+# the shortest budget, which keeps the flow's repair off its fan-out.
+set_input_delay {*}$outside -max 1050 [get_ports scan_in*]
+set_input_delay {*}$outside -min 50 [get_ports scan_in*]
+set_input_delay {*}$outside -max 475 [get_ports scan_en]
+set_input_delay {*}$outside -min 50 [get_ports scan_en]
+set_output_delay {*}$outside -max 900 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

@@ -25,24 +25,23 @@ set_load 10 [all_outputs]
 set_max_transition 100 [all_outputs]
 
 # PORT BUDGETS
-# The tester drives the scan inputs and samples scan_out with 4 ns on each
-# side. The functional ports keep the same 4 ns, since in shift they only
-# reach the pin registers through their held data inputs.
+# The tester drives the top's scan inputs and samples its scan outputs with
+# 4 ns on each side, and the top's wires to and from this partition's pins
+# come on top of that. The functional ports keep 4 ns, since in shift they
+# only reach the pin registers through their held data inputs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set shift_budget 4000
 
 # SCAN INTERFACE
-set scan [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max $shift_budget $scan
-set_input_delay {*}$outside -min 0 $scan
-set_output_delay {*}$outside -max $shift_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4550 [get_ports scan_in*]
+set_input_delay {*}$outside -min 50 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4350 [get_ports scan_out*]
+set_output_delay {*}$outside -min -100 [get_ports scan_out*]
 
 # FUNCTIONAL INTERFACES
-set held [get_ports {cmd_* fill_* link_credit rst_n part_id*}]
-set_input_delay {*}$outside -max $shift_budget $held
-set_input_delay {*}$outside -min 0 $held
+set held [get_ports {cmd_* fill_* link_credit rst_n part_id* scan_en}]
+set_input_delay {*}$outside -max 4000 $held
+set_input_delay {*}$outside -min 50 $held
 set link [get_ports {link_valid link_data*}]
-set_output_delay {*}$outside -max $shift_budget $link
-set_output_delay {*}$outside -min 0 $link
+set_output_delay {*}$outside -max 4000 $link
+set_output_delay {*}$outside -min -100 $link

@@ -16,20 +16,60 @@ name = "shift"
 sdc = ["constraints/attn_part_shift.sdc"]
 
 # PORT BUDGETS
-# Every partition pin is registered inside, and its other end is a spine
-# register at most about half a spine away, so each side of the boundary
-# gets 60% of the period (implementation notes, partition port budgets).
+# What the routed top takes on its side of each interface, plus at least
+# 25 ps, in steps of 25 ps (Partition implementation notes, Port budgets).
+# The first entry of each mode is the loosest; the named ones tighten it.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
-output_ns = [0.0, 0.75]
+input_ns = [0.05, 0.475]
+output_ns = [-0.025, 0.575]
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [0.05, 0.95]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.05, 0.975]
+
+[[timing.port]]
+name = ["rst_n", "part_id*"]
+modes = ["func"]
+input_ns = [0.05, 0.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.05, 1.05]
+
+[[timing.port]]
+name = ["link_valid", "link_data*"]
+modes = ["func"]
+output_ns = [-0.1, 0.575]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.025, 0.9]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.05, 4.0]
+output_ns = [-0.1, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.05, 4.55]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.1, 4.35]
 
 [[timing.port]]
 name = ["*"]
@@ -68,7 +108,8 @@ macro_mw.fakeram_256x128 = 1.2
 # PARTITION BENCH
 # Drives the partition alone through its pins and compares every link word
 # with the model's, so FP32 intermediates that the engine's BF16 results
-# round away are checked too.
+# round away are checked too. The credit hold run starts passes with no
+# credit left and compares their cycle counts.
 [[extra_bench]]
 top = "attn_part_tb"
 files = ["tests/unit/attn_part_tb.sv"]
@@ -79,4 +120,5 @@ plusargs = [
   "+case=special_p7 +credit_delay=6 +stalls=1 +seed=19",
   "+case=sweep_p0 +credit_delay=5 +seed=23",
   "+case=sweep_p4 +credit_delay=2 +stalls=1 +seed=29",
+  "+case=mixed_p6 +credit_delay=3 +credit_hold=100",
 ]
