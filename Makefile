@@ -16,6 +16,7 @@ include mk/top.mk
 include mk/top_backend.mk
 include mk/verify.mk
 include mk/checks.mk
+include mk/eco.mk
 include mk/ci.mk
 
 # REFERENCE MODEL AND VECTORS
@@ -31,7 +32,7 @@ model-test:
 # project's own scripts. Each step runs even when one before it failed.
 signoff:
 	@failed=0; \
-	for step in part-final part-signoff top-final top-signoff check-own; do \
+	for step in part-final part-signoff top-final top-signoff check-own check-cases; do \
 	  echo "signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff step $$step: FAIL"; }; \
 	done; \

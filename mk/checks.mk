@@ -107,9 +107,12 @@ check-targets:
 CHECK_FLAT_RUNS := slow:func fast:func slow:shift fast:shift
 CHECK_FLAT_SDC_func := $(abspath constraints/attn_engine.sdc)
 CHECK_FLAT_SDC_shift := $(abspath constraints/attn_engine_shift.sdc)
+# Tie-offs and the scan enable are constant in the functional mode, and the
+# scan inputs reach only the scan muxes that it holds off.
+CHECK_FLAT_UNTIMED := part_id,scan_en,scan_in
 CHECK_PART_INSTANCES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 check_flat_folder = $(CHECKS_BUILD)/flat/$(subst :,_,$(1))
-check_flat_env = FLOW_DIR=$(abspath flow) FLAT_TOP=attn_engine FLAT_PART=attn_part \
+check_flat_env = FLOW_DIR=$(abspath flow) FLAT_TOP=attn_engine FLAT_PART=attn_part FLAT_PART_CLOCK=clk \
   FLAT_PART_INSTANCES="$(CHECK_PART_INSTANCES)" FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_SPEF=$(CHECK_PART_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF)
 
@@ -127,6 +130,7 @@ check-flat:
 	  fi; \
 	done
 	@$(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
+	  --budgets signoff/attn_part.toml --untimed $(CHECK_FLAT_UNTIMED) \
 	  $(foreach run,$(CHECK_FLAT_RUNS),$(call check_flat_folder,$(run)))
 
 # STATIC DROP
@@ -162,6 +166,9 @@ CASE_RESET = $(MAKE) --no-print-directory check-reset-part $(CASE_RUN) \
 CASE_TARGETS = $(call check_targets,$(CHECK_CASES)/targets_channel_wide.def,$(CHECK_CASES)/targets_channel_wide.txt)
 CASE_FLAT = $(MAKE) --no-print-directory check-flat $(CASE_RUN) CHECK_FLAT_RUNS=slow:func \
   CHECK_FLAT_SDC_func=$(CHECK_CASES)/flat_period_short.sdc
+# The budget case reads the slow run that the case above has just made.
+CASE_FLAT_BUDGET = $(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
+  --budgets $(CHECK_CASES)/flat_budget_short.toml --untimed $(CHECK_FLAT_UNTIMED) $(CHECK_CASES)/run/flat/slow_func
 # The top's own report may not exist yet, so the partition's stands in for it.
 CASE_IR = $(call check_ir,$(CHECK_CASES)/ir_part_drop_high,$(CHECK_PART_SIGNOFF))
 
@@ -175,6 +182,8 @@ check-cases:
 	$(call check_case,targets_channel_wide,$(CASE_TARGETS),^channel u_part0 to u_part1 .*FAIL$$)
 	$(PYTHON) tests/cases/flat_period_short.py $(CHECK_FLAT_SDC_func) $(CHECK_CASES)/flat_period_short.sdc
 	$(call check_case,flat_period_short,$(CASE_FLAT),^slow +func +-[0-9.]+ .*FAIL: setup)
+	$(PYTHON) tests/cases/flat_budget_short.py signoff/attn_part.toml $(CHECK_CASES)/flat_budget_short.toml
+	$(call check_case,flat_budget_short,$(CASE_FLAT_BUDGET),budget: func u_part[0-7]/cmd_.* over its budget of 500 ps)
 	$(PYTHON) tests/cases/ir_part_drop_high.py $(CHECK_PART_SIGNOFF) $(CHECK_CASES)/ir_part_drop_high
 	$(call check_case,ir_part_drop_high,$(CASE_IR),VDD: partition over 1%)
 	@echo "check cases: PASS"

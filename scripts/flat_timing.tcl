@@ -119,6 +119,8 @@ foreach master $macro_masters {
 
 set arrivals [open $out_dir/insertion.txt w]
 set unclocked 0
+set part_early [dict create]
+set part_late [dict create]
 dict for {pin kind} $sinks {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -127,10 +129,104 @@ dict for {pin kind} $sinks {
         puts $arrivals "[get_full_name $pin] $kind none"
         continue
     }
-    puts $arrivals [format "%s %s %.1f %.1f" [get_full_name $pin] $kind $early $late]
+    set name [get_full_name $pin]
+    puts $arrivals [format "%s %s %.1f %.1f" $name $kind $early $late]
+    set owner [lindex [split $name /] 0]
+    if {$kind eq "register" && $owner in $part_instances} {
+        dict lappend part_early $owner $early
+        dict lappend part_late $owner $late
+    }
 }
 close $arrivals
 puts $summary "sinks [dict size $sinks]"
 puts $summary "unclocked_sinks $unclocked"
+
+# PATH CLASSES
+# The worst slack of each kind of path, so that the flat figures can be set
+# beside each level's own: inside the top, inside the partitions, and across
+# the partition pins in each direction.
+set part_clock $::env(FLAT_PART_CLOCK)
+set part_registers {}
+set top_registers {}
+foreach cell [all_registers] {
+    if {[lindex [split [get_full_name $cell] /] 0] in $part_instances} {
+        lappend part_registers $cell
+    } else {
+        lappend top_registers $cell
+    }
+}
+set part_inputs {}
+set part_outputs {}
+foreach instance $part_instances {
+    foreach pin [get_pins $instance/*] {
+        if {[lindex [split [get_full_name $pin] /] end] eq $part_clock} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend part_inputs $pin
+        } else {
+            lappend part_outputs $pin
+        }
+    }
+}
+proc class_slack {side args} {
+    set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1]
+    set slacks [lmap path $paths { get_property $path slack }]
+    set slacks [lsearch -all -inline -not $slacks INF]
+    if {![llength $slacks]} {
+        return none
+    }
+    format %.1f [tcl::mathfunc::min {*}$slacks]
+}
+foreach {class selection} [list \
+        top_internal [list -from $top_registers -to $top_registers] \
+        part_internal [list -from $part_registers -to $part_registers] \
+        into_partitions [list -through $part_inputs] \
+        out_of_partitions [list -through $part_outputs]] {
+    puts $summary "class_${class}_setup_ps [class_slack max {*}$selection]"
+    puts $summary "class_${class}_hold_ps [class_slack min {*}$selection]"
+}
+
+# PORT BUDGETS OF THE PARTITIONS
+# What the top takes of each partition pin's period, counted as in the
+# partition's own constraints from the mean clock arrival at that copy's
+# registers: for an input the arrival at the pin, for an output the period
+# less the time left from the pin to the top's capture. The late figures are
+# read at the slow corner, the early ones at the fast corner.
+proc mean {values} {
+    expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}
+}
+set budgets [open $out_dir/budgets.txt w]
+set period [get_property [get_clocks clk] period]
+foreach instance $part_instances {
+    set late_mean [mean [dict get $part_late $instance]]
+    set early_mean [mean [dict get $part_early $instance]]
+    puts $budgets [format "registers %s %.1f %.1f" $instance $early_mean $late_mean]
+    foreach pin [get_pins $instance/*] {
+        set name [lindex [split [get_full_name $pin] /] end]
+        if {$name eq $part_clock} continue
+        set late {}
+        set early {}
+        foreach edge {rise fall} {
+            set arrival_max [get_property $pin arrival_max_$edge]
+            set arrival_min [get_property $pin arrival_min_$edge]
+            set slack_max [get_property $pin slack_max_$edge]
+            set slack_min [get_property $pin slack_min_$edge]
+            if {$arrival_max eq "" || abs($arrival_max) > 1e6} continue
+            if {[get_property $pin direction] eq "input"} {
+                lappend late [expr {$arrival_max - $late_mean}]
+                lappend early [expr {$arrival_min - $early_mean}]
+            } elseif {$slack_max ne "" && abs($slack_max) < 1e6} {
+                lappend late [expr {$period + $late_mean - ($arrival_max + $slack_max)}]
+                lappend early [expr {$early_mean - ($arrival_min - $slack_min)}]
+            }
+        }
+        if {![llength $late]} {
+            puts $budgets [format "pin %s %s %s untimed" $instance $name [get_property $pin direction]]
+            continue
+        }
+        puts $budgets [format "pin %s %s %s %.1f %.1f" $instance $name [get_property $pin direction] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+    }
+}
+close $budgets
 close $summary
 puts "flat timing: $corner $mode written to $out_dir"
