@@ -8,8 +8,10 @@ synthesize = gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
 # $(call layout,SCRIPT,LOG) runs one stage script of the layout flow.
 layout = laypnr -threads 4 -no_init -exit $(1) > $(2) 2>&1
 
-# Tool files that every stage depends on.
-TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+# Tool files that the synthesis and the layout stages read.
+SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
+LAYOUT_TOOL_FILES := tools/tools.mk
+TOOL_FILES := $(SYNTH_TOOL_FILES)
 
 # HOOKS
 # A stage script sources TOOL_HOOKS/<stage>.tcl, which may use the layout
