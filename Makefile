@@ -1,5 +1,6 @@
-# Snohomish-ATTN build. The tool layer is in tools/tools.mk; the flow of each
-# level is in mk/part.mk and mk/top.mk.
+# Snohomish-ATTN build. The tool layer is in tools/tools.mk, the stage recipes
+# that both levels share are in mk/stages.mk, and the flow of each level is
+# in mk/part.mk and mk/top.mk.
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -10,6 +11,7 @@ BUILD ?= build
 all: ci
 
 include tools/tools.mk
+include mk/stages.mk
 include mk/part.mk
 include mk/part_backend.mk
 include mk/top.mk

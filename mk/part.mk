@@ -6,7 +6,6 @@ PART_BUILD := $(abspath $(BUILD))/$(PART)
 PART_RTL := $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 PART_SDC := constraints/attn_part.sdc
 PART_SHIFT_SDC := constraints/attn_part_shift.sdc
-PART_COMMON := flow/common/asap7.tcl flow/common/libs.tcl flow/common/hooks.tcl flow/part/settings.tcl $(TOOL_FILES)
 
 PART_NETLIST := $(PART_BUILD)/synth/$(PART).v
 PART_FLOORPLAN := $(PART_BUILD)/floorplan/floorplan.odb
@@ -15,6 +14,8 @@ PART_SCAN_SWAP := $(PART_BUILD)/scan_swap/scan_swap.odb
 PART_PLACE_GLOBAL := $(PART_BUILD)/place_global/place_global.odb
 PART_SCAN_STITCH := $(PART_BUILD)/scan_stitch/scan_stitch.odb
 PART_PLACE := $(PART_BUILD)/place_detail/place.odb
+PART_PLACE_DEF := $(PART_BUILD)/place_detail/place.def
+PART_PLACE_NETLIST := $(PART_BUILD)/place_detail/place.v
 PART_REPORT := $(PART_BUILD)/report/timing.txt
 PART_SHIFT_REPORT := $(PART_BUILD)/report_shift/timing.txt
 PART_IMAGE := $(PART_BUILD)/report/place.png
@@ -27,21 +28,13 @@ PART_CASES := $(PART_BUILD)/cases
 include tools/equivalence.mk
 
 # STAGES
+PART_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=part BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) \
+  TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) SDC_FILE=$(abspath $(PART_SDC)) SHIFT_SDC_FILE=$(abspath $(PART_SHIFT_SDC))
 
-part_env = FLOW_DIR=$(abspath flow) BUILD_DIR=$(PART_BUILD) NETLIST=$(PART_NETLIST) TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) \
-  SDC_FILE=$(abspath $(PART_SDC)) SHIFT_SDC_FILE=$(abspath $(PART_SHIFT_SDC))
-
-# Runs one stage and keeps its wall time beside its log.
-define part_stage
-	@mkdir -p $(PART_BUILD)/$(1)
-	@start=$$(date +%s.%N); \
-	if $(part_env) $(call layout,flow/part/$(1).tcl,$(PART_BUILD)/$(1)/$(1).log); then \
-	  awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\\n\", end - start }" > $(PART_BUILD)/$(1)/seconds; \
-	  echo "$(1): $$(cat $(PART_BUILD)/$(1)/seconds) s"; \
-	else \
-	  echo "$(1) failed, see $(PART_BUILD)/$(1)/$(1).log"; tail -20 $(PART_BUILD)/$(1)/$(1).log; exit 1; \
-	fi
-endef
+# The floorplan, power grid and gate scripts of the partition read the kit
+# and the settings alone, and the shared stages their own common files too.
+PART_OWN := flow/common/asap7.tcl flow/common/libs.tcl flow/part/settings.tcl $(LAYOUT_TOOL_FILES)
+PART_FRONT_END := $(FRONT_END_COMMON) flow/part/settings.tcl
 
 .PHONY: part-synth part-floorplan part-pdn part-scan-swap part-place-global part-scan-stitch \
   part-place part-report part-image part-check part-check-cases part-scan-equivalence part-early \
@@ -61,48 +54,52 @@ part-image: $(PART_IMAGE)
 part_synth_env = FLOW_COMMON=$(abspath flow/common) SYNTH_TOP=$(PART) SYNTH_OUT=$(1) \
   SYNTH_REPORTS=$(1)/reports SYNTH_PARAMETERS="" \
   SYNTH_SDC=$(abspath $(PART_SDC)) SYNTH_RTL="$(abspath $(PART_RTL))"
+PART_SYNTH_INPUTS := $(PART_RTL) $(PART_SDC) flow/common/asap7.tcl $(SYNTH_TOOL_FILES)
 
-$(PART_NETLIST): $(PART_RTL) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES)
-	@mkdir -p $(PART_BUILD)/synth
-	@start=$$(date +%s.%N); \
-	if $(call part_synth_env,$(PART_BUILD)/synth) $(call synthesize,$(PART_BUILD)/synth/synth.log); then \
-	  awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\\n\", end - start }" > $(PART_BUILD)/synth/seconds; \
-	  echo "synth: $$(cat $(PART_BUILD)/synth/seconds) s"; \
-	else \
-	  echo "synth failed, see $(PART_BUILD)/synth/synth.log"; tail -20 $(PART_BUILD)/synth/synth.log; exit 1; \
-	fi
+$(PART_NETLIST):
+	$(call timed,$(PART) synth,$(PART_BUILD)/synth/synth.log,$(PART_BUILD)/synth/seconds,\
+	  $(call part_synth_env,$(PART_BUILD)/synth) $(call synthesize,$(PART_BUILD)/synth/synth.log))
+$(eval $(call stage_inputs,$(PART_NETLIST),$(PART_SYNTH_INPUTS)))
 
-$(PART_FLOORPLAN): flow/part/floorplan.tcl $(PART_NETLIST) $(PART_SDC) $(PART_COMMON)
-	$(call part_stage,floorplan)
+$(PART_FLOORPLAN):
+	$(call layout_stage,PART,floorplan,flow/part/floorplan.tcl)
+$(eval $(call stage_inputs,$(PART_FLOORPLAN),flow/part/floorplan.tcl $(PART_OWN) $(PART_NETLIST) $(PART_SDC)))
 
-$(PART_PDN): flow/part/pdn.tcl $(PART_FLOORPLAN) $(PART_COMMON)
-	$(call part_stage,pdn)
+$(PART_PDN):
+	$(call layout_stage,PART,pdn,flow/part/pdn.tcl)
+$(eval $(call stage_inputs,$(PART_PDN),flow/part/pdn.tcl $(PART_OWN) $(PART_FLOORPLAN)))
 
-$(PART_SCAN_SWAP): flow/part/scan_swap.tcl $(PART_PDN) $(PART_COMMON)
-	$(call part_stage,scan_swap)
+$(PART_SCAN_SWAP):
+	$(call layout_stage,PART,scan_swap,$(STAGE_SCRIPTS)/scan_swap.tcl)
+$(eval $(call stage_inputs,$(PART_SCAN_SWAP),$(STAGE_SCRIPTS)/scan_swap.tcl $(PART_FRONT_END) $(PART_PDN)))
 
-$(PART_PLACE_GLOBAL): flow/part/place_global.tcl $(PART_SCAN_SWAP) $(PART_SDC) $(PART_COMMON)
-	$(call part_stage,place_global)
+$(PART_PLACE_GLOBAL):
+	$(call layout_stage,PART,place_global,$(STAGE_SCRIPTS)/place_global.tcl)
+$(eval $(call stage_inputs,$(PART_PLACE_GLOBAL),$(STAGE_SCRIPTS)/place_global.tcl $(PART_FRONT_END) $(PART_SCAN_SWAP) $(PART_SDC)))
 
-$(PART_SCAN_STITCH): flow/part/scan_stitch.tcl $(PART_PLACE_GLOBAL) $(PART_COMMON)
-	$(call part_stage,scan_stitch)
+$(PART_SCAN_STITCH):
+	$(call layout_stage,PART,scan_stitch,$(STAGE_SCRIPTS)/scan_stitch.tcl)
+$(eval $(call stage_inputs,$(PART_SCAN_STITCH),$(STAGE_SCRIPTS)/scan_stitch.tcl $(PART_FRONT_END) $(PART_PLACE_GLOBAL) $(PART_SDC)))
 
-$(PART_PLACE): flow/part/place_detail.tcl $(PART_SCAN_STITCH) $(PART_SDC) $(PART_COMMON)
-	$(call part_stage,place_detail)
+$(PART_PLACE):
+	$(call layout_stage,PART,place_detail,$(STAGE_SCRIPTS)/place_detail.tcl)
+$(eval $(call stage_inputs,$(PART_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(PART_FRONT_END) $(PART_SCAN_STITCH) $(PART_SDC)))
 
-$(PART_REPORT): flow/part/report.tcl $(PART_PLACE) $(PART_SDC) $(PART_COMMON) $(TOOL_HOOK_FILES)
-	$(call part_stage,report)
-
-$(PART_SHIFT_REPORT): flow/part/report_shift.tcl $(PART_PLACE) $(PART_SHIFT_SDC) $(PART_COMMON)
-	$(call part_stage,report_shift)
-
-# The picture comes from the DEF through OpenROAD's own viewer.
-$(PART_IMAGE): flow/part/image.tcl $(PART_PLACE)
-	@mkdir -p $(PART_BUILD)/report
-	FLOW_DIR=$(abspath flow) IMAGE_DEF=$(PART_BUILD)/place_detail/place.def IMAGE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit flow/part/image.tcl \
-	  > $(PART_BUILD)/report/image.log 2>&1
+$(PART_PLACE_DEF) $(PART_PLACE_NETLIST): $(PART_PLACE)
 	@test -s $@
+
+$(PART_REPORT):
+	$(call layout_stage,PART,report,$(STAGE_SCRIPTS)/report.tcl)
+$(eval $(call stage_inputs,$(PART_REPORT),$(STAGE_SCRIPTS)/report.tcl $(PART_FRONT_END) $(call stage_hook,report) \
+  $(PART_PLACE) $(PART_SDC)))
+
+$(PART_SHIFT_REPORT):
+	$(call layout_stage,PART,report_shift,$(STAGE_SCRIPTS)/report_shift.tcl)
+$(eval $(call stage_inputs,$(PART_SHIFT_REPORT),$(STAGE_SCRIPTS)/report_shift.tcl $(PART_FRONT_END) $(PART_PLACE) $(PART_SHIFT_SDC)))
+
+$(PART_IMAGE):
+	$(call picture,PART,$(PART_PLACE_DEF),$@)
+$(eval $(call stage_inputs,$(PART_IMAGE),$(STAGE_SCRIPTS)/image.tcl flow/common/asap7.tcl flow/part/settings.tcl $(PART_PLACE_DEF)))
 
 # FLOORPLAN AND SCAN CHECK
 part_check = $(PYTHON) scripts/check_floorplan.py --settings flow/part/settings.tcl \
@@ -149,13 +146,17 @@ part-early-global: $(PART_GATE)
 # It writes the DEF and netlist that the later CI steps read.
 part-gate: $(PART_GATE)
 
-$(PART_GATE): flow/part/gate.tcl $(PART_SCAN_STITCH) $(PART_SDC) $(PART_COMMON)
-	$(call part_stage,gate)
+$(PART_GATE):
+	$(call layout_stage,PART,gate,flow/part/gate.tcl)
+$(eval $(call stage_inputs,$(PART_GATE),flow/part/gate.tcl $(PART_OWN) $(PART_SCAN_STITCH) $(PART_SDC)))
+
+$(PART_GATE_NETLIST): $(PART_GATE)
+	@test -s $@
 
 # $(call gate_case,NAME,CHECK,DATABASE,SDC) runs the gate on a bad input in
 # $(PART_CASES)/NAME, which must fail on CHECK and on nothing else.
 define gate_case
-	@if $(part_env) GATE_DB=$(3) GATE_DIR=$(PART_CASES)/$(1) SDC_FILE=$(abspath $(4)) \
+	@if $(PART_ENV) GATE_DB=$(3) GATE_DIR=$(PART_CASES)/$(1) SDC_FILE=$(abspath $(4)) \
 	  $(call layout,flow/part/gate.tcl,$(PART_CASES)/$(1)/gate.log); then \
 	  echo "$(1): the gate passed a bad input"; exit 1; \
 	fi
@@ -185,19 +186,18 @@ part-gate-cases: $(PART_GATE) tests/cases/gate_sdc_missing_port.py tests/cases/g
 # RTL EQUIVALENCE
 # The stage run must give the flow's netlist byte for byte, or its stages
 # would guide the proof of another netlist.
-$(PART_STAGES)/stages/hints.lec: $(PART_NETLIST) $(PART_RTL) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES) $(EQUIVALENCE_FILES)
+$(PART_STAGES)/stages/hints.lec:
 	@rm -rf $(PART_STAGES) && mkdir -p $(PART_STAGES)
-	@start=$$(date +%s.%N); \
-	if ! $(call part_synth_env,$(PART_STAGES)/synth) $(call synthesize_stages,$(PART_STAGES)/stages,$(PART_STAGES)/synth.log); then \
-	  echo "synthesis with stages failed, see $(PART_STAGES)/synth.log"; tail -20 $(PART_STAGES)/synth.log; exit 1; \
-	fi; \
-	echo "synth stages: $$(awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\", end - start }") s"
+	$(call timed,$(PART) synth stages,$(PART_STAGES)/synth.log,$(PART_STAGES)/seconds,\
+	  $(call part_synth_env,$(PART_STAGES)/synth) $(call synthesize_stages,$(PART_STAGES)/stages,$(PART_STAGES)/synth.log))
 	@cmp -s $(PART_STAGES)/synth/$(PART).v $(PART_NETLIST) || { echo "the stage run gave another netlist than $(PART_NETLIST)"; exit 1; }
 	@test -s $@
+$(eval $(call stage_inputs,$(PART_STAGES)/stages/hints.lec,$(PART_SYNTH_INPUTS) $(EQUIVALENCE_FILES) $(PART_NETLIST),\
+  $(PART_STAGES).inputs))
 
 part-equivalence: $(PART_RTL_EQUIVALENCE)/seconds
 
-$(PART_RTL_EQUIVALENCE)/seconds: $(PART_GATE) $(PART_STAGES)/stages/hints.lec $(PART_RTL) $(EQUIVALENCE_FILES)
+$(PART_RTL_EQUIVALENCE)/seconds:
 	@start=$$(date +%s.%N); \
 	if $(call rtl_equivalence,$(PART_GATE_NETLIST),$(PART_STAGES)/stages,$(PART_RTL_EQUIVALENCE)); then \
 	  awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\\n\", end - start }" > $@; \
@@ -205,6 +205,8 @@ $(PART_RTL_EQUIVALENCE)/seconds: $(PART_GATE) $(PART_STAGES)/stages/hints.lec $(
 	else \
 	  echo "rtl equivalence failed, see $(PART_RTL_EQUIVALENCE).txt"; tail -5 $(PART_RTL_EQUIVALENCE).txt; exit 1; \
 	fi
+$(eval $(call stage_inputs,$(PART_RTL_EQUIVALENCE)/seconds,$(PART_RTL) $(EQUIVALENCE_FILES) $(PART_GATE) \
+  $(PART_GATE_NETLIST) $(PART_STAGES)/stages/hints.lec,$(PART_RTL_EQUIVALENCE).inputs))
 
 # The netlist with one cell of another function must be found unequal
 # (exit 1), not merely left unproved.

@@ -9,19 +9,15 @@ TOP_VIEWS := $(TOP_BUILD)/views
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) rtl/common/attn_sync.sv rtl/common/attn_clkgate.sv
 TOP_SDC := constraints/attn_engine.sdc
 TOP_SHIFT_SDC := constraints/attn_engine_shift.sdc
-TOP_COMMON := flow/common/asap7.tcl flow/common/libs.tcl flow/common/hooks.tcl \
-  flow/top/settings.tcl flow/top/common.tcl $(TOOL_FILES) $(TOP_TOOL_FILES)
 
 # The partitions enter as hardened blocks. Their abstract and timing views come
 # from the partition's routed database once there is one, and from its placed
 # database until then.
 PART_VIEW_SOURCE ?= $(firstword $(wildcard $(PART_BUILD)/route/route.odb $(PART_BUILD)/cts/cts.odb) $(PART_PLACE))
 PART_VIEW_SDC ?= $(PART_SDC)
-TOP_VIEW_ROLES := slow typical fast
-view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 TOP_PART_LEF := $(TOP_VIEWS)/attn_part.lef
-TOP_PART_LIBS := $(foreach role,$(TOP_VIEW_ROLES),$(TOP_VIEWS)/attn_part_$(role).lib)
+TOP_PART_LIBS := $(foreach role,$(VIEW_ROLES),$(TOP_VIEWS)/attn_part_$(role).lib)
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan/floorplan.odb
 TOP_PDN := $(TOP_BUILD)/pdn/pdn.odb
@@ -29,25 +25,18 @@ TOP_SCAN_SWAP := $(TOP_BUILD)/scan_swap/scan_swap.odb
 TOP_PLACE_GLOBAL := $(TOP_BUILD)/place_global/place_global.odb
 TOP_SCAN_STITCH := $(TOP_BUILD)/scan_stitch/scan_stitch.odb
 TOP_PLACE := $(TOP_BUILD)/place_detail/place.odb
+TOP_PLACE_DEF := $(TOP_BUILD)/place_detail/place.def
 TOP_REPORT := $(TOP_BUILD)/report/timing.txt
 TOP_SHIFT_REPORT := $(TOP_BUILD)/report_shift/timing.txt
 TOP_IMAGE := $(TOP_BUILD)/report/place.png
 
-top_env = FLOW_DIR=$(abspath flow) BUILD_DIR=$(TOP_BUILD) VIEW_DIR=$(TOP_VIEWS) NETLIST=$(TOP_NETLIST) \
+TOP_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=top BUILD_DIR=$(TOP_BUILD) VIEW_DIR=$(TOP_VIEWS) NETLIST=$(TOP_NETLIST) \
   TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) RTL_FILES="$(abspath $(TOP_RTL))" \
   SDC_FILE=$(abspath $(TOP_SDC)) SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC))
 
-# Runs one stage and keeps its wall time beside its log.
-define top_stage
-	@mkdir -p $(TOP_BUILD)/$(1)
-	@start=$$(date +%s.%N); \
-	if $(top_env) $(2) $(call layout,flow/top/$(1).tcl,$(TOP_BUILD)/$(1)/$(1)$(3).log); then \
-	  awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\\n\", end - start }" > $(TOP_BUILD)/$(1)/seconds$(3); \
-	  echo "top $(1)$(3): $$(cat $(TOP_BUILD)/$(1)/seconds$(3)) s"; \
-	else \
-	  echo "top $(1)$(3) failed, see $(TOP_BUILD)/$(1)/$(1)$(3).log"; tail -20 $(TOP_BUILD)/$(1)/$(1)$(3).log; exit 1; \
-	fi
-endef
+# Every stage before the clock tree reads the partition by its abstract and
+# slow view in the top's own view folder.
+TOP_FRONT_END := $(FRONT_END_COMMON) flow/top/settings.tcl $(TOP_PART_LEF) $(TOP_VIEWS)/attn_part_slow.lib
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-scan-swap top-place-global \
   top-scan-stitch top-place top-report top-image
@@ -65,65 +54,80 @@ top-report: $(TOP_REPORT) $(TOP_SHIFT_REPORT)
 top-image: $(TOP_IMAGE)
 
 # PARTITION VIEWS
-# One session a corner; the abstract comes with the slow one.
-$(TOP_VIEWS)/attn_part_%.lib: flow/top/views.tcl $(PART_VIEW_SOURCE) $(PART_VIEW_SDC) $(TOP_COMMON)
-	@test -n "$(PART_VIEW_SOURCE)" || { echo "no partition database under $(PART_BUILD)"; exit 1; }
-	$(call top_stage,views,VIEW_ROLE=$* VIEW_CORNER=$(call view_corner,$*) PART_DB=$(PART_VIEW_SOURCE) PART_VIEW_SDC=$(abspath $(PART_VIEW_SDC)),_$*)
+# One session a corner; the abstract comes with the slow one. The source is
+# chosen once when make starts, for the order of the rules, and again when
+# the views are written, so that a partition routed by the same make call
+# is the one that the views take.
+define top_view
+$(TOP_VIEWS)/attn_part_$(1).lib:
+	$$(call layout_stage,TOP,views,$(STAGE_SCRIPTS)/views.tcl,\
+	  $$(call view_env,$$(PART_VIEW_SOURCE),$(PART_VIEW_SDC),$(1),$(TOP_VIEWS)),_$(1))
+$$(eval $$(call stage_inputs,$(TOP_VIEWS)/attn_part_$(1).lib,$(VIEW_COMMON) $$$$(PART_VIEW_SOURCE) $(PART_VIEW_SDC)))
+endef
+$(foreach role,$(VIEW_ROLES),$(eval $(call top_view,$(role))))
 
 $(TOP_PART_LEF): $(TOP_VIEWS)/attn_part_slow.lib
 	@test -s $@
 
 # SYNTHESIS
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_VIEWS)/attn_part_slow.lib $(TOP_COMMON)
-	@mkdir -p $(TOP_BUILD)/synth
-	@start=$$(date +%s.%N); \
-	if FLOW_COMMON=$(abspath flow/common) SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_BUILD)/synth \
+$(TOP_NETLIST):
+	$(call timed,$(TOP) synth,$(TOP_BUILD)/synth/synth.log,$(TOP_BUILD)/synth/seconds,\
+	  FLOW_COMMON=$(abspath flow/common) SYNTH_TOP=$(TOP) SYNTH_OUT=$(TOP_BUILD)/synth \
 	  SYNTH_REPORTS=$(TOP_BUILD)/synth/reports SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_RTL="$(abspath $(TOP_RTL))" \
 	  SYNTH_BLOCK_LIBS=$(TOP_VIEWS)/attn_part_slow.lib SYNTH_BLOCK_LEFS=$(TOP_PART_LEF) \
-	  $(call synthesize_top,$(TOP_BUILD)/synth/synth.log); then \
-	  awk -v start=$$start -v end=$$(date +%s.%N) "BEGIN { printf \"%.1f\\n\", end - start }" > $(TOP_BUILD)/synth/seconds; \
-	  echo "top synth: $$(cat $(TOP_BUILD)/synth/seconds) s"; \
-	else \
-	  echo "top synth failed, see $(TOP_BUILD)/synth/synth.log"; tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; \
-	fi
+	  $(call synthesize_top,$(TOP_BUILD)/synth/synth.log))
+$(eval $(call stage_inputs,$(TOP_NETLIST),$(TOP_RTL) $(TOP_SDC) flow/common/asap7.tcl $(SYNTH_TOOL_FILES) $(TOP_TOOL_FILES) \
+  $(TOP_PART_LEF) $(TOP_VIEWS)/attn_part_slow.lib))
 
 # LAYOUT
-$(TOP_FLOORPLAN): flow/top/floorplan.tcl flow/top/regions.tcl flow/top/pipeline.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_RTL) $(TOP_COMMON)
-	$(call top_stage,floorplan)
+$(TOP_FLOORPLAN):
+	$(call layout_stage,TOP,floorplan,flow/top/floorplan.tcl)
+$(eval $(call stage_inputs,$(TOP_FLOORPLAN),flow/top/floorplan.tcl flow/top/regions.tcl flow/top/pipeline.tcl \
+  flow/top/common.tcl $(TOP_FRONT_END) $(TOP_NETLIST) $(TOP_SDC) $(TOP_RTL)))
 
-$(TOP_PDN): flow/top/pdn.tcl flow/top/feed_points.tcl $(TOP_FLOORPLAN) $(TOP_COMMON)
-	$(call top_stage,pdn)
+$(TOP_PDN):
+	$(call layout_stage,TOP,pdn,flow/top/pdn.tcl)
+$(eval $(call stage_inputs,$(TOP_PDN),flow/top/pdn.tcl flow/top/feed_points.tcl flow/top/common.tcl $(TOP_FRONT_END) \
+  $(TOP_FLOORPLAN)))
 
-$(TOP_SCAN_SWAP): flow/top/scan_swap.tcl $(TOP_PDN) $(TOP_COMMON)
-	$(call top_stage,scan_swap)
+$(TOP_SCAN_SWAP):
+	$(call layout_stage,TOP,scan_swap,$(STAGE_SCRIPTS)/scan_swap.tcl)
+$(eval $(call stage_inputs,$(TOP_SCAN_SWAP),$(STAGE_SCRIPTS)/scan_swap.tcl $(TOP_FRONT_END) $(TOP_PDN)))
 
-$(TOP_PLACE_GLOBAL): flow/top/place_global.tcl flow/top/stages.tcl flow/top/pipeline.tcl $(TOP_SCAN_SWAP) $(TOP_SDC) $(TOP_COMMON)
-	$(call top_stage,place_global)
+$(TOP_PLACE_GLOBAL):
+	$(call layout_stage,TOP,place_global,$(STAGE_SCRIPTS)/place_global.tcl)
+$(eval $(call stage_inputs,$(TOP_PLACE_GLOBAL),$(STAGE_SCRIPTS)/place_global.tcl flow/top/stages.tcl flow/top/pipeline.tcl \
+  $(TOP_FRONT_END) $(TOP_SCAN_SWAP) $(TOP_SDC)))
 
-$(TOP_SCAN_STITCH): flow/top/scan_stitch.tcl $(TOP_PLACE_GLOBAL) $(TOP_SDC) $(TOP_COMMON)
-	$(call top_stage,scan_stitch)
+$(TOP_SCAN_STITCH):
+	$(call layout_stage,TOP,scan_stitch,$(STAGE_SCRIPTS)/scan_stitch.tcl)
+$(eval $(call stage_inputs,$(TOP_SCAN_STITCH),$(STAGE_SCRIPTS)/scan_stitch.tcl $(TOP_FRONT_END) $(TOP_PLACE_GLOBAL) $(TOP_SDC)))
 
-$(TOP_PLACE): flow/top/place_detail.tcl $(TOP_SCAN_STITCH) $(TOP_SDC) $(TOP_COMMON)
-	$(call top_stage,place_detail)
+$(TOP_PLACE):
+	$(call layout_stage,TOP,place_detail,$(STAGE_SCRIPTS)/place_detail.tcl)
+$(eval $(call stage_inputs,$(TOP_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(TOP_FRONT_END) $(TOP_SCAN_STITCH) $(TOP_SDC)))
 
-$(TOP_REPORT): flow/top/report.tcl $(TOP_PLACE) $(TOP_SDC) $(TOP_COMMON) $(TOOL_HOOK_FILES)
-	$(call top_stage,report)
-
-$(TOP_SHIFT_REPORT): flow/top/report_shift.tcl $(TOP_PLACE) $(TOP_SHIFT_SDC) $(TOP_COMMON)
-	$(call top_stage,report_shift)
-
-# The picture comes from the DEF through OpenROAD's own viewer.
-$(TOP_IMAGE): flow/top/image.tcl $(TOP_PLACE)
-	@mkdir -p $(TOP_BUILD)/report
-	FLOW_DIR=$(abspath flow) VIEW_DIR=$(TOP_VIEWS) IMAGE_DEF=$(TOP_BUILD)/place_detail/place.def IMAGE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit flow/top/image.tcl \
-	  > $(TOP_BUILD)/report/image.log 2>&1
+$(TOP_PLACE_DEF): $(TOP_PLACE)
 	@test -s $@
+
+$(TOP_REPORT):
+	$(call layout_stage,TOP,report,$(STAGE_SCRIPTS)/report.tcl)
+$(eval $(call stage_inputs,$(TOP_REPORT),$(STAGE_SCRIPTS)/report.tcl $(TOP_FRONT_END) $(call stage_hook,report) \
+  $(TOP_PLACE) $(TOP_SDC)))
+
+$(TOP_SHIFT_REPORT):
+	$(call layout_stage,TOP,report_shift,$(STAGE_SCRIPTS)/report_shift.tcl)
+$(eval $(call stage_inputs,$(TOP_SHIFT_REPORT),$(STAGE_SCRIPTS)/report_shift.tcl $(TOP_FRONT_END) $(TOP_PLACE) $(TOP_SHIFT_SDC)))
+
+$(TOP_IMAGE):
+	$(call picture,TOP,$(TOP_PLACE_DEF),$@)
+$(eval $(call stage_inputs,$(TOP_IMAGE),$(STAGE_SCRIPTS)/image.tcl flow/common/asap7.tcl flow/top/settings.tcl \
+  $(TOP_PART_LEF) $(TOP_PLACE_DEF)))
 
 # A trial global route of the placed design, for the spine and channel sizes.
 .PHONY: top-route-check
 top-route-check: $(TOP_PLACE)
-	$(call top_stage,route_check)
+	$(call layout_stage,TOP,route_check,flow/top/route_check.tcl)
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed top, in every mode and corner. The views

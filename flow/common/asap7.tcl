@@ -9,14 +9,19 @@ set macro_masters {fakeram_256x128 fakeregfile_64x64}
 # The first flavor gives the flops and the clock buffers.
 set vt_flavors {LVT RVT SLVT}
 
-# SLOW CORNER LIBERTY
+# LIBERTY
 # Standard cells come first, because the first file sets the time unit (ps).
-set lib_files {}
-foreach flavor $vt_flavors {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend lib_files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]]
+# The memories have one view, which serves every corner.
+proc kit_lib_files {corner} {
+  set files {}
+  foreach flavor $::vt_flavors {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files {*}[lsort [glob $::lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]]
+    }
   }
+  return $files
 }
+set lib_files [kit_lib_files SS]
 set macro_lib_files {}
 foreach master $macro_masters {
   lappend macro_lib_files $lib_dir/$master.lib

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/common/procs.tcl
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
@@ -14,47 +16,21 @@ set hold_buffer_pattern {HB*xp67_ASAP7_75t_*}
 set slew_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
 set port_buffer_pattern {^(BUF|HB)}
+# Every input must meet a buffer before its logic.
+set port_buffer_directions {INPUT}
+set port_buffer_prefix input
 
 # ROUTING
+set clock_routing_layers $min_clock_layer-$max_routing_layer
 set route_layer_adjustment 0.25
 set detail_top_layer M6
 # The router keeps off M1. Its short M1 jogs on cell pins leave a V0 of the
 # cell narrower than the M1 over it (V0.M1.AUX.3 at sign-off).
 set detail_bottom_layer M2
+set routed_hook route
 
 # FILL
+# The final database, its constraints and its reports hold scan_en at 0, as
+# the functional mode does.
+set final_scan_en_free 0
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-
-# CORNERS
-# The memories have one view, which serves every corner.
-proc corner_lib_files {corner} {
-  set files {}
-  foreach flavor $::vt_flavors {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend files {*}[lsort [glob $::lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]]
-    }
-  }
-  concat $files $::macro_lib_files
-}
-
-proc read_design_corners {} {
-  define_corners slow fast
-  foreach lib [corner_lib_files SS] {
-    read_liberty -corner slow $lib
-  }
-  foreach lib [corner_lib_files FF] {
-    read_liberty -corner fast $lib
-  }
-  set_dont_use $::dont_use_cells
-}
-
-# SUMMARY
-proc write_summary {channel} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $channel [format "%s_wns_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
-    puts $channel [format "%s_hold_wns_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
-  }
-  puts $channel [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-  puts $channel [format "hold_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
-}

@@ -1,4 +1,5 @@
 set design attn_part
+set hard_blocks {}
 
 # FLOORPLAN
 set core_utilization 0.54
@@ -40,9 +41,16 @@ set strap_m6_pitch 5.400
 set strap_m6_offset 0.513
 set sram_power 0.0035
 set regfile_power 0.0020
+# Every M6 strap is a supply pin that the top feeds from M7, so the whole
+# top layer counts as the source of the drop analysis.
+set macro_power [dict create $sram_master $sram_power $regfile_master $regfile_power]
+set drop_source FULL
 
 # SCAN
 set scan_chains 8
+# A chain climbs the west half of its strip and comes back down the east
+# half, so that it starts and ends near its pins on the south edge.
+set scan_order halves
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
 set sync_first_stage_pattern *meta*
 
@@ -51,3 +59,14 @@ set place_density 0.68
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+# The clock will run on M5, whose resistance is well under the platform's
+# clock estimate.
+set clock_wire_layer M5
+set global_place_steps {}
+set place_port_buffers 0
+set place_setup_repair 0
+set place_repair_legalized 1
+
+# PICTURE
+set image_resolution 0.1
+set image_layers {M5 M6}

@@ -1,5 +1,6 @@
 set design attn_engine
 set part_master attn_part
+set hard_blocks [list $part_master]
 
 # FLOORPLAN
 set channel 2.16
@@ -43,9 +44,12 @@ set strap_m9_offset 2.5
 set bump_pitch 40.0
 set bump_pad 16.0
 set feed_step 4.0
+set drop_source {}
 
 # SCAN
 set scan_chains {64 clk 65 clk 66 clk 67 reg_clk}
+set scan_order columns
+set scan_column_width 20
 set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$}
 set sync_first_stage_pattern *meta*
 
@@ -54,6 +58,15 @@ set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set clock_wire_layer M7
+set global_place_steps {stages.tcl}
+set place_port_buffers 1
+set place_setup_repair 1
+set place_repair_legalized 0
+
+# PICTURE
+set image_resolution 0.25
+set image_layers {}
 
 # VIEWS OF THE PARTITION
 set view_dir $::env(VIEW_DIR)

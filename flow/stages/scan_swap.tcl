@@ -1,5 +1,5 @@
 set stage scan_swap
-source $::env(FLOW_DIR)/top/common.tcl
+source $::env(FLOW_DIR)/common/front_end.tcl
 
 open_stage pdn
 
@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SWAP
-# Each DFFHQNx<n> becomes the SDFHx<n> of its flavor, with QN kept, so the
-# function stays and the chains invert at every flop. Synchronizer first
-# stages stay plain flops.
+# Each DFFHQNx<n> becomes the SDFHx<n> of its flavor. Both drive QN with the
+# data inverted, so the function stays and the chains invert at every flop.
+# The first stage of a synchronizer stays a plain flop.
 set swapped 0
 set kept {}
 set refused {}
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     $inst rename "${name}__plain"
     set scan_inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
     $scan_inst setLocation {*}$location
-    # The new cell takes over the spine region of the old one.
+    # The new cell takes over the placement region of the old one.
     if {$region ne "NULL"} {
         $region removeInst $inst
         $region addInst $scan_inst

@@ -1,26 +1,22 @@
 set stage fill
-source $::env(FLOW_DIR)/common/asap7.tcl
-source $::env(FLOW_DIR)/common/hooks.tcl
-source $::env(FLOW_DIR)/top/settings.tcl
-source $::env(FLOW_DIR)/top/backend.tcl
+source $::env(FLOW_DIR)/common/back_end.tcl
 
-set stage_dir $::env(BUILD_DIR)/fill
 set final_dir $::env(BUILD_DIR)/final
-file mkdir $stage_dir $final_dir
+file mkdir $final_dir
 
-read_design_corners
 read_db $::env(BUILD_DIR)/route/route.odb
-read_built_constraints
-set_top_wires
+read_built_constraints $final_scan_en_free
+set_wires $clock_routing_layers
 
 # FILL
-# Plain fillers only, because decap cells carry metal that can break the
-# spacing to wires that are already routed.
+# Only plain fillers go in after routing, because decap cells carry metal
+# that can break the spacing to wires that are already routed.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
 # ROW COVERAGE
+# Every site of every row must hold a cell once fill is in.
 set block [ord::get_db_block]
 set cells_by_row {}
 foreach inst [$block getInsts] {
@@ -49,8 +45,10 @@ if {[llength $gaps]} {
     error "rows left open after fill: [join [lrange $gaps 0 9] {, }]"
 }
 
+run_hook fill
+
 # FINAL DATABASE
-# Written ahead of extraction, which drops the router's patches.
+# The DEF is written before extraction, which drops the router's patches.
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog $final_dir/$design.v
@@ -59,12 +57,13 @@ write_sdc $final_dir/$design.sdc
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
-read_spef -corner slow $final_dir/$design.spef
-read_spef -corner fast $final_dir/$design.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $final_dir/$design.spef
+}
 
 write_clock_report $stage_dir/clock.txt
 report_clock_latency -digits 1 > $stage_dir/latency.txt
-report_clock_latency -include_internal_latency -digits 1 > $stage_dir/latency_engine.txt
+report_clock_latency -include_internal_latency -digits 1 > $stage_dir/latency_internal.txt
 report_clock_skew -include_internal_latency -digits 1 > $stage_dir/skew.txt
 report_clock_skew -hold -include_internal_latency -digits 1 >> $stage_dir/skew.txt
 foreach corner {slow fast} {
@@ -77,4 +76,3 @@ report_design_area
 set summary [open $stage_dir/summary.txt w]
 write_summary $summary
 close $summary
-

@@ -1,16 +1,9 @@
 set stage route
-source $::env(FLOW_DIR)/common/asap7.tcl
-source $::env(FLOW_DIR)/common/hooks.tcl
-source $::env(FLOW_DIR)/top/settings.tcl
-source $::env(FLOW_DIR)/top/backend.tcl
+source $::env(FLOW_DIR)/common/back_end.tcl
 
-set stage_dir $::env(BUILD_DIR)/route
-file mkdir $stage_dir
-
-read_design_corners
 read_db $::env(BUILD_DIR)/cts/cts.odb
 read_built_constraints
-set_top_wires
+set_wires $clock_routing_layers
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
@@ -26,20 +19,32 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_buffer_pattern]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_buffer_pattern]
+
+# SLOW EDGES OF HOLD CELLS
+# A delay cell on a long net can break the slew limit. Slew repair may size
+# it into a plain buffer, so hold is repaired once more with the delay cells
+# barred.
 repair_design -slew_margin $slew_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # PORT BUFFERS
-# Every switching port needs a buffer of its own, and timing repair takes
-# some of those that placement put in.
+# Every switching port of the listed directions needs a buffer of its own,
+# and timing repair takes out some of those that were there.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 set block [ord::get_db_block]
 set index 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in {clk reg_clk} || [$bterm getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] ni $port_buffer_directions} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
     set bare 0
     foreach iterm [$net getITerms] {
-        set input [expr {[$bterm getIoType] eq "INPUT"}]
         if {$input != [$iterm isOutputSignal] && ![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
             set bare 1
         }
@@ -47,8 +52,8 @@ foreach bterm [$block getBTerms] {
     if {!$bare} continue
     incr index
     insert_buffer -buffer_cell $port_buffer -net [$net getName] \
-        -buffer_name port_buffer_$index -net_name port_net_$index
-    puts "port [$bterm getName] given a buffer"
+        -buffer_name ${port_buffer_prefix}_buffer_$index -net_name ${port_buffer_prefix}_net_$index
+    puts "[string tolower [$bterm getIoType]] [$bterm getName] given a buffer"
 }
 global_connect
 
@@ -63,24 +68,20 @@ write_summary $summary
 close $summary
 
 # ANTENNAS
-# The kit has no antenna rules and no diode cell, so a violation found here
-# stops the stage rather than being repaired.
+# The kit's LEF carries no antenna rules and it has no diode cell, so any
+# violation found here stops the stage.
 set antennas [check_antennas -report_file $stage_dir/antenna_global.txt]
 if {$antennas > 0} {
     error "antenna violations on the global routes: $antennas"
 }
 
 # DETAILED ROUTE
-# Over the partitions only M7 is free, and M8 and M9 carry power alone.
 detailed_route -output_drc $stage_dir/drc.rpt \
     -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# The routed clock arms come out up to 50 ps apart, which breaks hold at the
-# fast corner, so the tree and the hold paths are repaired once more on the
-# extracted routes.
 set extract_options [list -ext_model_file $platform_dir/rcx_patterns.rules]
-run_hook top_backend
+run_hook $routed_hook
 
 set antennas [check_antennas -report_file $stage_dir/antenna.txt]
 puts "antenna violations after detailed route: $antennas"
