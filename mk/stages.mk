@@ -3,6 +3,7 @@
 # gives its design name as $(LEVEL), its build folder as $(LEVEL)_BUILD and
 # the environment of its stage scripts as $(LEVEL)_ENV.
 
+BUILD_ROOT := $(abspath $(BUILD))
 STAGE_SCRIPTS := flow/stages
 STAGE_COMMON := flow/common/asap7.tcl flow/common/hooks.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 FRONT_END_COMMON := $(STAGE_COMMON) flow/common/libs.tcl flow/common/front_end.tcl
@@ -49,7 +50,28 @@ view_env = VIEW_DB=$(1) VIEW_SDC=$(abspath $(2)) VIEW_ROLE=$(3) VIEW_DIR=$(4) \
 VIEW_ROLES := slow typical fast
 VIEW_COMMON := $(STAGE_SCRIPTS)/views.tcl flow/common/asap7.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 
-# $(call stage_inputs,TARGET,INPUTS) lists the inputs of a stage target.
+# CONTENT STAMPS
+# make judges a stage by dates, and a build folder brought into a fresh
+# checkout is older than every source. So a stage target depends on a stamp
+# that lists the digest of each of its inputs, and the stamp is written anew
+# only when one of them changed. Build paths are written from build/, so a
+# stamp holds in any checkout.
+#
+# $(call stage_inputs,TARGET,INPUTS,STAMP) gives TARGET its stamp, which is
+# TARGET.inputs unless the recipe clears the folder that holds it.
 define stage_inputs
-$(1): $(2)
+$(1): $(or $(3),$(1).inputs)
+$(or $(3),$(1).inputs): FORCE | $(filter $(BUILD_ROOT)/%,$(2))
+	@mkdir -p $$(@D)
+	@set -o pipefail; sha256sum $(2) | sed 's|  $(BUILD_ROOT)/|  build/|' > $$@.new
+	@if cmp -s $$@.new $$@; then \
+	  rm $$@.new; \
+	else \
+	  changed=$$$$(diff $$@ $$@.new 2> /dev/null | sed -n 's/^> [0-9a-f]*  //p' | xargs); \
+	  echo "$(patsubst $(BUILD_ROOT)/%,build/%,$(1)): inputs changed$$$${changed:+: $$$$changed}"; \
+	  mv $$@.new $$@; \
+	fi
 endef
+
+.PHONY: FORCE
+FORCE:

@@ -56,13 +56,14 @@ top-image: $(TOP_IMAGE)
 # PARTITION VIEWS
 # One session a corner; the abstract comes with the slow one. The source is
 # chosen once when make starts, for the order of the rules, and again when
-# the views are written, so that a partition routed by the same make call
-# is the one that the views take.
+# the views are written and their inputs read, so that a partition routed
+# by the same make call is the one that the views take.
 define top_view
 $(TOP_VIEWS)/attn_part_$(1).lib:
 	$$(call layout_stage,TOP,views,$(STAGE_SCRIPTS)/views.tcl,\
 	  $$(call view_env,$$(PART_VIEW_SOURCE),$(PART_VIEW_SDC),$(1),$(TOP_VIEWS)),_$(1))
 $$(eval $$(call stage_inputs,$(TOP_VIEWS)/attn_part_$(1).lib,$(VIEW_COMMON) $$$$(PART_VIEW_SOURCE) $(PART_VIEW_SDC)))
+$(TOP_VIEWS)/attn_part_$(1).lib.inputs: | $(PART_VIEW_SOURCE)
 endef
 $(foreach role,$(VIEW_ROLES),$(eval $(call top_view,$(role))))
 
