@@ -11,13 +11,11 @@ layout = laypnr -threads 4 -no_init -exit $(1) > $(2) 2>&1
 # Tool files that the synthesis and the layout stages read.
 SYNTH_TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT)
 LAYOUT_TOOL_FILES := tools/tools.mk
-TOOL_FILES := $(SYNTH_TOOL_FILES)
 
 # HOOKS
 # A stage script sources TOOL_HOOKS/<stage>.tcl, which may use the layout
 # tool's own commands.
 TOOL_HOOKS := tools/hooks
-TOOL_HOOK_FILES := $(wildcard $(TOOL_HOOKS)/*.tcl)
 
 # EQUIVALENCE
 # $(call scan_equivalence,SYNTHESIZED,PLACED,FOLDER) proves the placed netlist
