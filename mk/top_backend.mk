@@ -46,14 +46,13 @@ $(eval $(call stage_inputs,$(TOP_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_BACK_END
 $(TOP_FINAL_DEF): $(TOP_FINAL)
 	@test -s $@
 
-# Without the partition's GDS the partition stays an empty cell, and the
-# merge says so.
+# The partition's layout is merged in, so its GDS is built first.
 TOP_GDS_BLOCKS := $(TOP_BACKEND_VIEWS)/attn_part.lef:$(TOP_PART_GDS)
 
 $(TOP_GDS):
 	$(call merge_gds,TOP,$(TOP_FINAL_DEF),$@,$(TOP_GDS_BLOCKS))
 $(eval $(call stage_inputs,$(TOP_GDS),$(STAGE_SCRIPTS)/gds.py $(TOP_FINAL_DEF) $(TOP_BACKEND_VIEWS)/attn_part.lef \
-  $(wildcard $(TOP_PART_GDS))))
+  $(TOP_PART_GDS)))
 
 # SIGN-OFF
 # One whole run at a time on the machine: it takes much of its memory.

@@ -57,10 +57,6 @@ if blocks:
         library.read(path)
         cell_names.update(cell.name for cell in library.each_cell())
 for name, _, gds in blocks:
-    if not os.path.exists(gds):
-        empty_allowed.add(name)
-        print(f"warning: {gds} is missing, so {name} stays an empty cell")
-        continue
     block = pya.Layout()
     block.read(gds)
     for cell in block.each_cell():
