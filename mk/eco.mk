@@ -1,0 +1,210 @@
+# VARIABLE-LENGTH CHANGE
+# The frozen RTL stays as it is. The change is the patch in eco/, applied to a
+# copy of rtl/ in the build folder, and every target below reads that copy.
+
+.PHONY: eco-rtl eco-synth eco-unit eco-unit-part eco-unit-engine eco-unit-frozen eco-unit-frozen-part \
+  eco-unit-frozen-engine
+
+ECO_PATCH := eco/variable_length.patch
+ECO_BUILD := $(abspath $(BUILD))/eco
+ECO_RTL := $(ECO_BUILD)/rtl
+ECO_APPLIED := $(ECO_BUILD)/applied.log
+
+# PATCHED COPY
+
+# Only a patch that fits the frozen files exactly is taken: an offset, fuzz or
+# rejected hunk fails, and so does a file outside rtl/part.
+eco-rtl: $(ECO_APPLIED)
+
+$(ECO_APPLIED): $(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk
+	@rm -rf $(ECO_RTL) $@ && mkdir -p $(ECO_BUILD)
+	@cp -r rtl $(ECO_RTL)
+	@if grep '^+++ ' $(ECO_PATCH) | grep -qvE '^\+\+\+ b/rtl/part/[a-z0-9_]+\.sv'; then \
+	  echo "eco-rtl: FAIL, the patch touches a file outside rtl/part"; exit 1; \
+	fi
+	@if ! patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) \
+	    -i $(abspath $(ECO_PATCH)) > $(ECO_BUILD)/patch.log 2>&1 \
+	  || grep -qiE 'offset|fuzz|reject|fail|ignor|reversed' $(ECO_BUILD)/patch.log; then \
+	  cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_RTL); \
+	  echo "eco-rtl: FAIL, the patch does not apply cleanly"; exit 1; \
+	fi
+	@mv $(ECO_BUILD)/patch.log $@
+	@echo "eco-rtl: $$(grep -c '^patching file' $@) files patched in $(ECO_RTL)"
+
+# SYNTHESIS
+
+# The patched partition is synthesized as the frozen one is, and its cell and
+# register counts are set against the frozen netlist. The register lists name
+# the flops that the layout ECO must add.
+ECO_SYNTH := $(abspath $(BUILD))/$(PART)-eco/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(PART).v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_APPLIED) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES) | $(PART_NETLIST)
+	@mkdir -p $(ECO_SYNTH)
+	@if ! $(call part_synth_env,$(ECO_SYNTH)) \
+	  SYNTH_RTL="$$(ls $(ECO_RTL)/part/*.sv $(ECO_RTL)/common/*.sv | tr '\n' ' ')" \
+	  $(call synthesize,$(ECO_SYNTH)/synth.log); then \
+	  echo "eco-synth failed, see $(ECO_SYNTH)/synth.log"; tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; \
+	fi
+	@awk '$$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$/ { print $$2 }' $(PART_NETLIST) \
+	  | sort > $(ECO_SYNTH)/registers_frozen.txt
+	@awk '$$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$/ { print $$2 }' $@ | sort > $(ECO_SYNTH)/registers.txt
+	@comm -13 $(ECO_SYNTH)/registers_frozen.txt $(ECO_SYNTH)/registers.txt > $(ECO_SYNTH)/registers_new.txt
+	@comm -23 $(ECO_SYNTH)/registers_frozen.txt $(ECO_SYNTH)/registers.txt > $(ECO_SYNTH)/registers_gone.txt
+	@frozen=$$(awk '$$1 == "cells" { print $$2 }' $(PART_BUILD)/synth/reports/results.txt); \
+	patched=$$(awk '$$1 == "cells" { print $$2 }' $(ECO_SYNTH)/reports/results.txt); \
+	test -n "$$frozen" && test -n "$$patched" || { echo "eco-synth: no cell count in a results report"; exit 1; }; \
+	echo "eco-synth: $$patched cells against $$frozen frozen ($$((patched - frozen)) more)"; \
+	echo "eco-synth: $$(wc -l < $(ECO_SYNTH)/registers_new.txt) new registers, $$(wc -l < $(ECO_SYNTH)/registers_gone.txt) gone"
+
+# BENCHES ON THE PATCHED COPY
+
+# The committed benches cannot run the length cases yet: the partition bench
+# ties part_id to 0 and reads no length KV set, and the engine bench takes no
+# +case. The length runs fail plainly until the benches are extended.
+ECO_UNIT := $(ECO_BUILD)/unit
+ECO_PART_BENCH ?= tests/unit/attn_part_tb.sv
+ECO_ENGINE_BENCH ?= tb/attn_engine_tb.sv
+
+ECO_PART_RUNS := \
+  length_bounds_p0:+credit_delay=4 \
+  length_bounds_p7:+credit_delay=5,+stalls=1,+seed=41 \
+  length_workload_p5:+credit_delay=9,+stalls=1,+burst=1,+seed=31 \
+  length_masked_p4:+credit_delay=4,+burst=1,+seed=37 \
+  length_masked_p6:+credit_delay=6,+stalls=1,+seed=43
+ECO_ENGINE_RUNS := \
+  workload:+case=length_workload \
+  fill_during_pass:+case=length_workload \
+  one_slot:+case=length_bounds \
+  one_slot:+case=length_masked \
+  mixed:+case=length_bounds \
+  backpressure:+case=length_masked
+
+ECO_PART_VECTORS := $(foreach run,$(ECO_PART_RUNS),$(foreach kind,info cmd link, \
+  tests/cases/unit_part_$(firstword $(subst :, ,$(run)))_$(kind).hex))
+ECO_ENGINE_VECTORS := $(foreach name,length_bounds length_masked length_workload, \
+  $(foreach kind,info queries results,tests/cases/$(name)_$(kind).hex)) tests/cases/kv_length.hex
+
+eco_part_ready = { grep -q kv_length $(ECO_PART_BENCH) && ! grep -qE "\.part_id\(3'd[0-7]\)" $(ECO_PART_BENCH); }
+eco_engine_ready = { grep -q 'plusargs("case=' $(ECO_ENGINE_BENCH) && grep -q kv_length $(ECO_ENGINE_BENCH); }
+
+# $(call eco_bench,LABEL,TOP,RTL_ROOT,FOLDERS,BENCH) writes the file list of
+# a bench on one RTL tree and builds its two-state binary.
+define eco_bench
+	@mkdir -p $(@D)
+	@{ ls $(3)/common/*.sv; printf '%s\n' $(abspath $(UNIT_MODELS)); \
+	  for folder in $(4); do ls $(3)/$$folder/*.sv; done; echo $(abspath $(5)); } > $(@D)/files.f
+	@echo "$(1): building $(2)"
+	@$(call unit_compile,$(2),$(@D)/files.f,$(@D)) > $(@D)/build.log 2>&1 || \
+	  { grep -m 20 -i 'error' $(@D)/build.log; echo "build failed, see $(@D)/build.log"; exit 1; }
+endef
+
+# $(call eco_engine_cases,LABEL,DIR,RUNS,EXPECT) runs each TEST:ARG,ARG of RUNS
+# on the engine bench in DIR. A run counts only if the bench loaded the case
+# that it was given. With EXPECT pass it must end on BENCH PASS, with EXPECT
+# fail on BENCH FAIL after mismatches. Verilator's exit code is 0 in both.
+define eco_engine_cases
+	@status=0; index=0; \
+	for run in $(3); do \
+	  index=$$((index + 1)); test=$${run%%:*}; args="$$(echo $${run#*:} | tr , ' ')"; \
+	  name=$$(echo "$$args" | sed -n 's/.*+case=\([a-z0-9_]*\).*/\1/p'); \
+	  log=$(2)/run$$index.log; \
+	  $(call unit_run,attn_engine_tb,$(2),+test=$$test $$args) > $$log 2>&1; \
+	  if ! grep -q "^case $$name: " $$log; then \
+	    echo "  $$test $$args: FAIL, the bench did not load case $$name, log $$log"; status=1; \
+	  elif [ "$(4)" = pass ] && grep -qx 'BENCH PASS' $$log; then \
+	    echo "  $$test $$args: PASS"; grep '^FIGURE' $$log; \
+	  elif [ "$(4)" = fail ] && grep -q '^BENCH FAIL ([0-9]* errors' $$log && grep -q 'differs' $$log; then \
+	    echo "  $$test $$args: failed as expected, $$(grep -c differs $$log) result beats differ"; \
+	  else \
+	    echo "  $$test $$args: FAIL where $(4) was expected, log $$log"; \
+	    grep -m 4 'ERROR' $$log | sed 's/^/    /'; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; exit 1; fi
+endef
+
+ECO_PART_DIR := $(ECO_UNIT)/part
+ECO_ENGINE_DIR := $(ECO_UNIT)/engine
+ECO_BENCHES := $(ECO_UNIT)/benches.txt
+
+# The bench files can be set on the command line, so the binaries also depend
+# on a note of which ones were built. The note changes only with the choice.
+$(ECO_BENCHES): FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(ECO_PART_BENCH)) $(abspath $(ECO_ENGINE_BENCH))" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_PART_DIR)/attn_part_tb: $(ECO_APPLIED) $(ECO_PART_BENCH) $(ECO_BENCHES) $(UNIT_MODELS) $(UNIT_DEPENDS) mk/eco.mk
+	$(call eco_bench,eco-unit part,attn_part_tb,$(ECO_RTL),part,$(ECO_PART_BENCH))
+
+$(ECO_ENGINE_DIR)/attn_engine_tb: $(ECO_APPLIED) $(ECO_ENGINE_BENCH) $(ECO_BENCHES) $(UNIT_MODELS) $(UNIT_DEPENDS) mk/eco.mk
+	$(call eco_bench,eco-unit engine,attn_engine_tb,$(ECO_RTL),part top,$(ECO_ENGINE_BENCH))
+
+# Every partition case of the first release, then the length cases, in both
+# simulators.
+eco-unit-part: $(ECO_PART_DIR)/attn_part_tb $(UNIT_PART_VECTORS) $(ECO_PART_VECTORS)
+	$(call unit_cases,eco-part,attn_part_tb,$(ECO_PART_DIR),$(UNIT_PART_RUNS))
+	@$(eco_part_ready) || { echo "unit eco-part-length: FAIL, $(ECO_PART_BENCH) ties part_id to 0 or reads no length KV set"; exit 1; }
+	$(call unit_cases,eco-part-length,attn_part_tb,$(ECO_PART_DIR),$(ECO_PART_RUNS))
+
+# The sign-off runs of the first release, as the sign-off configuration lists
+# them, then the length runs, in the two-state simulator that sign-off uses.
+eco-unit-engine: $(ECO_ENGINE_DIR)/attn_engine_tb $(ECO_ENGINE_VECTORS)
+	@status=0; index=0; \
+	while IFS= read -r args; do \
+	  index=$$((index + 1)); log=$(ECO_ENGINE_DIR)/release$$index.log; \
+	  $(call unit_run,attn_engine_tb,$(ECO_ENGINE_DIR),$$args) > $$log 2>&1; \
+	  if grep -qx 'BENCH PASS' $$log; then echo "  $$args: PASS"; grep '^FIGURE' $$log; \
+	  else echo "  $$args: FAIL, log $$log"; status=1; fi; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/attn_engine.json"))["bench"]["plusargs"]))'); \
+	[ $$index -gt 0 ] || { echo "eco-unit engine: no runs listed in designs/attn_engine.json"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "eco-unit engine first release: PASS"; else echo "eco-unit engine first release: FAIL"; exit 1; fi
+	@$(eco_engine_ready) || { echo "eco-unit engine length: FAIL, $(ECO_ENGINE_BENCH) takes no +case or knows no length KV set"; exit 1; }
+	$(call eco_engine_cases,eco-unit engine length,$(ECO_ENGINE_DIR),$(ECO_ENGINE_RUNS),pass)
+
+eco-unit:
+	@status=0; \
+	for group in part engine; do $(MAKE) --no-print-directory eco-unit-$$group || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "eco-unit: PASS"; else echo "eco-unit: FAIL"; exit 1; fi
+
+# FROZEN RTL
+
+# The length runs must fail on the frozen RTL, on result mismatches alone, so
+# that they are known to see the change. Two-state runs only.
+ECO_FROZEN_PART_DIR := $(ECO_BUILD)/frozen/part
+ECO_FROZEN_ENGINE_DIR := $(ECO_BUILD)/frozen/engine
+
+$(ECO_FROZEN_PART_DIR)/attn_part_tb: $(wildcard rtl/*/*) $(ECO_PART_BENCH) $(ECO_BENCHES) $(UNIT_MODELS) $(UNIT_DEPENDS) \
+  mk/eco.mk
+	$(call eco_bench,eco-unit-frozen part,attn_part_tb,$(abspath rtl),part,$(ECO_PART_BENCH))
+
+$(ECO_FROZEN_ENGINE_DIR)/attn_engine_tb: $(wildcard rtl/*/*) $(ECO_ENGINE_BENCH) $(ECO_BENCHES) $(UNIT_MODELS) \
+  $(UNIT_DEPENDS) mk/eco.mk
+	$(call eco_bench,eco-unit-frozen engine,attn_engine_tb,$(abspath rtl),part top,$(ECO_ENGINE_BENCH))
+
+eco-unit-frozen-part: $(ECO_FROZEN_PART_DIR)/attn_part_tb $(ECO_PART_VECTORS)
+	@$(eco_part_ready) || { echo "eco-unit-frozen part: FAIL, $(ECO_PART_BENCH) ties part_id to 0 or reads no length KV set"; exit 1; }
+	@status=0; index=0; \
+	for run in $(ECO_PART_RUNS); do \
+	  index=$$((index + 1)); name=$${run%%:*}; log=$(ECO_FROZEN_PART_DIR)/run$$index.log; \
+	  $(call unit_run,attn_part_tb,$(ECO_FROZEN_PART_DIR),+cases=$(UNIT_CASES) +case=$$name $$(echo $${run#*:} | tr , ' ')) \
+	    > $$log 2>&1; \
+	  if grep -q "^attn_part_tb $$name: FAIL ([0-9]* errors)" $$log && grep -q 'link word' $$log; then \
+	    echo "  $$name: failed as expected, $$(sed -n 's/.*FAIL (\([0-9]*\) errors).*/\1/p' $$log) errors"; \
+	  else \
+	    echo "  $$name: FAIL, the frozen RTL did not fail it on link words, log $$log"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "eco-unit-frozen part: PASS"; else echo "eco-unit-frozen part: FAIL"; exit 1; fi
+
+eco-unit-frozen-engine: $(ECO_FROZEN_ENGINE_DIR)/attn_engine_tb $(ECO_ENGINE_VECTORS)
+	@$(eco_engine_ready) || { echo "eco-unit-frozen engine: FAIL, $(ECO_ENGINE_BENCH) takes no +case or knows no length KV set"; exit 1; }
+	$(call eco_engine_cases,eco-unit-frozen engine,$(ECO_FROZEN_ENGINE_DIR),$(ECO_ENGINE_RUNS),fail)
+
+eco-unit-frozen:
+	@status=0; \
+	for group in part engine; do $(MAKE) --no-print-directory eco-unit-frozen-$$group || status=1; done; \
+	if [ $$status -eq 0 ]; then echo "eco-unit-frozen: PASS"; else echo "eco-unit-frozen: FAIL"; exit 1; fi
