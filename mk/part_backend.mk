@@ -11,6 +11,8 @@ PART_VIEWS := $(PART_BUILD)/views
 PART_VIEW_LIBS := $(foreach role,$(VIEW_ROLES),$(PART_VIEWS)/$(PART)_$(role).lib)
 PART_SIGNOFF := $(BUILD)/signoff/$(PART)_full
 SIGNOFF_JOBS ?= 8
+# For example --record, which writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 .PHONY: part-cts part-route part-fill part-gds part-views part-final part-signoff part-signoff-quick
 
@@ -61,7 +63,7 @@ $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/latency_slow.txt: $(PART_VIEWS)/$(PART)_
 # The whole run takes about half an hour and much memory, so only one runs on
 # the machine at a time.
 part-signoff: $(PART_GDS)
-	signoff run signoff/attn_part.toml -j $(SIGNOFF_JOBS) --out $(PART_SIGNOFF)
+	signoff run signoff/attn_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(PART_SIGNOFF)
 
 # Timing and limits between layout changes.
 part-signoff-quick: $(PART_FINAL)

@@ -7,7 +7,11 @@ TOP_BACKEND_VIEW_LIBS := $(PART_VIEW_LIBS)
 TOP_BACK_END := $(BACK_END_COMMON) flow/top/settings.tcl flow/top/backend.tcl $(call stage_hook,top_backend) \
   $(TOP_BACKEND_VIEW_LIBS)
 TOP_PART_GDS := $(PART_GDS)
-TOP_BACKEND_ENV := VIEW_DIR=$(TOP_BACKEND_VIEWS)
+# The partition budgets bound the top's side of the partition inputs in the
+# flow's repair; sign-off does not read them.
+TOP_BUDGET_SDC := constraints/attn_engine_budgets.sdc
+TOP_BACK_END += $(TOP_BUDGET_SDC)
+TOP_BACKEND_ENV := VIEW_DIR=$(TOP_BACKEND_VIEWS) BUDGET_SDC_FILE=$(abspath $(TOP_BUDGET_SDC))
 
 TOP_CTS := $(TOP_BUILD)/cts/cts.odb
 TOP_ROUTE := $(TOP_BUILD)/route/route.odb
@@ -57,7 +61,7 @@ $(eval $(call stage_inputs,$(TOP_GDS),$(STAGE_SCRIPTS)/gds.py $(TOP_FINAL_DEF) $
 # SIGN-OFF
 # One whole run at a time on the machine: it takes much of its memory.
 top-signoff: $(TOP_GDS)
-	signoff run signoff/attn_engine.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+	signoff run signoff/attn_engine.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(TOP_SIGNOFF)
 
 # Timing and limits between layout changes.
 top-signoff-quick: $(TOP_FINAL_DEF)

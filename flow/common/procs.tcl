@@ -51,6 +51,10 @@ proc read_design_corners {} {
 proc read_built_constraints {{scan_en_free 1}} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    # A level with hardened blocks bounds their inputs by their budgets.
+    if {[info exists ::env(BUDGET_SDC_FILE)]} {
+        read_sdc $::env(BUDGET_SDC_FILE)
+    }
     if {$scan_en_free} {
         unset_case_analysis [get_ports scan_en]
     }
