@@ -92,7 +92,8 @@ UNIT_PART_RUNS := \
   special_p3:+credit_delay=4,+burst=1,+seed=17 \
   special_p7:+credit_delay=6,+stalls=1,+seed=19 \
   sweep_p0:+credit_delay=5,+seed=23 \
-  sweep_p4:+credit_delay=2,+stalls=1,+seed=29
+  sweep_p4:+credit_delay=2,+stalls=1,+seed=29 \
+  mixed_p6:+credit_delay=3,+credit_hold=100
 
 $(UNIT_PART_DIR)/attn_part_tb: $(UNIT_PART_FILES) $(UNIT_DEPENDS)
 	$(call unit_bench,part,attn_part_tb,$(UNIT_PART_FILES))

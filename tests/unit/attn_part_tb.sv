@@ -29,6 +29,7 @@ module attn_part_tb;
   int    figure = 0;
   int    seed = 1;
   int    trace = 0;
+  int    credit_hold = 0;                   // cycles the FIFO stays full after a later pass's start
 
   // CLOCK
   logic clk = 1'b0;
@@ -96,6 +97,10 @@ module attn_part_tb;
   int start_cycle = -1;
   int first_pass_end = -1;
   int last_word_cycle = -1;
+  int start_cycles [MAX_PASSES];
+  int summary_cycles [MAX_PASSES];          // arrival of each pass's last (m, l) word
+  int held_pass = 1;
+  int starts_without_credit = 0;
   int taken_cycle [MAX_WORDS];
   logic [63:0] fifo [$];
   logic [MAX_DELAY:0] credit_due = '0;
@@ -154,10 +159,18 @@ module attn_part_tb;
   // returns its credit credit_delay cycles later.
   always @(posedge clk) begin
     logic [MAX_DELAY:0] due;
+    bit start_hold;
+
+    // In the credit hold runs the last eight words of a pass stay in the FIFO, so the partition
+    // has no credit left after that pass, until credit_hold cycles after the next start.
+    if (credit_hold != 0 && held_pass < pass_count && start_cycles[held_pass] >= 0
+        && cycle >= start_cycles[held_pass] + credit_hold)
+      held_pass <= held_pass + 1;
+    start_hold = credit_hold != 0 && held_pass < pass_count && taken >= pass_base[held_pass] - CREDITS;
 
     // take
     due = credit_due >> 1;
-    if (!in_reset && !taker_stalled && !drain_hold && fifo.size() != 0) begin
+    if (!in_reset && !taker_stalled && !drain_hold && !start_hold && fifo.size() != 0) begin
       void'(fifo.pop_front());
       taken_cycle[taken] <= cycle;
       taken <= taken + 1;
@@ -185,6 +198,9 @@ module attn_part_tb;
       fifo.push_back(link_data);
       if (received == pass_base[0] + 34 * pass_slots[0] - 1)
         first_pass_end <= cycle;
+      for (int k = 0; k < pass_count; k++)
+        if (received == pass_base[k] + pass_slots[k] - 1)
+          summary_cycles[k] <= cycle;
       last_word_cycle <= cycle;
       received <= received + 1;
     end
@@ -268,7 +284,11 @@ module attn_part_tb;
   function automatic bit setup_ready(logic [79:0] line);
     int number;
     number = int'(line[67:64]);
-    return number == 0 || taken >= pass_base[number - 1] + pass_slots[number - 1];
+    if (number == 0)
+      return 1'b1;
+    if (credit_hold != 0 && received < pass_base[number])
+      return 1'b0;
+    return taken >= pass_base[number - 1] + pass_slots[number - 1];
   endfunction
 
   task automatic run_commands();
@@ -310,11 +330,45 @@ module attn_part_tb;
         if (line[77:76] == OP_START && line[67:64] == 4'd0)
           start_cycle <= cycle;
         if (line[77:76] == OP_START)
+          start_cycles[int'(line[67:64])] <= cycle;
+        if (line[77:76] == OP_START && received - credits_given >= CREDITS)
+          starts_without_credit++;
+        if (line[77:76] == OP_START)
           passing <= 1'b1;
       end
     end
     @(negedge clk);
     cmd_valid <= 1'b0;
+  endtask
+
+  // PASS TIMES
+  // Only fill writes stall the pairs, so a pass that starts with no credit left takes as many
+  // cycles from its start command to its last (m, l) word as an earlier pass of as many slots.
+  task automatic check_pass_times();
+    int compared;
+    int cycles;
+    int reference;
+
+    compared = 0;
+    for (int k = 0; k < pass_count; k++) begin
+      cycles = summary_cycles[k] - start_cycles[k];
+      $display("attn_part_tb %s: pass %0d of %0d slots, %0d cycles from start to the last (m, l) word",
+               case_name, k, pass_slots[k], cycles);
+      reference = -1;
+      for (int j = k - 1; j >= 0; j--)
+        if (pass_slots[j] == pass_slots[k])
+          reference = j;
+      if (reference >= 0) begin
+        compared++;
+        if (cycles != summary_cycles[reference] - start_cycles[reference])
+          fail($sformatf("pass %0d took %0d cycles to its last (m, l) word, pass %0d of as many slots %0d",
+                         k, cycles, reference, summary_cycles[reference] - start_cycles[reference]));
+      end
+    end
+    if (compared == 0)
+      fail("no two passes of the case have as many slots");
+    if (starts_without_credit != pass_count - 1)
+      fail($sformatf("%0d of %0d later starts met exhausted credits", starts_without_credit, pass_count - 1));
   endtask
 
   // MAIN SEQUENCE
@@ -329,10 +383,13 @@ module attn_part_tb;
     void'($value$plusargs("figure=%d", figure));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%d", trace));
+    void'($value$plusargs("credit_hold=%d", credit_hold));
     stall_random = 32'(seed) ^ 32'h9e3779b9;
     fill_random = 32'(seed) ^ 32'h7f4a7c15;
     if (credit_delay < 1 || credit_delay > MAX_DELAY)
       $fatal(1, "credit_delay must be 1 to %0d", MAX_DELAY);
+    if (credit_hold != 0 && burst != 0)
+      $fatal(1, "a credit hold run compares pass times, so it takes no fill burst");
 
     load({"unit_part_", case_name, "_info"}, path);
     $readmemh(path, info);
@@ -353,6 +410,8 @@ module attn_part_tb;
         || pass_count > MAX_PASSES || info[3] > 7)
       $fatal(1, "bad info file for %s", case_name);
     for (int k = 0; k < pass_count; k++) begin
+      start_cycles[k] = -1;
+      summary_cycles[k] = -1;
       pass_slots[k] = int'(info[5 + k]);
       pass_base[k] = (k == 0) ? 0 : pass_base[k - 1] + 34 * pass_slots[k - 1];
     end
@@ -387,6 +446,8 @@ module attn_part_tb;
       fail("the credit stalls never exhausted the credits");
     if (burst && burst_beats_in_pass == 0)
       fail("no fill beat arrived during the pass");
+    if (credit_hold != 0)
+      check_pass_times();
     $display("attn_part_tb %s: %0d words, %0d cycles with credits exhausted, %0d fill beats during the pass",
              case_name, received, exhausted_cycles, burst_beats_in_pass);
     $display("attn_part_tb %s: %0d cycles from the first start to the last drain word of that pass", case_name,
