@@ -20,6 +20,7 @@ include mk/verify.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/ci.mk
+include mk/handoff.mk
 
 # REFERENCE MODEL AND VECTORS
 cases:

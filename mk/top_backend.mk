@@ -17,6 +17,7 @@ TOP_CTS := $(TOP_BUILD)/cts/cts.odb
 TOP_ROUTE := $(TOP_BUILD)/route/route.odb
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP).odb
 TOP_FINAL_DEF := $(TOP_BUILD)/final/$(TOP).def
+TOP_FINAL_SPEF := $(TOP_BUILD)/final/$(TOP).spef
 TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)_full
 TOP_SIGNOFF_JOBS ?= 8
@@ -47,7 +48,7 @@ $(TOP_FINAL):
 	$(call layout_stage,TOP,fill,$(STAGE_SCRIPTS)/fill.tcl,$(TOP_BACKEND_ENV))
 $(eval $(call stage_inputs,$(TOP_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_BACK_END) $(TOP_ROUTE) $(TOP_SDC)))
 
-$(TOP_FINAL_DEF): $(TOP_FINAL)
+$(TOP_FINAL_DEF) $(TOP_FINAL_SPEF): $(TOP_FINAL)
 	@test -s $@
 
 # The partition's layout is merged in, so its GDS is built first.
@@ -57,6 +58,32 @@ $(TOP_GDS):
 	$(call merge_gds,TOP,$(TOP_FINAL_DEF),$@,$(TOP_GDS_BLOCKS))
 $(eval $(call stage_inputs,$(TOP_GDS),$(STAGE_SCRIPTS)/gds.py $(TOP_FINAL_DEF) $(TOP_BACKEND_VIEWS)/attn_part.lef \
   $(TOP_PART_GDS)))
+
+# ENGINE VIEWS
+# The engine's own abstract and timing views, for the chip, are written like
+# the partition's, one session a corner. The partition's view of the same
+# corner stands for its eight copies.
+TOP_ENGINE_VIEWS := $(TOP_BUILD)/engine_views
+TOP_ENGINE_VIEW_LIBS := $(foreach role,$(VIEW_ROLES),$(TOP_ENGINE_VIEWS)/$(TOP)_$(role).lib)
+
+.PHONY: top-engine-views
+
+top-engine-views: $(TOP_ENGINE_VIEW_LIBS) $(TOP_ENGINE_VIEWS)/$(TOP).lef
+
+# $(call engine_view,LEVEL,PARTITION_VIEWS,ROLE) writes the view ROLE of the
+# final database of an engine top into the folder engine_views of the level.
+define engine_view
+$($(1)_BUILD)/engine_views/$(TOP)_$(3).lib:
+	$$(call layout_stage,$(1),engine_views,$(STAGE_SCRIPTS)/views.tcl,\
+	  $$(call view_env,$($(1)_BUILD)/final/$(TOP).odb,$(TOP_SDC),$(3),$($(1)_BUILD)/engine_views) \
+	  VIEW_SPEF=$($(1)_BUILD)/final/$(TOP).spef VIEW_BLOCK_LIBS=$(2)/$(PART)_$(3).lib,_$(3))
+$$(eval $$(call stage_inputs,$($(1)_BUILD)/engine_views/$(TOP)_$(3).lib,$(VIEW_COMMON) $($(1)_BUILD)/final/$(TOP).odb \
+  $($(1)_BUILD)/final/$(TOP).spef $(TOP_SDC) $(2)/$(PART)_$(3).lib))
+endef
+$(foreach role,$(VIEW_ROLES),$(eval $(call engine_view,TOP,$(PART_VIEWS),$(role))))
+
+$(TOP_ENGINE_VIEWS)/$(TOP).lef: $(TOP_ENGINE_VIEWS)/$(TOP)_slow.lib
+	@test -s $@
 
 # SIGN-OFF
 # One whole run at a time on the machine: it takes much of its memory.

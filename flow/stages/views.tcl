@@ -7,8 +7,13 @@ file mkdir $view_dir
 
 # ONE CORNER
 # With several corners loaded every view would take the slow clock to output,
-# which hides hold at the top.
-foreach lib [concat [kit_lib_files $::env(VIEW_CORNER)] $macro_lib_files] {
+# which hides hold at the top. A level with hardened blocks also reads their
+# views of this corner.
+set block_lib_files {}
+if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
+    set block_lib_files $::env(VIEW_BLOCK_LIBS)
+}
+foreach lib [concat [kit_lib_files $::env(VIEW_CORNER)] $macro_lib_files $block_lib_files] {
     read_liberty $lib
 }
 set_dont_use $dont_use_cells
