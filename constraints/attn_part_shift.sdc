@@ -36,7 +36,7 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4550 [get_ports scan_in*]
 set_input_delay {*}$outside -min 50 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4350 [get_ports scan_out*]
-set_output_delay {*}$outside -min -100 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]
 
 # FUNCTIONAL INTERFACES
 set held [get_ports {cmd_* fill_* link_credit rst_n part_id* scan_en}]

@@ -59,6 +59,11 @@ output_ns = [-0.025, 0.9]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.05, 4.0]
+output_ns = [-0.025, 4.0]
+
+[[timing.port]]
+name = ["link_valid", "link_data*"]
+modes = ["shift"]
 output_ns = [-0.1, 4.0]
 
 [[timing.port]]
@@ -69,7 +74,7 @@ input_ns = [0.05, 4.55]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.1, 4.35]
+output_ns = [-0.025, 4.35]
 
 [[timing.port]]
 name = ["*"]
