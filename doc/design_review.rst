@@ -196,3 +196,127 @@ README as open.
        fails it).
      - Bench runs ``reset_core``, ``reset_reg``, ``reset_min``; sign-off
        crossings at the top on the next layout.
+
+Variable-length change
+----------------------
+
+We reviewed the plan of the variable-length change in the same way, by
+reading only, working its cases through the first release's documents and
+the partition RTL. The fixes are in the change's patch in ``eco/`` unless a
+row says otherwise.
+
+With V1 and V2 a partition that masks every pair of a slot holds l = +0 and
+A = +0 at the drain, and the drain multiplies only these by g. Its 33 drain
+words are therefore +0 whatever g is, and the patch adds no force of g = 0 for
+D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The partition has no minus infinity: the S0 conversion reads
+       0xFF800000 as -1.0. A masked pair whose score is forced to minus
+       infinity and left to the compare wins against every running maximum
+       below -1.0. With ``length = 300`` and every score -4.0, ``u_part1``
+       (limit 44) takes m = minus infinity at row 44 while l = 44, the top
+       puts that partial lowest, and tokens 256 to 299 drop out of ``L`` and
+       ``Y``.
+     - high
+     - The mask acts on the write enable of ``max_q`` and not on the score.
+       A masked pair writes m only at row 0 (``s1_write`` gains the factor
+       ``first || !masked``). The factor comes from the S1 registers, so the
+       compare loop keeps its length.
+     - The change's length cases on the partition and engine benches, bit
+       for bit against the model (``make eco-unit``, which passes, and
+       ``make eco-unit-frozen``, in which every one of them fails on the
+       frozen RTL). No slot of these cases has every score below -1, and
+       the patched RTL without the new factor passes all of them. A case
+       with every score below -1 at lengths 257, 300, 511 and 2,047 is still
+       missing. Such a case, run once on the partition, fails that RTL and
+       passes the patch.
+   * - V2
+     - At a masked row 0 (limit 0, in ``u_part1`` to ``u_part7`` for lengths
+       1 to 255) the plan leaves m at minus infinity, but ``max_q`` has no
+       reset or clear and only the row-0 write sets it. Without that write
+       the partition sends the m of an earlier pass. Slot 2 at length 0
+       leaves m = 200.0 in ``u_part5``, and the next pass at length 100 gets
+       M = 200, g = 0 in ``u_part0`` and an all-zero result with status bit
+       [19]. From a random start a NaN m becomes M.
+     - high
+     - A masked row 0 keeps the first-token write, with its data forced to
+       0xFF800000 on the ``operand_q`` input (see V3). l is written as +0,
+       because the first token reads l as zero and p is +0, and the
+       accumulators as +0 without a read.
+     - Length cases in which a slot goes from a finite m to fully masked
+       between passes (``length_bounds_p7``, slots 5 to 7) or is masked
+       throughout (``length_masked_p6``). They pass on the RTL in both
+       simulators and on the synthesized netlist of the patched partition
+       from unknown, all-ones and random start states (run once, outside
+       ``make``). RTL without the row-0 write fails four of the five
+       partition length cases. Gate simulation of the ECO'd netlist is not
+       yet run.
+   * - V3
+     - Forcing minus infinity in the dot product's score register adds a
+       select to the partition's worst path (``u_dot.normal_q`` to
+       ``u_dot.score``, 28 gates, +32.6 ps at placement), and the ECO could
+       only repair it by resizing cells within its 3%.
+     - medium
+     - ``u_dot`` and the S0 shifter are unchanged. The force sits on the
+       ``operand_q`` input alone, the enable is gated as in V1, and p = +0
+       and alpha = 1.0 are selected at the S4 registers by the mask bit that
+       travels with the pair.
+     - Slack of the ECO'd partition at SS, with path reports into
+       ``u_dot.score``, from the S1 compare to ``max_q`` and into S4, then
+       flat timing after re-assembly (not yet run). Synthesis of the patched
+       RTL moves the estimate of the unchanged score path from +66.1 ps to
+       -22.9 ps, so a re-synthesized partition says nothing about the ECO's
+       timing.
+   * - V4
+     - Limit registers beside ``max_q`` and ``sum_q`` would run on
+       ``pipe_clk``, which stops in IDLE and in every stall cycle. The
+       headers of the first pass after reset reach an idle partition, so the
+       limits would stay at 256 and nothing would be masked.
+     - medium
+     - The eight 9-bit limits sit in ``attn_sched`` on ``clk`` beside
+       ``next_mask_q`` and load from the pin-registered header command. The
+       mask is formed at D-1 from ``token_q`` and the slot's limit, and it
+       travels with the pair through D0 to D2 and in ``score_t``,
+       ``pair_t`` and ``scale_t`` to S4.
+     - Every length case sends the headers of its first pass to an idle
+       partition, and ``length_bounds`` gives length 1 to slots 0 and 3. A
+       header that meets a fill stall is left to the burst runs of
+       ``length_workload_p5`` and ``length_masked_p4``, and no case gives
+       length 1 to every slot.
+   * - V5
+     - The frozen flow swaps in scan flops after the power grid and
+       stitches the chains after global placement, and neither step runs on
+       a routed database. The 86 new flops would be plain flops off the
+       eight chains, and the scan flush would read a chain list that no
+       longer fits the netlist.
+     - medium
+     - None in the RTL patch. The ECO script must place the new registers
+       as scan flops, link each into the chain of its strip beside a
+       neighbour, write a new chain list and repair hold on the new shift
+       paths, and those cells count in the 3%. The patched synthesis names
+       them: ``part_id_q``, the 72 bits of ``u_sched.limit_q``,
+       ``u_sched.d_masked_q`` and the mask bit of ``c1_q`` to ``c3_q``,
+       ``s_q`` and ``s4_q``.
+     - Scan flush through every chain of the ECO'd netlist, which must fail
+       with the frozen chain list (not yet run).
+   * - V6
+     - ``part_id`` now feeds the limits without a pin register, against the
+       interface rule that every partition input is registered at the pin.
+       Its 750 ps input budget keeps it timed.
+     - low
+     - Three pin flops (``part_id_q``) beside the command pin registers. The
+       ``unread_input`` allowance for ``part_id`` must leave the change's
+       sign-off configuration (R5).
+     - Sign-off structure check of the ECO'd partition (not yet run). Every
+       partition length case but ``length_bounds_p0`` fails when the limits
+       ignore ``part_id``.

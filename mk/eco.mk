@@ -61,9 +61,9 @@ $(ECO_NETLIST): $(ECO_APPLIED) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES) |
 
 # BENCHES ON THE PATCHED COPY
 
-# The committed benches cannot run the length cases yet: the partition bench
-# ties part_id to 0 and reads no length KV set, and the engine bench takes no
-# +case. The length runs fail plainly until the benches are extended.
+# The length runs need a partition bench that drives part_id from the case
+# and reads the length KV set, and an engine bench that takes +case. Without
+# these the length runs fail plainly, before any of them starts.
 ECO_UNIT := $(ECO_BUILD)/unit
 ECO_PART_BENCH ?= tests/unit/attn_part_tb.sv
 ECO_ENGINE_BENCH ?= tb/attn_engine_tb.sv
@@ -137,6 +137,8 @@ $(ECO_BENCHES): FORCE
 	@echo "$(abspath $(ECO_PART_BENCH)) $(abspath $(ECO_ENGINE_BENCH))" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+FORCE:
+
 $(ECO_PART_DIR)/attn_part_tb: $(ECO_APPLIED) $(ECO_PART_BENCH) $(ECO_BENCHES) $(UNIT_MODELS) $(UNIT_DEPENDS) mk/eco.mk
 	$(call eco_bench,eco-unit part,attn_part_tb,$(ECO_RTL),part,$(ECO_PART_BENCH))
 
@@ -144,11 +146,14 @@ $(ECO_ENGINE_DIR)/attn_engine_tb: $(ECO_APPLIED) $(ECO_ENGINE_BENCH) $(ECO_BENCH
 	$(call eco_bench,eco-unit engine,attn_engine_tb,$(ECO_RTL),part top,$(ECO_ENGINE_BENCH))
 
 # Every partition case of the first release, then the length cases, in both
-# simulators.
-eco-unit-part: $(ECO_PART_DIR)/attn_part_tb $(UNIT_PART_VECTORS) $(ECO_PART_VECTORS)
+# simulators. The vectors of the first release are only checked for here,
+# because their rule in the unit tests would rewrite tests/cases.
+eco-unit-part: $(ECO_PART_DIR)/attn_part_tb $(ECO_PART_VECTORS)
+	@for file in $(UNIT_PART_VECTORS); do test -f $$file || { echo "unit eco-part: FAIL, no $$file"; exit 1; }; done
 	$(call unit_cases,eco-part,attn_part_tb,$(ECO_PART_DIR),$(UNIT_PART_RUNS))
 	@$(eco_part_ready) || { echo "unit eco-part-length: FAIL, $(ECO_PART_BENCH) ties part_id to 0 or reads no length KV set"; exit 1; }
-	$(call unit_cases,eco-part-length,attn_part_tb,$(ECO_PART_DIR),$(ECO_PART_RUNS))
+	@mkdir -p $(ECO_PART_DIR)/length && ln -sf $(ECO_PART_DIR)/attn_part_tb $(ECO_PART_DIR)/files.f $(ECO_PART_DIR)/length/
+	$(call unit_cases,eco-part-length,attn_part_tb,$(ECO_PART_DIR)/length,$(ECO_PART_RUNS))
 
 # The sign-off runs of the first release, as the sign-off configuration lists
 # them, then the length runs, in the two-state simulator that sign-off uses.
