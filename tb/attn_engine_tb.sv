@@ -91,6 +91,7 @@ module attn_engine_tb;
 
   // RUN STATE
   string test_name = "";
+  string vector_name = "";                  // case of +case, else the test's own
   int    errors = 0;
   int    cycle = 0;
   int    seed = 1;
@@ -139,11 +140,14 @@ module attn_engine_tb;
   string        case_name = "";
   int           kv_set_loaded = -1;
   int           case_kv_set = 0;
+  int           case_masked_from = 2048;    // first token that every query of the case masks
   logic [15:0]  case_scale = SCALE_RESET;
   int           case_passes = 0;
   int           case_queries = 0;
   int           case_results = 0;
   int           pass_queries [0:MAX_PASSES-1];
+  int           case_pass_count = 0;
+  int           case_pass_results [0:MAX_PASSES-1];
   int           pass_results [0:MAX_PASSES-1];
   int           pass_first_query [0:MAX_PASSES];
   int           pass_first_result [0:MAX_PASSES];
@@ -343,7 +347,8 @@ module attn_engine_tb;
     case (kv_set)
       0: path = "tests/cases/kv_main.hex";
       1: path = "tests/cases/kv_special.hex";
-      default: path = "tests/cases/kv_sweep.hex";
+      2: path = "tests/cases/kv_sweep.hex";
+      default: path = "tests/cases/kv_length.hex";
     endcase
     require_file(path);
     for (int line = 0; line < KV_LINES; line++)
@@ -356,6 +361,7 @@ module attn_engine_tb;
 
   task automatic load_case(input string name);
     string stem;
+    int length;
     stem = {"tests/cases/", name};
     case_name = name;
     require_file({stem, "_info.hex"});
@@ -374,7 +380,7 @@ module attn_engine_tb;
     case_kv_set = int'(case_info[0]);
     case_scale = case_info[1][15:0];
     case_passes = int'(case_info[2]);
-    if (case_kv_set > 2 || case_passes < 1 || case_passes > MAX_PASSES) begin
+    if (case_kv_set < 0 || case_kv_set > 3 || case_passes < 1 || case_passes > MAX_PASSES) begin
       $display("BENCH ERROR: %s_info.hex is malformed", name);
       $display("BENCH FAIL (bad vectors)");
       $finish;
@@ -405,6 +411,18 @@ module attn_engine_tb;
     check_case_vectors();
     $display("case %s: kv set %0d, scale %h, %0d passes, %0d queries, %0d results",
              name, case_kv_set, case_scale, case_passes, case_queries, case_results);
+
+    // A length of zero or of 2048 and more keeps the whole set.
+    case_masked_from = 0;
+    for (int query = 0; query < case_queries; query++) begin
+      length = int'(query_words[5 * query][31:16]);
+      if (length == 0 || length > 2048)
+        length = 2048;
+      if (length > case_masked_from)
+        case_masked_from = length;
+    end
+    if (case_masked_from < 2048)
+      $display("case %s: every query masks tokens %0d to 2047", name, case_masked_from);
   endtask
 
   // CORE DOMAIN CONTROL
@@ -433,6 +451,7 @@ module attn_engine_tb;
   int          fill_count = 0;
   int          fill_beat = 0;
   int          fill_gap_percent = 0;
+  logic        fill_random_data = 1'b0;     // data beats from the random source instead of the KV set
   int          tokens_written = 0;
 
   // query source
@@ -466,6 +485,7 @@ module attn_engine_tb;
 
   function automatic logic [255:0] fill_word(input int beat);
     logic [255:0] word;
+    logic [31:0] state;
     int token;
     if (beat == 0) begin
       word = '0;
@@ -475,6 +495,17 @@ module attn_engine_tb;
         word[15:11] = 5'h15;
         word[31:28] = 4'ha;
         word[255:32] = {7{32'h5a3c_96e1}};
+      end
+      return word;
+    end
+    // Random data is a function of the beat, so a beat held by kv_ready keeps its data.
+    if (fill_random_data) begin
+      state = 32'h2545_f491 ^ (32'(fill_first) << 16) ^ (32'(beat) * 32'h9e37_79b9);
+      for (int k = 0; k < 8; k++) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        word[32 * k +: 32] = state;
       end
       return word;
     end
@@ -642,7 +673,9 @@ module attn_engine_tb;
     logic held;
     held = res_valid_seen && !res_ready_at_edge;
 
-    if (!rst_at_edge)
+    // Outputs are judged from the edge at which the reset must have closed the ports, because
+    // before that they may be unknown in four-state simulation.
+    if (!rst_at_edge && edges_in_reset >= PORT_CLOSE_EDGES)
       reset_seen = 1'b1;
     if (reset_seen) begin
       if ($isunknown({q_ready, kv_ready, res_valid}))
@@ -788,7 +821,7 @@ module attn_engine_tb;
   endtask
 
   task automatic reg_sample();
-    if (!reg_rst_at_edge)
+    if (!reg_rst_at_edge && reg_edges_in_reset >= REG_CLOSE_EDGES)
       reg_reset_seen = 1'b1;
     if (reg_reset_seen && $isunknown(reg_ack))
       fail("reg_ack unknown");
@@ -921,11 +954,12 @@ module attn_engine_tb;
     clear_tally();
   endtask
 
-  task automatic fill(input int first, input int count, input int gap_percent = 0);
+  task automatic fill(input int first, input int count, input int gap_percent = 0, input logic random_data = 1'b0);
     fill_first = first;
     fill_count = count;
     fill_beat = 0;
     fill_gap_percent = gap_percent;
+    fill_random_data = random_data;
     fill_active = 1'b1;
   endtask
 
@@ -1008,20 +1042,24 @@ module attn_engine_tb;
 
   // RUNS
 
-  task automatic run_workload(input logic with_fill);
-    int pass_cycles;
-    prepare_case();
+  // The three passes of the loaded case, timed from the acceptance of the first query header to
+  // the last result beat.
+  task automatic workload_passes(input logic with_fill, output int pass_cycles);
+    int queries_before;
+    int results_before;
+    queries_before = queries_sent;
+    results_before = headers_received;
     first_query_cycle = -1;
     expect_results(0, case_results);
     send_queries(0, case_queries);
 
     // refills of partition 5 with its own data, one in pass 1 and one in the drain of pass 2
     if (with_fill) begin
-      wait (queries_sent >= pass_first_query[1]);
+      wait (queries_sent - queries_before >= pass_first_query[1]);
       wait_cycles(3000);
       fill(1280, 256);
       fill_wait();
-      wait (headers_received >= pass_first_result[1] + 1);
+      wait (headers_received - results_before >= pass_first_result[1] + 1);
       fill(1280, 256);
       fill_wait();
     end
@@ -1031,10 +1069,16 @@ module attn_engine_tb;
     if (!with_fill)
       check_pass_times(0, case_passes);
     pass_cycles = (last_result_cycle - first_query_cycle + 1) / 3;
-    if (with_fill)
-      $display("FIGURE pass_cycles_fill %0d", pass_cycles);
-    else
-      $display("FIGURE pass_cycles %0d", pass_cycles);
+  endtask
+
+  task automatic run_workload(input logic with_fill);
+    int pass_cycles;
+    int reference_cycles;
+    string figure;
+    figure = with_fill ? "pass_cycles_fill" : "pass_cycles";
+    prepare_case();
+    workload_passes(with_fill, pass_cycles);
+    $display("FIGURE %s %0d", figure, pass_cycles);
     $display("FIGURE lanes %0d", lanes);
 
     // throughput goal, scaled to eight lanes
@@ -1042,26 +1086,68 @@ module attn_engine_tb;
       fail($sformatf("%0d cycles a pass at %0d lanes misses the goal of 16800 at eight", pass_cycles, lanes));
     settle();
     check_counters(3 * 4096);
+    if (case_name == "workload")
+      return;
+
+    // Another case, such as one with lengths, runs the workload's schedule. Masked pairs keep
+    // their cycles, so the workload vectors on the same engine must take exactly as long.
+    for (int pass = 0; pass < case_passes; pass++)
+      case_pass_results[pass] = pass_results[pass];
+    case_pass_count = case_passes;
+    load_case("workload");
+    if (case_pass_count != case_passes)
+      fail($sformatf("the case has %0d passes, the workload %0d", case_pass_count, case_passes));
+    for (int pass = 0; pass < case_passes && pass < case_pass_count; pass++) begin
+      if (case_pass_results[pass] != pass_results[pass])
+        fail($sformatf("pass %0d of the case has %0d slots, of the workload %0d", pass, case_pass_results[pass],
+                       pass_results[pass]));
+    end
+    prepare_case();
+    workload_passes(with_fill, reference_cycles);
+    $display("FIGURE %s_workload %0d", figure, reference_cycles);
+    if (reference_cycles != pass_cycles)
+      fail($sformatf("%s is %0d with the case and %0d with the workload", figure, pass_cycles, reference_cycles));
+    settle();
+    check_counters(6 * 4096);
+  endtask
+
+  // Tokens that every query of the case masks are rewritten with random data once the first pass
+  // has started. No result may change.
+  task automatic rewrite_masked_tokens();
+    int queries_before;
+    if (case_masked_from >= 2048)
+      return;
+    queries_before = queries_sent;
+    wait (queries_sent - queries_before >= pass_first_query[1]);
+    wait_cycles(200);
+    $display("tokens %0d to 2047 rewritten with random data from cycle %0d", case_masked_from, cycle);
+    fill(case_masked_from, 2048 - case_masked_from, case_fill_gap_percent, 1'b1);
+    fill_wait();
   endtask
 
   task automatic run_plain(input int gap_percent);
     prepare_case();
-    run_passes(0, case_passes, gap_percent);
+    fork
+      run_passes(0, case_passes, gap_percent);
+      rewrite_masked_tokens();
+    join
     settle();
     check_counters(case_passes * 4096);
   endtask
 
-  // A second fill of all 2048 tokens with the same data runs through pass 2, so that fill writes
-  // meet compute reads in every partition.
+  // A second fill of all 2048 tokens with the same data runs through pass 2, or through the last
+  // pass of a shorter case, so that fill writes meet compute reads in every partition.
   task automatic run_mixed();
+    int refill_pass;
     dirty_reserved = 1'b1;
     case_fill_gap_percent = 20;
+    refill_pass = (case_passes > 2) ? 2 : case_passes;
     prepare_case();
     fork
       run_passes(0, case_passes, 20);
       begin
-        wait (queries_sent >= pass_first_query[2]);
-        wait (headers_received >= pass_first_result[1]);
+        wait (queries_sent >= pass_first_query[refill_pass]);
+        wait (headers_received >= pass_first_result[refill_pass - 1]);
         wait_cycles(500);
         fill(0, 2048, 20);
         fill_wait();
@@ -1124,7 +1210,10 @@ module attn_engine_tb;
     dirty_reserved = 1'b1;
     case_fill_gap_percent = 10;
     prepare_case();
-    run_passes(0, case_passes, 30);
+    fork
+      run_passes(0, case_passes, 30);
+      rewrite_masked_tokens();
+    join
     ready_mode = 0;
     settle();
     check_counters(case_passes * 4096);
@@ -1477,11 +1566,20 @@ module attn_engine_tb;
   // MAIN SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", vector_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
     if (random_state == 32'd0)
       random_state = 32'h1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // The reset and register runs are written around the one_slot vectors.
+    if (vector_name != "" && (test_name == "reset_core" || test_name == "reset_reg" || test_name == "reset_min"
+                              || test_name == "regs")) begin
+      $display("BENCH ERROR: +test=%s takes no +case", test_name);
+      $display("BENCH FAIL (bad plusargs)");
+      $finish;
+    end
 
     // The design's own assertions judge nothing until the first reset has
     // reached every register, because the start state may be random.
@@ -1498,13 +1596,16 @@ module attn_engine_tb;
       reset_both();
     end
 
-    case (test_name)
-      "workload", "fill_during_pass": load_case("workload");
-      "mixed", "backpressure": load_case("mixed");
-      "special": load_case("special");
-      "sweep": load_case("sweep");
-      default: load_case("one_slot");
-    endcase
+    if (vector_name == "") begin
+      case (test_name)
+        "workload", "fill_during_pass": vector_name = "workload";
+        "mixed", "backpressure": vector_name = "mixed";
+        "special": vector_name = "special";
+        "sweep": vector_name = "sweep";
+        default: vector_name = "one_slot";
+      endcase
+    end
+    load_case(vector_name);
 
     case (test_name)
       "workload": run_workload(1'b0);

@@ -17,6 +17,7 @@ module attn_part_tb;
   localparam int BURST_OFFSET = 1500;       // cycles from start to the fill burst
   localparam int MAX_DELAY = 64;
 
+  localparam logic [1:0] OP_HEADER = 2'd1;
   localparam logic [1:0] OP_START = 2'd2;
   localparam logic [1:0] OP_DRAIN = 2'd3;
 
@@ -37,6 +38,7 @@ module attn_part_tb;
 
   // DEVICE
   logic         rst_n = 1'b0;
+  logic [2:0]   part_id = 3'd0;             // partition index of the case, set before the first edge
   logic         cmd_valid = 1'b0;
   logic [1:0]   cmd_op = '0;
   logic [2:0]   cmd_slot = '0;
@@ -54,7 +56,7 @@ module attn_part_tb;
   attn_part dut (
     .clk(clk),
     .rst_n(rst_n),
-    .part_id(3'd0),
+    .part_id(part_id),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_slot(cmd_slot),
@@ -84,6 +86,7 @@ module attn_part_tb;
   int slot_count;                           // slots of the first pass
   int pass_slots [MAX_PASSES];
   int pass_base [MAX_PASSES];               // index of the first link word of each pass
+  int masked_from = 256;                    // first row that every header of the case masks
 
   // STATE
   int cycle = 0;
@@ -109,6 +112,7 @@ module attn_part_tb;
   bit passing = 1'b0;
   logic [31:0] stall_random;
   logic [31:0] fill_random;
+  logic [31:0] data_random;
 
   // Each process draws from its own state, so the run does not depend on process order.
   function automatic int next_random(ref logic [31:0] state, input int bound);
@@ -240,7 +244,19 @@ module attn_part_tb;
   end
 
   // FILL
-  task automatic fill_rows(int first_beat, int beats, int gap_chance);
+  function automatic logic [255:0] random_beat();
+    logic [255:0] beat;
+    for (int k = 0; k < 8; k++) begin
+      data_random ^= data_random << 13;
+      data_random ^= data_random >> 17;
+      data_random ^= data_random << 5;
+      beat[32 * k +: 32] = data_random;
+    end
+    return beat;
+  endfunction
+
+  // With random_masked set, rows that every header of the case masks get random data.
+  task automatic fill_rows(int first_beat, int beats, int gap_chance, bit random_masked = 1'b0);
     for (int k = first_beat; k < first_beat + beats; k++) begin
       while (gap_chance != 0 && next_random(fill_random, 100) < gap_chance) begin
         @(negedge clk);
@@ -250,7 +266,7 @@ module attn_part_tb;
       fill_valid <= 1'b1;
       fill_beat <= 2'(k % 4);
       fill_addr <= 8'(k / 4);
-      fill_data <= fill[k];
+      fill_data <= (random_masked && k / 4 >= masked_from) ? random_beat() : fill[k];
       if (passing)
         burst_beats_in_pass++;
     end
@@ -259,15 +275,15 @@ module attn_part_tb;
   endtask
 
   // The burst rewrites the same data during the pass, first back to back, then with gaps
-  // while the drains run.
+  // while the drains run. Rows masked in every slot get random data instead.
   initial begin
     wait (start_cycle >= 0);
     if (burst) begin
       while (cycle < start_cycle + BURST_OFFSET)
         @(negedge clk);
-      fill_rows(0, FILL_BEATS, 0);
+      fill_rows(0, FILL_BEATS, 0, 1'b1);
       wait (taken >= slot_count);
-      fill_rows(0, 512, 30);
+      fill_rows(0, 512, 30, 1'b1);
     end
   end
 
@@ -374,6 +390,8 @@ module attn_part_tb;
   // MAIN SEQUENCE
   initial begin
     string path;
+    int length;
+    int limit;
 
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("case=%s", case_name));
@@ -386,6 +404,7 @@ module attn_part_tb;
     void'($value$plusargs("credit_hold=%d", credit_hold));
     stall_random = 32'(seed) ^ 32'h9e3779b9;
     fill_random = 32'(seed) ^ 32'h7f4a7c15;
+    data_random = 32'(seed) ^ 32'h2545f491;
     if (credit_delay < 1 || credit_delay > MAX_DELAY)
       $fatal(1, "credit_delay must be 1 to %0d", MAX_DELAY);
     if (credit_hold != 0 && burst != 0)
@@ -400,7 +419,9 @@ module attn_part_tb;
     case (info[4])
       0: load("kv_main", path);
       1: load("kv_special", path);
-      default: load("kv_sweep", path);
+      2: load("kv_sweep", path);
+      3: load("kv_length", path);
+      default: $fatal(1, "bad KV set in the info file of %s", case_name);
     endcase
     $readmemh(path, kv);
     command_count = int'(info[0]);
@@ -420,8 +441,24 @@ module attn_part_tb;
       $fatal(1, "bad word count for %s", case_name);
     for (int k = 0; k < FILL_BEATS; k++)
       fill[k] = kv[FILL_BEATS * int'(info[3]) + k];
+    part_id = 3'(info[3]);
+
+    // Each header stores the limit of its slot from the length field and part_id.
+    masked_from = 0;
+    for (int k = 0; k < command_count; k++) begin
+      if (commands[k][77:76] == OP_HEADER) begin
+        length = int'(commands[k][15:0]);
+        limit = (length == 0) ? 256 : length - 256 * int'(part_id);
+        if (limit > 256)
+          limit = 256;
+        if (limit > masked_from)
+          masked_from = limit;
+      end
+    end
     $display("attn_part_tb %s: %0d passes, partition %0d, credit delay %0d, stalls %0d, burst %0d",
              case_name, pass_count, info[3], credit_delay, stalls, burst);
+    if (masked_from < 256)
+      $display("attn_part_tb %s: every slot masks rows %0d to 255", case_name, masked_from);
 
     // reset
     repeat (RESET_CYCLES) @(negedge clk);
