@@ -232,14 +232,17 @@ D5.
        A masked pair writes m only at row 0 (``s1_write`` gains the factor
        ``first || !masked``). The factor comes from the S1 registers, so the
        compare loop keeps its length.
-     - The change's length cases on the partition and engine benches, bit
-       for bit against the model (``make eco-unit``, which passes, and
-       ``make eco-unit-frozen``, in which every one of them fails on the
-       frozen RTL). No slot of these cases has every score below -1, and
-       the patched RTL without the new factor passes all of them. A case
-       with every score below -1 at lengths 257, 300, 511 and 2,047 is still
-       missing. Such a case, run once on the partition, fails that RTL and
-       passes the patch.
+     - The length cases ``length_negative`` (engine) and
+       ``unit_part_length_negative_p1``, ``_p5``, ``_p6`` and ``_p7``
+       (partition), run by ``make eco-unit``: every score lies below -2 and,
+       at each of their 13 cuts (lengths 257 to 2,047), the first masked
+       token scores highest, so that a masked pair left to the compare would
+       write m. They pass on the patch and fail on the patch without the
+       new factor (204, 68, 68 and 68 link-word errors) and on the frozen
+       RTL. The other length cases pass on the patch without the factor.
+       In the patch the compare still sees a masked pair's real score, so
+       the fault needs that score above the running maximum, not merely all
+       scores below -1.
    * - V2
      - At a masked row 0 (limit 0, in ``u_part1`` to ``u_part7`` for lengths
        1 to 255) the plan leaves m at minus infinity, but ``max_q`` has no

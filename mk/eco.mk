@@ -73,19 +73,27 @@ ECO_PART_RUNS := \
   length_bounds_p7:+credit_delay=5,+stalls=1,+seed=41 \
   length_workload_p5:+credit_delay=9,+stalls=1,+burst=1,+seed=31 \
   length_masked_p4:+credit_delay=4,+burst=1,+seed=37 \
-  length_masked_p6:+credit_delay=6,+stalls=1,+seed=43
+  length_masked_p6:+credit_delay=6,+stalls=1,+seed=43 \
+  length_negative_p1:+credit_delay=3,+stalls=1,+seed=47 \
+  length_negative_p5:+credit_delay=7,+burst=1,+seed=53 \
+  length_negative_p6:+credit_delay=2,+stalls=1,+burst=1,+seed=59 \
+  length_negative_p7:+credit_delay=5,+seed=61
 ECO_ENGINE_RUNS := \
   workload:+case=length_workload \
   fill_during_pass:+case=length_workload \
   one_slot:+case=length_bounds \
   one_slot:+case=length_masked \
   mixed:+case=length_bounds \
-  backpressure:+case=length_masked
+  backpressure:+case=length_masked \
+  one_slot:+case=length_negative \
+  mixed:+case=length_negative \
+  backpressure:+case=length_negative
 
 ECO_PART_VECTORS := $(foreach run,$(ECO_PART_RUNS),$(foreach kind,info cmd link, \
   tests/cases/unit_part_$(firstword $(subst :, ,$(run)))_$(kind).hex))
-ECO_ENGINE_VECTORS := $(foreach name,length_bounds length_masked length_workload, \
-  $(foreach kind,info queries results,tests/cases/$(name)_$(kind).hex)) tests/cases/kv_length.hex
+ECO_ENGINE_VECTORS := $(foreach name,length_bounds length_masked length_workload length_negative, \
+  $(foreach kind,info queries results,tests/cases/$(name)_$(kind).hex)) tests/cases/kv_length.hex \
+  tests/cases/kv_negative.hex
 
 eco_part_ready = { grep -q kv_length $(ECO_PART_BENCH) && ! grep -qE "\.part_id\(3'd[0-7]\)" $(ECO_PART_BENCH); }
 eco_engine_ready = { grep -q 'plusargs("case=' $(ECO_ENGINE_BENCH) && grep -q kv_length $(ECO_ENGINE_BENCH); }

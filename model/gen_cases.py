@@ -15,6 +15,7 @@ KV_MAIN = 0
 KV_SPECIAL = 1
 KV_SWEEP = 2
 KV_LENGTH = 3
+KV_NEGATIVE = 4
 
 
 # FILES
@@ -535,6 +536,130 @@ def length_workload_passes(rng):
     return passes
 
 
+# NEGATIVE SCORES
+
+# Key elements 0 to 7 of every token of the negative KV set lie between 2 and
+# 3.75, and the queries of length_negative are negative there.
+NEGATIVE_ELEMENTS = 8
+NEGATIVE_CEILING = -2 << 18     # highest score allowed, in units of 2^-18
+
+NEGATIVE_LENGTHS = [[(2, 300), (5, 2047), (0, 257), (7, 0), (3, 511), (1, 1025), (6, 2048), (4, 256)],
+                    [(4, 2047), (1, 1281), (6, 511), (0, 1791), (3, 300), (7, 1537), (2, 257), (5, 1400)]]
+
+
+def negative_kv(rng):
+    shape = (am.TOKENS, am.ELEMENTS)
+    keys = realistic_codes(rng, shape, large=False)
+    values = realistic_codes(rng, shape)
+    keys[:, :NEGATIVE_ELEMENTS] = rng.integers(0x40, 0x48, (am.TOKENS, NEGATIVE_ELEMENTS))
+    return keys, values
+
+
+def negative_query(rng, keys, scale, length):
+    """BF16 elements that put every score of the KV set below -2.
+
+    At a cut the other elements follow the keys of the last kept token and,
+    with the weight 5 against 4, of the first masked one, so that the masked
+    token scores highest and the kept one next. A masked pair that reached
+    the maximum write would then win its compare, which sees minus the
+    magnitude of its score.
+    """
+    tokens = boundary_tokens(length)
+    if tokens:
+        rows = [[int(x) for x in am.e4m3_decode(keys[token, NEGATIVE_ELEMENTS:])] for token in tokens]
+        norms = [math.isqrt(sum(x * x for x in row)) or 1 for row in rows]
+        direction = [0] * (am.ELEMENTS - NEGATIVE_ELEMENTS)
+        for index, (row, norm) in enumerate(zip(rows, norms)):
+            weight = math.prod(norms) // norm * (5 if index else 4)
+            direction = [d + x * weight for d, x in zip(direction, row)]
+        peak = max(abs(d) for d in direction) or 1
+        elements = np.array([4 * d / peak for d in direction], dtype=np.float32)
+        rest = [int(bits) for bits in elements.view(np.uint32) >> 16]
+    else:
+        rest = realistic_query(rng)[NEGATIVE_ELEMENTS:]
+
+    # smallest negative BF16 over elements 0 to 7 that clears the ceiling
+    key_values = am.e4m3_decode(keys)
+    for magnitude in range(0x3F80, 0x4180):
+        elements = [0x8000 | magnitude] * NEGATIVE_ELEMENTS + rest
+        codes, _ = am.convert_query(np.array(elements), scale)
+        if (key_values @ am.e4m3_decode(codes)).max() < NEGATIVE_CEILING:
+            return elements
+    raise ValueError("no query puts every score below -2 at length {}".format(length))
+
+
+def length_negative_passes(keys, scale):
+    rng = np.random.default_rng(0x5A23)
+    passes = []
+    tag = 0x80
+    for arrivals in NEGATIVE_LENGTHS:
+        queries = []
+        for index, (slot, length) in enumerate(arrivals):
+            queries.append(am.Query(slot, negative_query(rng, keys, scale, length), tag=tag,
+                                    last=index == len(arrivals) - 1, length=length))
+            tag += 1
+        passes.append(queries)
+    return passes
+
+
+def unguarded_pass(keys, record):
+    """m, g and the results of a pass on partitions whose masked pairs reach
+    the maximum write (s1_write without its mask factor).
+
+    Such a pair compares as minus the magnitude of its score. If it wins it
+    writes minus infinity, while l and A keep the sums of the kept rows.
+    """
+    totals = am.e4m3_decode(keys) @ am.e4m3_decode(record.query_codes).T
+    scores = am.fp32_to_fixed(am.score_from_integer(totals)).reshape(am.PARTITIONS, am.ROWS, -1)
+    m = record.state.m.copy()
+    for partition in range(am.PARTITIONS):
+        for index in range(len(record.slots)):
+            limit = int(record.limits[partition, index])
+            if 0 < limit < am.ROWS and (-np.abs(scores[partition, limit:, index])
+                                        > am.fp32_to_fixed(m[partition, index])).any():
+                m[partition, index] = am.FP32_NEG_INF
+
+    # The compare reads minus infinity as -1.0, in m as in M.
+    def compared(bits):
+        infinite = bits == am.FP32_NEG_INF
+        return np.where(infinite, -1 << 18, am.fp32_to_fixed(np.where(infinite, 0, bits)))
+
+    maximum = am.global_maximum(m)
+    g = am.power_of_two_fixed(np.abs(compared(maximum)[None, :] - compared(m)))
+    lg = am.fp32_mul(record.state.l, g, "mul_drain")
+    ag = am.fp32_mul(record.state.accumulators, g[..., None], "mul_drain")
+    total = am.tree_sum(lg)
+    y = am.tree_sum(ag)
+    results = [[int(e) for e in am.normalize(y[index], total[index])[0]] for index in range(len(record.slots))]
+    return m, g, results
+
+
+def check_negative(kv, records):
+    """Every score must lie below -2, and every cut must move m to minus
+    infinity and the slot's result on a partition whose masked pairs reach
+    the maximum write. Returns the highest score and the number of cuts.
+    """
+    keys, _ = kv
+    highest = -math.inf
+    checked = 0
+    for record in records:
+        totals = am.e4m3_decode(keys) @ am.e4m3_decode(record.query_codes).T
+        highest = max(highest, int(totals.max()))
+        if totals.max() >= NEGATIVE_CEILING:
+            raise ValueError("a score of length_negative reaches -2")
+        m, _, results = unguarded_pass(keys, record)
+        for index, slot in enumerate(record.slots):
+            cut = [p for p in range(am.PARTITIONS) if 0 < record.limits[p, index] < am.ROWS]
+            if not cut:
+                continue
+            if m[cut[0], index] != am.FP32_NEG_INF:
+                raise ValueError("the cut of slot {} in partition {} leaves m alone".format(slot, cut[0]))
+            if results[index] == record.results[index].elements:
+                raise ValueError("the masked maximum write leaves the result of slot {}".format(slot))
+            checked += 1
+    return highest / 2 ** 18, checked
+
+
 # CASES
 
 def workload_passes(rng):
@@ -591,7 +716,9 @@ def main():
                KV_SPECIAL: special_kv(np.random.default_rng(0x5A02)),
                KV_SWEEP: sweep_kv}
     kv_sets[KV_LENGTH] = length_kv(np.random.default_rng(0x5A04), kv_sets[KV_MAIN])
-    kv_names = ((KV_MAIN, "kv_main"), (KV_SPECIAL, "kv_special"), (KV_SWEEP, "kv_sweep"), (KV_LENGTH, "kv_length"))
+    kv_sets[KV_NEGATIVE] = negative_kv(np.random.default_rng(0x5A05))
+    kv_names = ((KV_MAIN, "kv_main"), (KV_SPECIAL, "kv_special"), (KV_SWEEP, "kv_sweep"), (KV_LENGTH, "kv_length"),
+                (KV_NEGATIVE, "kv_negative"))
     for number, name in kv_names:
         write_words(os.path.join(args.out, name + ".hex"), am.kv_beats(*kv_sets[number]), 64)
 
@@ -607,6 +734,8 @@ def main():
         ("length_bounds", KV_MAIN, scale_main, length_bounds_passes(kv_sets[KV_MAIN][0]), True),
         ("length_masked", KV_LENGTH, scale_main, length_masked_passes(kv_sets[KV_LENGTH][0]), True),
         ("length_workload", KV_MAIN, scale_main, length_workload_passes(np.random.default_rng(0x5A12)), True),
+        ("length_negative", KV_NEGATIVE, scale_main, length_negative_passes(kv_sets[KV_NEGATIVE][0], scale_main),
+         True),
     ]
 
     for name, kv_set, scale, passes, variable_length in cases:
@@ -626,9 +755,13 @@ def main():
             masked = sum(int((am.ROWS - record.limits).sum()) for record in records)
             empty = sum(int((record.limits == 0).sum()) for record in records)
             print("  masked pairs {}, fully masked partition slots {}".format(masked, empty))
-        if name in ("length_bounds", "length_masked"):
+        if name in ("length_bounds", "length_masked", "length_negative"):
             print("  cuts moved by one token: {} results moved".format(
                 check_cuts(kv_sets[kv_set], scale, passes, records)))
+        if name == "length_negative":
+            highest, checked = check_negative(kv_sets[kv_set], records)
+            print("  highest score {:.4f}, {} cuts that move m and the result if masked pairs write m".format(
+                highest, checked))
 
     print("total {:.1f} s".format(time.time() - start))
 

@@ -348,7 +348,8 @@ module attn_engine_tb;
       0: path = "tests/cases/kv_main.hex";
       1: path = "tests/cases/kv_special.hex";
       2: path = "tests/cases/kv_sweep.hex";
-      default: path = "tests/cases/kv_length.hex";
+      3: path = "tests/cases/kv_length.hex";
+      default: path = "tests/cases/kv_negative.hex";
     endcase
     require_file(path);
     for (int line = 0; line < KV_LINES; line++)
@@ -380,7 +381,7 @@ module attn_engine_tb;
     case_kv_set = int'(case_info[0]);
     case_scale = case_info[1][15:0];
     case_passes = int'(case_info[2]);
-    if (case_kv_set < 0 || case_kv_set > 3 || case_passes < 1 || case_passes > MAX_PASSES) begin
+    if (case_kv_set < 0 || case_kv_set > 4 || case_passes < 1 || case_passes > MAX_PASSES) begin
       $display("BENCH ERROR: %s_info.hex is malformed", name);
       $display("BENCH FAIL (bad vectors)");
       $finish;

@@ -421,6 +421,7 @@ module attn_part_tb;
       1: load("kv_special", path);
       2: load("kv_sweep", path);
       3: load("kv_length", path);
+      4: load("kv_negative", path);
       default: $fatal(1, "bad KV set in the info file of %s", case_name);
     endcase
     $readmemh(path, kv);

@@ -29,7 +29,7 @@ def read_case(name, directory=CASES):
     for size in sizes:
         passes.append([am.Query.from_beats(beats[5 * k:5 * k + 5]) for k in range(size)])
         beats = beats[5 * size:]
-    kv_name = ("kv_main", "kv_special", "kv_sweep", "kv_length")[kv_set]
+    kv_name = ("kv_main", "kv_special", "kv_sweep", "kv_length", "kv_negative")[kv_set]
     kv = read_words(os.path.join(directory, kv_name + ".hex"))
     return kv, kv_set, scale, passes
 

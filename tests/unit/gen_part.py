@@ -30,13 +30,18 @@ CASES = [
 # Cases of the engine with the variable-length change. Partitions 0 and 7 meet
 # the boundary lengths, partition 5 is whole, cut or masked by slot in each
 # pass, partition 4 is cut in its middle with garbage behind the cut, and
-# partition 6 is masked in every slot.
+# partition 6 is masked in every slot. In the negative cases every score is
+# below -2 and partitions 1, 5, 6 and 7 are each cut in some slots.
 LENGTH_CASES = [
     ("length_bounds_p0", "length_bounds", 0, 2),
     ("length_bounds_p7", "length_bounds", 7, 2),
     ("length_workload_p5", "length_workload", 5, 3),
     ("length_masked_p4", "length_masked", 4, 2),
     ("length_masked_p6", "length_masked", 6, 2),
+    ("length_negative_p1", "length_negative", 1, 2),
+    ("length_negative_p5", "length_negative", 5, 2),
+    ("length_negative_p6", "length_negative", 6, 2),
+    ("length_negative_p7", "length_negative", 7, 2),
 ]
 
 
