@@ -459,25 +459,53 @@ the tree builder runs:
   clock without a tree.
 
 We reached this shape by routing each candidate and reading the flat
-insertion delay at the slow corner (the trials of run top_route_02). With
-the builder's own trunk the pins came at 418 to 450 ps. Shorter hops (110
-and 80 um) made every sink 15 to 60 ps later once routed, because each BUFx24 stage costs about 40 ps while a
-220 um hop of wire costs about 40 ps too. Inverters (CKINVDCx20, 110 um
-hops) were later still, and their 12 fF input slowed the port's own driver
-by 22 ps. Without a buffer per column between the arm and the pins, the
-pins came at 369 to 377 ps, against 398 to 410 ps with one. The plan's
-double width and spacing on M6 and M7 (``clock_double``) is not in the
-kit's table of legal widths for those layers, so the router keeps the trunk
-at the default width (DRT-9973). A rule of 0.16 um, which is in the table,
-routed but put the sinks at 619.5 to 699.9 ps, against 608.9 to 669.7 ps at
-the default width.
+insertion delay at the slow corner (the trials of runs top_route_02 and
+top_route_03). With the builder's own trunk the pins came at 418 to 450 ps.
+Shorter hops (110 and 80 um) made every sink 15 to 60 ps later once routed,
+because each BUFx24 stage costs about 40 ps while a 220 um hop of wire costs
+about 40 ps too. Inverters (CKINVDCx20, 110 um hops) were later still, and a
+buffer per column between the arm and the pins added 30 ps.
+
+The trunk and arm nets are routed under a rule of 0.16 um width and spacing
+on M6 and M7 (``clock_wide``). The plan's double width (0.064 um) is not in
+the kit's table of legal widths for those layers, so a ``*2`` rule left the
+trunk at the minimum width (DRT-9973), and 0.16 um is the narrowest wide
+width in the table. The port net keeps the minimum width with three times
+the spacing (``clock_port``), because the port's BUFx4 driver, not the wire,
+sets that stretch: at 0.16 um it took 60.9 ps instead of 50.0 ps. At the
+slow corner, late, on the final layout of run top_route_03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch
+     - Minimum width (top_route_02)
+     - Trunk rule (top_route_03)
+   * - Port to the entry buffer's input (stub, 147 um over ``u_part4``)
+     - 49.9 ps
+     - 50.0 ps
+   * - Entry buffer to the hub's output (trunk, two hops of 215 um)
+     - 212.3 ps
+     - 187.9 ps
+   * - Hub's output to the partition pins (arms, 217 um and 108 um)
+     - 115.5 to 118.9 ps
+     - 86.8 to 93.5 ps
+   * - Port to the partition clock pins
+     - 377.7 to 381.1 ps
+     - 324.7 to 331.4 ps
+
+The stub stays at about 50 ps. The pin is fixed at the south-west corner,
+``u_part4`` covers the die up to the spine with no row on which a buffer
+could stand, and the cluster's BUFx4 drives the 147 um wire and the entry
+buffer's input. What is left of the plan's 320 ps is mostly that stretch.
 
 The floorplan places the partitions on the site grid, which leaves their M5
 pins between the top's M5 tracks (by 6 to 24 nm), and the router then finds
-no access to 3,424 partition pins. The clock tree stage therefore moves each
-partition along x onto the tracks before anything else. The shift is far
-inside the row halo, and the V6 arrays of the grid stay on the partitions'
-horizontal M6 straps.
+no access to 3,424 partition pins. The floorplan script therefore moves each
+partition along x onto the tracks right after placing it, by query of the
+M5 track grid and the partition's pins. The shift is far inside the row
+halo, and the V6 arrays of the grid stay on the partitions' horizontal M6
+straps.
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -526,7 +554,7 @@ prints a warning.
 Results
 ~~~~~~~
 
-.. list-table:: Timing by stage, functional mode (ps, run top_route_02)
+.. list-table:: Timing by stage, functional mode (ps, clean build of run signoff_03)
    :header-rows: 1
 
    * - Stage
@@ -535,65 +563,48 @@ Results
      - Hold WNS, SS
      - Setup WNS, FF
      - Hold WNS, FF
-     - Hold TNS
-   * - ``place_detail``
-     - placement, ideal clocks
-     - 74.0
-     - 30.1
-     - n/a
-     - n/a
-     - 0
    * - ``cts``
      - placement
-     - 34.3
-     - 23.3
-     - 280.0
+     - 36.2
+     - 16.9
+     - 271.9
      - 10.0
-     - 0
    * - ``route``, global
      - global routes
-     - 55.6
-     - 27.3
-     - 307.9
-     - 10.9
-     - 0
+     - 18.1
+     - 27.9
+     - 290.5
+     - 11.6
    * - ``fill``
      - extracted
-     - 40.2
-     - 15.1
-     - 336.3
-     - 10.0
-     - 0
+     - 9.9
+     - 27.9
+     - 310.6
+     - 12.7
 
-Setup TNS is 0 in every row. The global route ends with 12 gcell edges over
-the reduced capacity and none over the real one, and the detailed route
-with no violation.
+Setup and hold TNS are 0 in every row, and the detailed route ends with no
+violation.
 
-.. list-table:: Clock arrival at SS, extracted, early and late (ps, run top_route_02)
+.. list-table:: Clock arrival at SS, extracted, late (ps, run signoff_03, flat)
    :header-rows: 1
 
    * - Sinks
      - Arrival
-   * - Partition clock pins (eight, fill stage)
-     - 333.2 to 336.1 early, 377.7 to 381.1 late
-   * - ``reg_clk`` registers (63, fill stage)
-     - 111.4 to 114.2, mean of early and late
-   * - Registers and memories inside the partitions (flat)
-     - 529.2 to 585.7 late
-   * - ``clk`` registers of the top (9,772, flat)
-     - 510.8 to 553.6 late
+   * - Partition clock pins (eight)
+     - 324.7 to 331.4
+   * - Registers and memories inside the partitions
+     - 488.7 to 527.1
+   * - ``clk`` registers of the top (9,772)
+     - 469.1 to 519.2
 
 The flat figures come from the project's flat timing script, which reads
-both levels with their own parasitics. The earliest sinks are the top's
-registers and the partitions' register files, the latest the partitions'
-link and fill registers at their pin edge.
+both levels with their own parasitics.
 
 Sign-off
 ~~~~~~~~
 
-The whole sign-off run of top_route_02 passes every check; the first run on
-the same layout failed only on the pending row for DRC, which the clean deck
-left with nothing to cover.
+The whole sign-off run of the clean build (run signoff_03) passes every
+check.
 
 .. list-table::
    :header-rows: 1
@@ -601,11 +612,11 @@ left with nothing to cover.
    * - Check
      - Result
    * - ``slack``
-     - pass, setup +61.2 ps, hold +7.5 ps (partitions by their views)
+     - pass, setup +27.9 ps, hold +12.6 ps (partitions by their views)
    * - ``clocks``
-     - pass, skew 44.7 ps, port skew 20.1 ps, clock slew 47.2 ps at TT
+     - pass, skew 42.2 ps, port skew 20.1 ps, clock slew 52.5 ps at TT
    * - ``ir``
-     - pass, VDD 1.40% at ``u_part6`` and VSS 1.51% at ``u_part5``, against
+     - pass, VDD 1.39% at ``u_part6`` and VSS 1.50% at ``u_part5``, against
        2.0%
    * - ``drc``
      - pass, no marker beyond the rules that stock blocks break (609 of the
@@ -620,14 +631,10 @@ left with nothing to cover.
 Open points
 ~~~~~~~~~~~
 
-* The top reaches the partition clock pins at 377.7 to 381.1 ps, against
-  the plan's 320 ps. The engine's own limits hold only because the
-  partitions' trees take 119 to 189 ps instead of 230 ps; flat insertion
-  keeps 14 ps of margin at the slow corner.
-* About 50 ps go on the way from the south-west corner over ``u_part4`` to
-  the first trunk buffer (read at its input on the final layout), because
-  the port's driver is the cluster's BUFx4. A ``clk`` pin at the west end of
-  the spine would save most of it.
-* The partitions should be placed on the M5 track grid by the floorplan
-  (an x origin on a multiple of 48 nm), and the shift in the clock tree
-  stage then taken out.
+* The top reaches the partition clock pins at 324.7 to 331.4 ps, 5 to
+  11 ps after the plan's 320 ps. The stub from the south-west corner to
+  the first trunk buffer takes 50 ps, and no buffer can stand on it, since
+  ``u_part4`` covers the way. Flat insertion keeps 72.9 ps of its 600 ps at
+  the slow corner.
+* The merge and normalize stand where the placer left them, not at the
+  spine's west end (see Spine guidance).

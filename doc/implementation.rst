@@ -55,13 +55,17 @@ balances its own registers, port registers included, against the
 partitions' internal latency taken from their timing views. SRAM clock pins
 hang on the register tree.
 
-As built, the top reaches the partition pins at 378 to 381 ps and a
-partition's own tree takes 119 to 189 ps at the slow corner, so the split
-differs from the budget while the total holds (Engine top floorplan, Clock
-tree; runs top_route_02 and part_route_02).
+As built, the top reaches the partition pins at 324.7 to 331.4 ps and a
+partition's own tree takes 131.4 to 182.0 ps at the slow corner (runs
+top_route_03 and part_route_03). The top's share is 5 to 11 ps over its
+320 ps, and about 50 ps of it go on the port's own wire from the south-west
+corner to the spine (Engine top floorplan, Clock tree). The total holds:
+flat insertion is 469.1 to 527.1 ps and skew 58.0 ps at the slow corner.
 
 Port budgets count from the mean clock arrival at the port registers, so the
-insertion delay cancels in the port timing at both levels.
+insertion delay cancels in the port timing at both levels. The partition's
+budgets are what the routed top takes on its side of each pin plus a margin
+(Partition implementation notes, Port budgets).
 
 Power
 -----

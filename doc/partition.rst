@@ -60,6 +60,12 @@ Macros
   value pairs with the east edge. Pairs stand back to back, so no short row
   is left between them. The gap between the halves (about 32 um) is open to
   logic, and ``clk`` enters under it.
+* Back to back, the blockages of two macros face each other across the gap
+  that the site grid leaves. The script keeps that gap at least at the
+  widest spacing that a routing layer of the macros' shapes asks for wide
+  metal (0.072 um, M4), read from the technology, and the next site grid
+  line after it. Gaps of 10 to 20 nm left five router markers between the
+  key and value SRAM pairs and between two accumulator banks.
 * The query register file sits unmirrored under the middle of the key half.
   The four accumulator banks sit as two mirrored pairs with a 5.4 um channel
   under the value half. Their tops lie 6.56 um below the SRAM row, which
@@ -128,36 +134,101 @@ and link pins sit in the middle, under the logic.
 Port budgets
 ------------
 
-Until the top's floorplan gives the spine wires, every partition input is
-taken to come from a top register about half a spine away, and every output
-to go to one. Each side of such a path gets 60% of the period. The budgets
-count from the mean clock arrival at the registers (``at_mean_arrival``), so
-the insertion delay cancels at both levels.
+Every partition pin is registered inside, and its other end is a register in
+the spine. The budget of an interface is the time that the routed top takes
+on its side of the pin, plus a margin, and the partition gets the rest of
+the period. Both sides count from the mean clock arrival at the partition's
+own registers (``at_mean_arrival``), so the insertion delay of both levels
+cancels.
+
+* For an input, the top's side is the latest arrival at the pin at the slow
+  corner, with the derates and the clock's uncertainty, less the mean late
+  arrival of the clock at that partition copy's registers. This is the
+  launching register's clock offset, its clock to output, and the wire and
+  buffers to the pin. The earliest arrival at the fast corner, less the mean
+  early arrival, gives the minimum.
+* For an output, the top's side is the period less the time left from the
+  pin to the top's capturing register, setup and uncertainty included, at
+  the slow corner. The fast corner gives the minimum, which is negative where
+  the top captures on registers clocked ahead of the partition's own.
+* The flat timing script reads both from the layout of both levels, for every
+  pin of every copy, in each mode. The budget is the largest over the eight
+  copies plus at least 25 ps, in steps of 25 ps. The minimum is the smallest
+  less at least 25 ps.
+* The top's repair does not see the budgets through the partition's views,
+  which time the paths whole, and it used any slack that the partition left
+  (the credit return grew from 325 ps to 744 ps between two top layouts). The
+  top's back end therefore bounds each partition input by its budget less
+  25 ps, in a constraints file of its own that sign-off does not read.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Mode
-     - Input delay (ps)
-     - Output delay (ps)
-   * - every port but ``clk``
-     - func
-     - 0 min, 750 max
-     - 0 min, 750 max
-   * - every port but ``clk``
-     - shift
-     - 0 min, 4,000 max
-     - 0 min, 4,000 max
+   * - Interface
+     - Pins
+     - Top's side, func (ps)
+     - Input or output delay, func (ps)
+     - Shift (ps)
+   * - Command
+     - ``cmd_*``
+     - 98.8 to 1,045.3
+     - 50 to 950
+     - 50 to 4,000
+   * - KV fill
+     - ``fill_*``
+     - 99.0 to 929.6
+     - 50 to 975
+     - 50 to 4,000
+   * - Credit return
+     - ``link_credit``
+     - 80.7 to 744.5
+     - 50 to 475
+     - 50 to 4,000
+   * - Reset and index
+     - ``rst_n``, ``part_id``
+     - 94.3 to 649.8
+     - 50 to 700
+     - 50 to 4,000
+   * - Link words
+     - ``link_valid``, ``link_data``
+     - -51.3 to 552.5
+     - -100 to 575
+     - -100 to 4,000
+   * - Scan inputs
+     - ``scan_in``
+     - 112.7 to 1,029.7
+     - 50 to 1,050
+     - 50 to 4,550
+   * - Scan outputs
+     - ``scan_out``
+     - 13.8 to 876.3
+     - -25 to 900
+     - -25 to 4,350
+   * - Scan enable
+     - ``scan_en``
+     - held in both modes
+     - 50 to 475
+     - 50 to 4,000
+
+The top's side is the range over the trial layouts of both levels that led
+to these figures (run top_route_03), before the top's back end was bound to
+the budgets. ``part_id`` is tied off and ``scan_en`` is held by case
+analysis in both modes, so neither has a timed path. In the shift mode the
+scan pins carry the tester's 4 ns on the top's ports and the top's wires.
+The functional pins keep 4 ns there, since in shift they only reach the pin
+registers through held data inputs.
+
+The command and fill inputs leave the partition 1,250 - 40 - 950 = 260 ps
+and 235 ps from the pin to the setup of its register, which a pin register
+with its input buffer meets. The minimum input delay of 50 ps replaces the
+zero of the first layouts, with which hold repair put delay cells of up to
+150 ps behind the pins.
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output drives 10 fF with
-an edge of at most 100 ps. The partition keeps 460 ps for a path from its
-output register to the pin, and 460 ps less setup from the pin to its input
-register. When the top is placed, the budget of each bus becomes the top's
-wire delay from the spine register to the pin plus that register's clock to
-output, and the partition gets the rest of the period. The constraints keep
-each interface (command, fill, link, reset, scan) in a group of its own for
-that step.
+an edge of at most 100 ps. ``make check-flat`` holds every pin of every copy
+to these budgets on the final layouts and gives the worst slack of each path
+class (inside the top, inside the partitions, into and out of them), which
+shows how the flat figures split between the levels.
 
 Power grid
 ----------
@@ -339,25 +410,25 @@ Clock tree
 
 The clock budget gives a partition 230 ps from its clock pin to every sink.
 
-* The tree is built from SLVT buffers (BUFx4 to BUFx16f, BUFx16f at the
-  root) with clock wires priced on M5, a skew bound of 25 ps and a sink slew
-  of 50 ps. With LVT buffers the sinks lay 171 to 244 ps behind the clock pin
-  at the slow corner, which left the engine's flat insertion 70 ps over its
-  600 ps. SLVT brought them to 134 to 200 ps, and the memories' own buffers
-  below to 119.1 to 189.0 ps. The partition then has 1,974 SLVT cells, 358
-  more than before.
-* The 18 clock pins of the 13 memories are taken off ``clk`` before the tree
-  is built, because the builder would give them a macro tree of their own,
-  clocked ahead of the registers. Each memory then gets a BUFx16f SLVT fed
-  one level above the nearest ungated leaf buffer and placed halfway from
-  that level's buffer to the memory. A copy of the leaf buffer fed beside the
-  leaf, as in the first layout, reached the memories last of all sinks
-  (244 ps at the slow corner, 75 ps of it in the leaf copy driving the
-  register files' two clock pins).
-* The registers next to the SRAMs are all behind the key and value clock
-  gates, which the memories must not share, so the nearest ungated leaf lies
-  8 to 89 um away. Joining the pins straight to the nearest leaf net loaded
-  one leaf with eight register-file pins and cost 2,900 hold buffers.
+* The tree is built from SLVT buffers (BUFx8 to BUFx16f, BUFx16f at the
+  root) with clock wires priced on M5, a skew bound of 25 ps and a slew aim
+  of 65 ps at the slow corner. At the typical corner, where sign-off holds
+  the clock pins to 60 ps, the largest slew is 44 ps. With LVT buffers the
+  sinks lay 171 to 244 ps behind the clock pin (run part_route_01).
+* BUFx4 is left out. With it the builder drove branches of about 100 um from
+  BUFx4 stages of 50 to 60 ps, and a placement that moved the memories by a
+  tenth of a micron gave sinks from 70.9 to 238.1 ps.
+* The 18 clock pins of the 13 memories are sinks of the register tree like
+  the registers' own, and the builder balances them with the registers. In
+  earlier layouts they were taken off before the tree and hung back on a
+  buffer of their own beside the nearest ungated leaf. The registers next to
+  the memories are all behind the key and value clock gates, so that leaf
+  lay up to 90 um away, and the SRAMs came up to 35 ps after the registers;
+  a buffer that the builder had named as a leaf but that drove further
+  buffers put the query register file 70 ps before them.
+* On the final layout (run part_route_03) the view's latency report gives
+  131.4 to 182.0 ps from the clock pin at the slow corner, memories
+  included.
 
 Hold
 ~~~~
@@ -402,7 +473,7 @@ are read with the routed parasitics of the fill stage.
 Results
 ~~~~~~~
 
-.. list-table:: Timing by stage (measured, run part_route_02)
+.. list-table:: Timing by stage (measured, clean build of run signoff_03)
    :header-rows: 1
 
    * - Stage
@@ -410,97 +481,51 @@ Results
      - Setup WNS, SS (ps)
      - Hold WNS, SS (ps)
      - Hold WNS, FF (ps)
-   * - ``place_detail``
-     - placement, ideal clock
-     - 32.6
-     - n/a
-     - -6.7
    * - ``cts``
      - placement
-     - 36.5
-     - 24.9
+     - 27.9
      - 10.1
-   * - ``route``
-     - global routes
-     - 16.8
-     - 32.7
-     - 10.8
+     - 10.0
    * - ``fill``
      - extracted
-     - 19.9
-     - 31.5
-     - 9.9
+     - 34.9
+     - 14.3
+     - 9.7
    * - sign-off
      - extracted afresh
-     - 27.4
-     - 31.2
-     - 8.4
+     - 40.3
+     - 15.0
+     - 9.9
 
-TNS is 0 in every row after the clock tree. The partition ends with 27,992
-placed cells besides taps, fill and macros (7.1% SLVT). In part_route_01,
-with the LVT tree, setup at sign-off was 50.5 ps and hold 7.4 ps: the
-memories, now clocked ahead of the registers, take the setup margin.
+TNS is 0 in every row after the clock tree. The partition ends with 27,211
+placed cells besides taps, fill and macros (6.38% SLVT). The detailed route
+ends with no marker of its own checker.
 
-.. list-table:: Clock tree at sign-off (measured, run part_route_02)
+.. list-table:: Clock tree at sign-off (measured, run signoff_03)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Mean arrival at the registers, SS, TT, FF
-     - 172.6, 129.0 and 106.6 ps
+     - 178.8, 133.4 and 109.9 ps
    * - Skew between registers joined by a path
-     - 25.6 ps
+     - 25.9 ps
    * - Spread of the port registers about the mean
-     - 19.2 ps (limit 62.5 ps)
+     - 17.0 ps (limit 62.5 ps)
    * - Worst clock slew at typical
-     - 35.5 ps (limit 60 ps)
+     - 41.1 ps (limit 60 ps)
 
-The detailed route ends with five markers of its own checker, each in the gap
-of 10 or 20 nm between two macros that stand back to back (at x = 45.88 um
-in the key half, 168.73 um in the value half and 168.69 um between the
-accumulator bank pairs). The macros' LEFs block M1 to M4 over their whole
-area, and the site grid keeps the pairs from abutting exactly. The sign-off
-router check does not count them and passes with no violation.
-
-The whole sign-off run of part_route_02 gives SIGNOFF PASS, with 27 checks
-passed and the run recorded in runs/signoff.csv. The partition's static drop
-is 0.57% on VDD and 0.56% on VSS against its 1.0%, worst at the memory clock
-buffer beside the accumulator banks.
-
-In part_route_01 a first sign-off run had failed the electrical check on 14 hold delay cells
-over the 320 ps slew limit at SS and on two inputs whose first loads were
-logic. Slew repair after hold and the port buffers of the routing stage
-cleared both. The partition was synthesized again between the two runs,
-after a change to the RTL assertions, with the same cell count.
-
-.. list-table:: Electrical check before and after (measured)
-   :header-rows: 1
-
-   * - Item
-     - First run
-     - Second run
-   * - Slew at SS, func and shift
-     - 14 pins over, worst 392.5 ps (``hold4669/Y``)
-     - pass
-   * - Port buffers
-     - ``cmd_valid``, ``fill_valid`` meet logic
-     - pass
-   * - Setup and hold slack (ps)
-     - 71.4 and 7.6
-     - 50.5 and 7.4
+The whole sign-off run of the clean build gives SIGNOFF PASS (run
+signoff_03), recorded in runs/signoff.csv. The partition's static drop is
+0.574% on VDD and 0.526% on VSS against its 1.0%. The first clean build
+failed output hold at ``scan_out`` in the shift mode by 38.6 ps at FF,
+because the shift budget then gave the scan outputs the link's -100 ps; they
+now keep -25 ps, which the top's side (13.8 ps or more) allows.
 
 Open points
 ~~~~~~~~~~~
 
-* The back-to-back macro pairs should abut exactly or stand at least one
-  spacing apart, which is a change of the floorplan.
-* The memories are now clocked up to 50 ps ahead of the latest registers
-  (119.1 ps against 189.0 ps at the slow corner), which costs setup on the
-  paths into them. A feed halfway between one level up and the leaf would
-  bring them to the registers' depth without raising the latest sink.
-* The latest sinks are the link and fill registers at the pin edge, far
-  from the tree's root; they set the partition's share of the engine's
-  600 ps.
-* Hold repair spends about 1,000 cells on the 10 ps margin at the routing
-  stage alone. Flat timing across both levels reads hold at +10.0 ps at FF
-  at worst, so a smaller margin could be tried.
+* Hold repair still spends about 1,000 delay cells, most of them on the
+  memories' 50 ps hold at every input.
+* The memories come 2 to 30 ps before the latest registers at the slow
+  corner, which costs some setup on the paths into them.

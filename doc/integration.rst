@@ -1,0 +1,139 @@
+Snohomish-ATTN integration notes
+================================
+
+The engine ``attn_engine`` is one hardened block of the cluster, placed once
+in each of the 16 clusters. It is delivered as its layout and views
+(``make handoff``), with the hardened partition ``attn_part`` inside it as
+eight copies. These notes give what an integrator needs at the engine's
+boundary. The ports, message formats, registers and resets are defined in
+the Snohomish-ATTN interface specification, and the arithmetic in the
+Snohomish-ATTN specification.
+
+Instantiation
+-------------
+
+* The block is 867.24 x 342.36 um, with its pins on the die edge: query and
+  result on the west edge, KV fill at the middle of the north edge, the
+  register port and the scan pins on the south edge, and ``clk`` and
+  ``rst_n`` at the south-west corner. Over the block the cluster may route
+  on M8 and above only where the engine's M8 and M9 power mesh leaves room;
+  M1 to M7 are the engine's.
+* The RTL instance has no parameters to set (``LANES`` is 4 inside the
+  partitions and is not a port). The partitions' ``part_id`` inputs are tied
+  off inside the engine.
+* The streams are valid/ready, one beat a ``clk`` cycle. The cluster DMA
+  fills the keys and values by token, the matrix engine sends queries and
+  takes results, and the host reaches the registers through the request and
+  acknowledge port on ``reg_clk``.
+
+Port budgets
+------------
+
+The engine's own port budgets are the specification's and stand in its
+constraints. Every input is taken as driven by BUFx4_ASAP7_75t_R and every
+output as loading 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the engine (func)
+     - Outside the engine (shift)
+   * - Query in
+     - ``q_valid``, ``q_data``, ``q_ready``
+     - ``clk``
+     - inputs 500 ps, ``q_ready`` 550 ps
+     - as func
+   * - Result out
+     - ``res_valid``, ``res_data``, ``res_ready``
+     - ``clk``
+     - outputs 550 ps, ``res_ready`` 500 ps
+     - as func
+   * - KV fill in
+     - ``kv_valid``, ``kv_data``, ``kv_ready``
+     - ``clk``
+     - 625 ps both ways
+     - as func
+   * - Register port
+     - ``reg_*``
+     - ``reg_clk``
+     - 4 ns both ways
+     - 4 ns
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk``, ``reg_clk``
+     - 500 ps in, 550 ps out (``clk`` chains); 4 ns (``reg_clk`` chain)
+     - 4 ns both ways
+
+The budgets count from the mean clock arrival at the engine's registers,
+so the engine's insertion delay cancels at the boundary. The minimum delay
+outside is 0 on every port.
+
+Inside the engine each partition has budgets of its own, derived from the
+routed top (Partition implementation notes, Port budgets). They are given
+here because a partition's views are delivered too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - func (ps), least to most
+     - shift (ps), least to most
+   * - ``cmd_*`` (in)
+     - 50 to 950
+     - 50 to 4,000
+   * - ``fill_*`` (in)
+     - 50 to 975
+     - 50 to 4,000
+   * - ``link_credit`` (in)
+     - 50 to 475
+     - 50 to 4,000
+   * - ``rst_n``, ``part_id`` (in)
+     - 50 to 700
+     - 50 to 4,000
+   * - ``scan_in`` (in)
+     - 50 to 1,050
+     - 50 to 4,550
+   * - ``scan_en`` (in)
+     - 50 to 475
+     - 50 to 4,000
+   * - ``link_valid``, ``link_data`` (out)
+     - -100 to 575
+     - -100 to 4,000
+   * - ``scan_out`` (out)
+     - -25 to 900
+     - -25 to 4,350
+
+Clocks and resets
+-----------------
+
+* ``clk`` runs at 800 MHz (1.25 ns). It enters at the south-west corner from
+  the cluster's tap and must be driven at least as strongly as BUFx4. The
+  engine's insertion delay is under 600 ps to every sink and its skew under
+  100 ps engine-wide, measured flat across both levels.
+* ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. It feeds only
+  the register port logic; the crossing is a request and acknowledge
+  handshake with two-stage synchronizers.
+* In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` high.
+  The engine has 68 chains (8 in each partition, three on ``clk`` and one on
+  ``reg_clk`` in the top). ``scan_en`` is a static input: it changes only
+  between modes, with the clocks stopped.
+* ``rst_n`` and ``reg_rst_n`` are active low and may be asserted and
+  released at any time; each is synchronized inside in its own domain. Their
+  minimum lengths are 16 ``clk`` cycles and 4 ``reg_clk`` cycles, with the
+  clocks running. No port accepts a transfer while the logic behind it is
+  in reset.
+
+Supplies and IR drop
+--------------------
+
+The engine has one supply, VDD and VSS at 0.63 V at the slow corner, on its
+M9 straps (1.5 um wide at 5.0 um pitch). The cluster's bump array is taken
+to feed a VDD and a VSS point every 40 um in each direction, each bump as
+several feed points along the M9 straps under its 16 um pad; the sign-off's
+feed points are in ``signoff/attn_engine.sources.toml``. Static drop is held
+to 3% per rail in total, shared as 1.0% inside a partition and 2.0% in the
+top. The memories are taken at 3.5 mW for each 256x128 SRAM and 2.0 mW for
+each 64x64 register file.
