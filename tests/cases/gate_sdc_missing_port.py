@@ -7,5 +7,5 @@ if "get_ports cmd_ready" in text:
     sys.exit("%s already names cmd_ready" % source)
 
 # The partition has no cmd_ready, so this line matches nothing.
-text += "set_input_delay {*}$outside -max $input_budget [get_ports cmd_ready]\n"
+text += "set_input_delay {*}$outside -max 950 [get_ports cmd_ready]\n"
 open(target, "w").write(text)
