@@ -80,3 +80,40 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 beyond stock markers
      - die 867.24 x 342.36 um, 59,577 cells
+   * - :doc:`part_route_03`
+     - ``attn_part``
+     - routed, GDS (trials of the clock tree, memory gaps, port budgets)
+     - +34.9 (fill), +40.3 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0 over real capacity
+     - 0 router markers (was 5), 0 beyond stock markers
+     - core 211.41 x 140.94 um, 27,211 cells, 6.38% SLVT
+   * - :doc:`top_route_03`
+     - ``attn_engine``
+     - routed, GDS (trials of the clock trunk and the budgets), flat timing
+     - +9.9 (fill and flat), +27.9 (sign-off)
+     - 0
+     - +9.7 (FF, flat)
+     - 0 over real capacity
+     - 0 beyond stock markers
+     - die 867.24 x 342.36 um, 66,294 cells, 10.24% SLVT
+   * - :doc:`flow_01`
+     - both
+     - one set of stage scripts, rebuilds by content: same layouts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`signoff_03`
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS at both levels,
+       flat timing and own scripts pass
+     - +40.3 / +27.9
+     - 0
+     - +9.9 / +12.6 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers at both levels
+     - as part_route_03 and top_route_03
