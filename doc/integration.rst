@@ -15,9 +15,9 @@ Instantiation
 * The block is 867.24 x 342.36 um, with its pins on the die edge: query and
   result on the west edge, KV fill at the middle of the north edge, the
   register port and the scan pins on the south edge, and ``clk`` and
-  ``rst_n`` at the south-west corner. Over the block the cluster may route
-  on M8 and above only where the engine's M8 and M9 power mesh leaves room;
-  M1 to M7 are the engine's.
+  ``rst_n`` at the south-west corner. The engine uses every layer: signals
+  on M2 to M7 and its power mesh on M8 and M9, so no cluster wire crosses
+  it.
 * The RTL instance has no parameters to set (``LANES`` is 4 inside the
   partitions and is not a port). The partitions' ``part_id`` inputs are tied
   off inside the engine.
@@ -137,3 +137,53 @@ feed points are in ``signoff/attn_engine.sources.toml``. Static drop is held
 to 3% per rail in total, shared as 1.0% inside a partition and 2.0% in the
 top. The memories are taken at 3.5 mW for each 256x128 SRAM and 2.0 mW for
 each 64x64 register file.
+
+Timing and drop at sign-off
+---------------------------
+
+Both levels were signed off whole from a clean checkout (run signoff_03):
+the partition by itself with its port budgets, the engine with the
+partitions by their views, and both levels together by the project's flat
+timing script. Excerpts:
+
+.. code-block:: text
+
+   attn_part    PASS  slack   setup/func/SS +40.3 ps, hold/func/FF +9.9 ps, hold/shift/FF +9.9 ps
+   attn_part    PASS  ir      drop/VDD 0.57443 % (at most 1), drop/VSS 0.52571 % (at most 1)
+   attn_engine  PASS  slack   setup/func/SS +27.9 ps, hold/func/FF +12.6 ps
+   attn_engine  PASS  clocks  port registers 0.020142 ns from the mean (at most 0.0625); slew 52.496 ps at TT (at most 60)
+   attn_engine  PASS  ir      drop/VDD 1.3939 % at u_part6, drop/VSS 1.5011 % at u_part5 (at most 2)
+
+   flat         corner mode  setup   hold   insertion       skew
+                slow   func   +9.9  +14.0   469.1-527.1 ps  58.0 ps
+                fast   func +332.4   +9.7   321.7-368.3 ps  46.6 ps
+
+   IR sum       VDD 0.574% + 1.394% = 1.968%, VSS 0.526% + 1.501% = 2.027% (at most 3%)
+
+The memories have no layout and a typical timing view only: paths into and
+out of them carry a 10% derate, and their power is what Liberty and the
+sign-off configuration state, so the drop figures are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` copies, for each level, the GDS, the abstract LEF, Liberty
+at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each
+mode and the final database into build/handoff/, with a manifest of every
+file's size, digest, build and commit. The SPEF is the sign-off run's where
+that run judged the same layout, and the flow's own extraction otherwise,
+which the manifest states. The SDC files source the sign-off command's
+helper for the mean clock arrival; a receiver without it sets the port
+delays from the tables above.
+
+Open
+----
+
+* The variable-length change is specified, modelled and made as an RTL
+  patch with its tests, but its layout ECO, the engine re-assembled with it
+  and their sign-off are not finished. Until they are, only the first
+  release is signed off.
+* ``clk`` reaches the partition pins up to 11 ps after the plan's 320 ps,
+  because of the port's 147 um wire to the spine, which no buffer can
+  shorten. The engine's own insertion and skew limits hold with 72.9 ps and
+  42 ps to spare.
