@@ -19,6 +19,7 @@ include mk/top_backend.mk
 include mk/verify.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/eco_layout.mk
 include mk/ci.mk
 include mk/handoff.mk
 
@@ -32,10 +33,14 @@ model-test:
 # SIGN-OFF
 # Every level from synthesis to GDS, the sign-off command at each level (the
 # partition first, since the top's levels check reads its run), then the
-# project's own scripts. Each step runs even when one before it failed.
+# project's own scripts; then the same for the ECO'd engine. Each step runs
+# even when one before it failed.
+SIGNOFF_STEPS := part-final part-signoff top-final top-signoff check-own check-cases \
+  eco-part-final eco-part-signoff eco-top-final eco-top-signoff eco-check-own eco-cells-cases
+
 signoff:
 	@failed=0; \
-	for step in part-final part-signoff top-final top-signoff check-own check-cases; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff step $$step"; \
 	  $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "signoff step $$step: FAIL"; }; \
 	done; \

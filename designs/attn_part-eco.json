@@ -1,0 +1,93 @@
+{
+  "inc": [],
+  "spec": "doc/spec.rst",
+  "model": "model/attn_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "top": "attn_part",
+  "files": [
+    "build/eco/rtl/common/attn_clkgate.sv",
+    "build/eco/rtl/common/attn_rf_64x64.sv",
+    "build/eco/rtl/common/attn_sram_256x128.sv",
+    "build/eco/rtl/common/attn_sync.sv",
+    "build/eco/rtl/part/attn_accmem.sv",
+    "build/eco/rtl/part/attn_add_fp32.sv",
+    "build/eco/rtl/part/attn_csa.sv",
+    "build/eco/rtl/part/attn_dot.sv",
+    "build/eco/rtl/part/attn_exp2.sv",
+    "build/eco/rtl/part/attn_kvmem.sv",
+    "build/eco/rtl/part/attn_link.sv",
+    "build/eco/rtl/part/attn_merge.sv",
+    "build/eco/rtl/part/attn_mul_fp32.sv",
+    "build/eco/rtl/part/attn_part.sv",
+    "build/eco/rtl/part/attn_qmem.sv",
+    "build/eco/rtl/part/attn_sched.sv",
+    "build/eco/rtl/part/attn_softmax.sv",
+    "build/eco/rtl/part/attn_vacc.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "attn_engine_tb",
+    "files": [
+      "build/eco/rtl/top/attn_div_bf16.sv",
+      "build/eco/rtl/top/attn_e4m3_cvt.sv",
+      "build/eco/rtl/top/attn_engine.sv",
+      "build/eco/rtl/top/attn_fp32_add.sv",
+      "build/eco/rtl/top/attn_kvsteer.sv",
+      "build/eco/rtl/top/attn_lsemerge.sv",
+      "build/eco/rtl/top/attn_norm.sv",
+      "build/eco/rtl/top/attn_qconv.sv",
+      "build/eco/rtl/top/attn_regs.sv",
+      "build/eco/rtl/top/attn_rstgen.sv",
+      "tb/attn_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=special",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=regs",
+      "+test=sweep",
+      "+test=workload +case=length_workload",
+      "+test=fill_during_pass +case=length_workload",
+      "+test=one_slot +case=length_bounds",
+      "+test=one_slot +case=length_masked",
+      "+test=mixed +case=length_bounds",
+      "+test=backpressure +case=length_masked"
+    ]
+  },
+  "flow": {
+    "config": "mk/eco_layout.mk",
+    "sdc": [
+      "constraints/attn_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  }
+}
