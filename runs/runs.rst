@@ -117,3 +117,13 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 beyond stock markers at both levels
      - as part_route_03 and top_route_03
+   * - :doc:`eco_01`
+     - both, with the variable-length change
+     - ECO on the routed partition, top re-assembled, flat timing, whole
+       sign-off of both (partition SIGNOFF PASS; top FAIL on ``levels`` and ``record``)
+     - +28.5 / +29.3 (sign-off)
+     - 0
+     - +10.9 / +8.4 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers at both levels
+     - 545 new or resized cells (2.00%), outline and pins kept

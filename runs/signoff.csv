@@ -31,3 +31,21 @@ attn_part,setup_slack_ns,0.040283
 attn_part,synth_cells,23934
 attn_part,timed_endpoints,26248
 attn_part,wire_length_um,252003
+attn_part-eco,bench_lanes,4
+attn_part-eco,bench_pass_cycles,33124
+attn_part-eco,bench_pass_cycles_fill,33142
+attn_part-eco,bench_pass_cycles_fill_workload,33142
+attn_part-eco,bench_pass_cycles_workload,33124
+attn_part-eco,cell_area_um2,4407.07
+attn_part-eco,core_area_um2,29796.1
+attn_part-eco,die_area_um2,30716.4
+attn_part-eco,eco_cell_share_pct,2.00287
+attn_part-eco,excepted_endpoints,0
+attn_part-eco,exceptions,2
+attn_part-eco,hold_slack_ns,0.010877
+attn_part-eco,period_ns,1.25
+attn_part-eco,power_mw,60.3995
+attn_part-eco,setup_slack_ns,0.028546
+attn_part-eco,synth_cells,24435
+attn_part-eco,timed_endpoints,26592
+attn_part-eco,wire_length_um,261037
