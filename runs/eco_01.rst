@@ -8,6 +8,10 @@ re-assembled on the ECO'd partition's views (``make eco-top-final``); flat
 timing of the ECO'd engine and the whole sign-off of both ECO'd levels.
 Scripts of commit ``1f3446f``.
 
+.. image:: eco_01.png
+
+The ECO'd partition, routed (M5 and M6 shown).
+
 ECO
 ---
 
