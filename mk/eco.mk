@@ -16,7 +16,7 @@ ECO_APPLIED := $(ECO_BUILD)/applied.log
 # rejected hunk fails, and so does a file outside rtl/part.
 eco-rtl: $(ECO_APPLIED)
 
-$(ECO_APPLIED): $(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk
+$(ECO_APPLIED):
 	@rm -rf $(ECO_RTL) $@ && mkdir -p $(ECO_BUILD)
 	@cp -r rtl $(ECO_RTL)
 	@if grep '^+++ ' $(ECO_PATCH) | grep -qvE '^\+\+\+ b/rtl/part/[a-z0-9_]+\.sv'; then \
@@ -30,6 +30,7 @@ $(ECO_APPLIED): $(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk
 	fi
 	@mv $(ECO_BUILD)/patch.log $@
 	@echo "eco-rtl: $$(grep -c '^patching file' $@) files patched in $(ECO_RTL)"
+$(eval $(call stage_inputs,$(ECO_APPLIED),$(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk))
 
 # SYNTHESIS
 
@@ -41,7 +42,7 @@ ECO_NETLIST := $(ECO_SYNTH)/$(PART).v
 
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_APPLIED) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES) | $(PART_NETLIST)
+$(ECO_NETLIST): | $(PART_NETLIST)
 	@mkdir -p $(ECO_SYNTH)
 	@if ! $(call part_synth_env,$(ECO_SYNTH)) \
 	  SYNTH_RTL="$$(ls $(ECO_RTL)/part/*.sv $(ECO_RTL)/common/*.sv | tr '\n' ' ')" \
@@ -58,6 +59,7 @@ $(ECO_NETLIST): $(ECO_APPLIED) $(PART_SDC) flow/common/asap7.tcl $(TOOL_FILES) |
 	test -n "$$frozen" && test -n "$$patched" || { echo "eco-synth: no cell count in a results report"; exit 1; }; \
 	echo "eco-synth: $$patched cells against $$frozen frozen ($$((patched - frozen)) more)"; \
 	echo "eco-synth: $$(wc -l < $(ECO_SYNTH)/registers_new.txt) new registers, $$(wc -l < $(ECO_SYNTH)/registers_gone.txt) gone"
+$(eval $(call stage_inputs,$(ECO_NETLIST),$(ECO_APPLIED) $(ECO_PATCH) $(PART_SYNTH_INPUTS)))
 
 # BENCHES ON THE PATCHED COPY
 

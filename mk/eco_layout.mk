@@ -60,7 +60,7 @@ $(PART_ECO_EDITS):
 $(eval $(call stage_inputs,$(PART_ECO_EDITS),scripts/eco_patch.py $(PART_NETLIST) $(ECO_NETLIST) $(PART_ECO_LAYOUT_NETLIST)))
 
 # STAGES
-PART_ECO_STAGE := $(PART_BACK_END) flow/eco/edits.tcl
+PART_ECO_STAGE := $(PART_BACK_END) flow/eco/procs.tcl flow/eco/edits.tcl
 
 $(PART_ECO_PATCH):
 	$(call layout_stage,PART_ECO,patch,flow/eco/patch.tcl)
@@ -81,7 +81,7 @@ $(eval $(call stage_inputs,$(PART_ECO_EQUIVALENCE)/seconds,$(ECO_NETLIST) $(PART
 
 $(PART_ECO_ROUTE):
 	$(call layout_stage,PART_ECO,route,flow/eco/route.tcl)
-$(eval $(call stage_inputs,$(PART_ECO_ROUTE),flow/eco/route.tcl $(PART_BACK_END) $(call stage_hook,eco_route) \
+$(eval $(call stage_inputs,$(PART_ECO_ROUTE),flow/eco/route.tcl $(PART_BACK_END) flow/eco/procs.tcl $(call stage_hook,eco_route) \
   $(PART_ECO_PATCH) $(PART_ECO_EQUIVALENCE)/seconds $(PART_SDC)))
 
 $(PART_ECO_FINAL):

@@ -17,6 +17,7 @@ close $start
 remove_fillers
 
 # EDITS
+source $::env(FLOW_DIR)/eco/procs.tcl
 source $::env(FLOW_DIR)/eco/edits.tcl
 source $::env(ECO_EDITS)
 eco_check_nets
@@ -267,20 +268,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $record
 
 # LEGAL PLACES
-# Every cell of the start is locked while the new ones are legalized, and
-# unlocked after.
+# Every cell of the start holds its place while the new ones are legalized.
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
+    if {![dict exists $new_names [$inst getName]]} {
         lappend held $inst
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $held
 
 # WIRES
 # The wires of every net that gained or lost a pin are taken up; the route
@@ -290,16 +285,7 @@ foreach inst $eco_new_cells {
         eco_touch [$iterm getNet]
     }
 }
-set unwired 0
-dict for {name _} $eco_touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
+set unwired [eco_unwire $block [dict keys $eco_touched]]
 puts "eco: wires taken up on $unwired nets"
 
 set summary [open $stage_dir/summary.txt w]

@@ -1,5 +1,6 @@
 set stage route
 source $::env(FLOW_DIR)/common/back_end.tcl
+source $::env(FLOW_DIR)/eco/procs.tcl
 
 read_db $::env(BUILD_DIR)/patch/patch.odb
 read_built_constraints
@@ -93,16 +94,11 @@ foreach inst [$block getInsts] {
         [lrange [dict get $start_cells $name] 1 2] eq [$inst getLocation]}]
     if {!$kept} {
         lappend changed_cells $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    } else {
         lappend held $inst
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_legalize $held
 
 # WIRES OF CHANGED NETS
 # A net is routed again where the repairs changed its pins, or where one of
@@ -123,14 +119,7 @@ foreach net [$block getNets] {
         dict set rewired $name 1
     }
 }
-set unwired 0
-dict for {name _} $rewired {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
+set unwired [eco_unwire $block [dict keys $rewired]]
 puts "eco: [llength $changed_cells] cells new, resized or moved; wires taken up on $unwired more nets"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
