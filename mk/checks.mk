@@ -130,7 +130,7 @@ check-flat:
 	  fi; \
 	done
 	@$(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
-	  --budgets signoff/attn_part.toml --untimed $(CHECK_FLAT_UNTIMED) \
+	  --budgets signoff/attn_part.budgets.toml --untimed $(CHECK_FLAT_UNTIMED) \
 	  $(foreach run,$(CHECK_FLAT_RUNS),$(call check_flat_folder,$(run)))
 
 # STATIC DROP
@@ -182,7 +182,7 @@ check-cases:
 	$(call check_case,targets_channel_wide,$(CASE_TARGETS),^channel u_part0 to u_part1 .*FAIL$$)
 	$(PYTHON) tests/cases/flat_period_short.py $(CHECK_FLAT_SDC_func) $(CHECK_CASES)/flat_period_short.sdc
 	$(call check_case,flat_period_short,$(CASE_FLAT),^slow +func +-[0-9.]+ .*FAIL: setup)
-	$(PYTHON) tests/cases/flat_budget_short.py signoff/attn_part.toml $(CHECK_CASES)/flat_budget_short.toml
+	$(PYTHON) tests/cases/flat_budget_short.py signoff/attn_part.budgets.toml $(CHECK_CASES)/flat_budget_short.toml
 	$(call check_case,flat_budget_short,$(CASE_FLAT_BUDGET),budget: func u_part[0-7]/cmd_.* over its budget of 500 ps)
 	$(PYTHON) tests/cases/ir_part_drop_high.py $(CHECK_PART_SIGNOFF) $(CHECK_CASES)/ir_part_drop_high
 	$(call check_case,ir_part_drop_high,$(CASE_IR),VDD: partition over 1%)

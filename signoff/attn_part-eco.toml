@@ -1,4 +1,4 @@
-include = "signoff/attn_part.limits.toml"
+include = ["signoff/attn_part.limits.toml", "signoff/attn_part.budgets.toml"]
 design = "designs/attn_part-eco.json"
 
 # The patched RTL, synthesized as the frozen one is, is the netlist that the
@@ -11,8 +11,27 @@ gds = "build/attn_part-eco/final/attn_part.gds"
 # FROZEN LAYOUT
 [frozen]
 start = "build/attn_part/final/attn_part.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the variable-length change is a partition ECO that keeps the outline and every pin, so the engine top and its port budgets stand; the logic changes by design, and the cells that the patch removes are not listed here"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the variable-length change is a partition ECO that keeps the outline, every pin and the place of every cell that it does not remove (the macros among them), so the engine top and its port budgets stand; the logic changes by design, and the cells listed under except are the ones that the ECO's edit list removes from the old logic cones"
+# The ECO's edit list (build/attn_part-eco/patch/edits.tcl) names these cells
+# in its eco_remove lines.
+except = [
+  "_29226_", "_29229_", "_29338_", "_29376_", "_29412_", "_29446_", "_29484_",
+  "_30777_", "_30780_", "_30781_", "_30782_", "_30783_", "_30784_", "_30787_",
+  "_30788_", "_30789_", "_30790_", "_43371_", "_43372_", "_43439_", "_43440_",
+  "_43444_", "_43445_", "_43448_", "_43449_", "_43450_", "_43451_", "_43452_",
+  "_43453_", "_43454_", "_43460_", "_43461_", "_43464_", "_43465_", "_43470_",
+  "_43471_", "_43504_", "_43505_", "_43506_", "_43507_", "_43508_", "_43509_",
+  "_43510_", "rebuffer104", "rebuffer105", "rebuffer106", "rebuffer107", "rebuffer108",
+  "rebuffer109", "rebuffer110", "rebuffer111", "rebuffer112", "rebuffer113",
+  "rebuffer114", "rebuffer115", "rebuffer116", "rebuffer117", "rebuffer118",
+  "rebuffer119", "rebuffer382", "rebuffer769", "rebuffer770", "rebuffer771",
+  "rebuffer772", "rebuffer773", "rebuffer774", "rebuffer775", "rebuffer777",
+  "rebuffer778", "rebuffer779", "rebuffer780", "rebuffer782", "rebuffer783",
+  "rebuffer784", "rebuffer1672", "rebuffer1928", "remap2707", "remap2708", "remap2709",
+  "remap2710", "remap2711", "remap2712", "remap2729", "remap2741", "remap2742",
+  "remap2743"
+]
 
 # MODES
 [[mode]]
@@ -22,72 +41,6 @@ sdc = ["constraints/attn_part.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/attn_part_shift.sdc"]
-
-# PORT BUDGETS
-# Those of the frozen partition (Partition implementation notes, Port
-# budgets), since the top around it is the same.
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.05, 0.475]
-output_ns = [-0.025, 0.575]
-
-[[timing.port]]
-name = ["cmd_*"]
-modes = ["func"]
-input_ns = [0.05, 0.95]
-
-[[timing.port]]
-name = ["fill_*"]
-modes = ["func"]
-input_ns = [0.05, 0.975]
-
-[[timing.port]]
-name = ["rst_n", "part_id*"]
-modes = ["func"]
-input_ns = [0.05, 0.7]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.05, 1.05]
-
-[[timing.port]]
-name = ["link_valid", "link_data*"]
-modes = ["func"]
-output_ns = [-0.1, 0.575]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [-0.025, 0.9]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.05, 4.0]
-output_ns = [-0.025, 4.0]
-
-[[timing.port]]
-name = ["link_valid", "link_data*"]
-modes = ["shift"]
-output_ns = [-0.1, 4.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.05, 4.55]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [-0.025, 4.35]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
 
 # MACROS
 [[macro]]
