@@ -88,7 +88,8 @@
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
       "+test=regs",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=one_slot +case=large"
     ]
   },
   "flow": {

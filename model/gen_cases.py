@@ -687,6 +687,40 @@ def mixed_passes(rng):
     return passes
 
 
+# LARGE SCORES
+
+# Query elements of 16 to 448 put the scores near 2^11 to 2^14, where the
+# upper bits of the dot product decide the maximum. Random queries are drawn
+# until each slot has one whose winning token would lose to another if every
+# score dropped its 2^11 bit.
+LARGE_CODES = list(range(0x58, 0x7F))
+LARGE_BIT = 29
+
+
+def large_winner_moves(keys, codes):
+    totals = [int(x) for x in am.dot_integer(codes, keys)]
+    cut = [t - (1 << LARGE_BIT) if t > 0 and (t >> LARGE_BIT) & 1 else t for t in totals]
+    return int(np.argmax(totals)) != int(np.argmax(cut))
+
+
+def large_passes(rng, keys, scale):
+    table = Conversions(scale)
+    order = [6, 1, 4, 0, 7, 3, 5, 2]
+    queries = []
+    for index, slot in enumerate(order):
+        for attempt in range(1000):
+            codes = rng.choice(LARGE_CODES, am.ELEMENTS) | rng.integers(0, 2, am.ELEMENTS) << 7
+            if large_winner_moves(keys, codes):
+                break
+        else:
+            raise RuntimeError("no large query moves its winner")
+        elements = [table.find(int(code) & 0x7F) | (int(code) >> 7) << 15 for code in codes]
+        converted, _ = am.convert_query(np.array(elements), scale)
+        assert list(converted) == list(codes)
+        queries.append(am.Query(slot, elements, tag=0x90 + slot, last=index == len(order) - 1))
+    return [queries]
+
+
 def effective_tokens(kv, scale, queries, variable_length=False):
     """Inverse participation of the softmax weights (report only)."""
     keys, _ = kv
@@ -731,6 +765,8 @@ def main():
         ("special", KV_SPECIAL, scale_special,
          special_queries(np.random.default_rng(0x5A14), scale_special), False),
         ("sweep", KV_SWEEP, scale_special, sweep_passes, False),
+        ("large", KV_MAIN, scale_main, large_passes(np.random.default_rng(0x5A15), kv_sets[KV_MAIN][0], scale_main),
+         False),
         ("length_bounds", KV_MAIN, scale_main, length_bounds_passes(kv_sets[KV_MAIN][0]), True),
         ("length_masked", KV_LENGTH, scale_main, length_masked_passes(kv_sets[KV_LENGTH][0]), True),
         ("length_workload", KV_MAIN, scale_main, length_workload_passes(np.random.default_rng(0x5A12)), True),
