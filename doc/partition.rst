@@ -522,6 +522,62 @@ failed output hold at ``scan_out`` in the shift mode by 38.6 ps at FF,
 because the shift budget then gave the scan outputs the link's -100 ps; they
 now keep -25 ps, which the top's side (13.8 ps or more) allows.
 
+Variable-length ECO
+~~~~~~~~~~~~~~~~~~~
+
+The variable-length change is made on the routed and signed-off partition,
+``final/attn_part.odb`` of the frozen build. The RTL change is the patch in
+``eco/``, which make applies to a copy of ``rtl/`` in the build folder, so
+the frozen RTL and scripts still rebuild the first release. The patched copy
+is synthesized as the frozen RTL is (``make eco-synth``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``edits``
+     - Matches the nets of the frozen and the patched netlists by simulating
+       every logic cone on random words, and lists the cells of the cones
+       that differ, with their connections, as an edit list for the
+       routed database. Registers keep their names.
+   * - ``patch``
+     - Takes out the fill, applies the edit list, places each new cell at
+       the middle of the placed cells on its nets and legalizes the new cells
+       with every start cell locked. New registers hang below the leaf of the
+       nearest register of the same clock and join the scan chain of their
+       nearest scan flop. The wires of every net that gained or lost a pin
+       are taken up.
+   * - ``equivalence``
+     - Proves the patched database's netlist equal to the patched netlist,
+       with ``scan_en`` at 0, before anything is routed.
+   * - ``route``
+     - Global routing of the changed nets, then repairs: setup only where
+       the patch left a path short of the margin, hold as in the frozen
+       route stage, and a buffer on any input that the patch left bare
+       (``part_id``). New and resized cells are legalized with the others
+       locked, their nets routed again, and the detailed route finishes
+       them.
+   * - ``fill``, ``gds``, ``views``
+     - The frozen stage scripts, on the ECO'd database.
+
+The specification's table of a masked pair forces the score to minus
+infinity. The patch forces the register that feeds the running maximum's
+write instead, because the score ends the partition's worst path, and a
+masked pair writes ``m`` only at row 0. The compare of a masked pair is
+never used, so the results at the pins are those of the table. ``alpha``
+and ``p`` are forced to 1.0 and +0 at S4.
+
+The ECO adds 540 cells and resizes 5 of the partition's 27,211 (2.00%
+against the 3% limit) and removes 86 gates of the frozen cones that the
+patch replaces (32 inverters, 8 buffers and 46 other gates), counted by
+``make eco-cells`` (run eco_01). The 86 registers that it adds sit in the
+partition's scan chains,
+which now hold 722 to 768 flops each, and the scan flush runs on the ECO'd
+netlist. The outline, the ports, the pins and their order, and the place of
+every cell that the ECO does not remove, the macros among them, are those
+of the frozen database, as the ECO'd partition's sign-off holds them.
+
 Open points
 ~~~~~~~~~~~
 

@@ -21,8 +21,10 @@ ECO
    count:   added 540, resized 5, removed 86 against the original; (540 + 5) / 27,211 = 2.00% (limit 3%)
    frozen:  ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
 
-The 86 removed cells are the frozen netlist's registers whose cones the
-patch replaces; their new copies keep the register names.
+The 86 removed cells are gates of the frozen cones that the patch replaces
+(32 inverters, 8 buffers and 46 other gates, by their masters in the frozen
+DEF). That the ECO also adds 86 registers is a coincidence; an earlier
+version of this record took the removed cells for those registers.
 
 Results
 -------
