@@ -141,10 +141,12 @@ each 64x64 register file.
 Timing and drop at sign-off
 ---------------------------
 
-Both levels were signed off whole from a clean checkout (run signoff_03):
-the partition by itself with its port budgets, the engine with the
-partitions by their views, and both levels together by the project's flat
-timing script. Excerpts:
+Both levels of both engines, the first release and the one with the
+variable-length change, were signed off whole with the release bars from a
+clean checkout (run release_01): the partition by itself with its port
+budgets, the engine with the partitions by their views, and both levels
+together by the project's flat timing script. Excerpts of the first
+release:
 
 .. code-block:: text
 
@@ -160,6 +162,26 @@ timing script. Excerpts:
 
    IR sum       VDD 0.574% + 1.394% = 1.968%, VSS 0.526% + 1.501% = 2.027% (at most 3%)
 
+With the variable-length change:
+
+.. code-block:: text
+
+   attn_part-eco    PASS  slack   setup/func/SS +28.5 ps, hold/func/FF +10.9 ps
+   attn_part-eco    PASS  ir      drop/VDD 0.58143 % (at most 1), drop/VSS 0.53186 % (at most 1)
+   attn_part-eco    PASS  frozen  ports, pins, pin_order, outline, placement: 0 changes (86 removed cells listed)
+   attn_engine-eco  PASS  slack   setup/func/SS +29.3 ps, hold/func/FF +8.4 ps
+   attn_engine-eco  PASS  clocks  port registers 0.020748 ns from the mean (at most 0.0625); slew 53.818 ps at TT (at most 60)
+   attn_engine-eco  PASS  ir      drop/VDD 1.3967 % at u_part6, drop/VSS 1.5043 % at u_part5 (at most 2)
+
+   flat             corner mode  setup   hold   insertion       skew
+                    slow   func  +13.7  +24.3   478.8-533.4 ps  54.6 ps
+                    fast   func +331.1  +10.1   320.7-367.9 ps  47.2 ps
+
+   IR sum           VDD 0.581% + 1.397% = 1.978%, VSS 0.532% + 1.504% = 2.036% (at most 3%)
+
+The ECO'd partition keeps the outline, pins and port budgets of the first
+release, so the engine's ports, pins and budgets are the same for both.
+
 The memories have no layout and a typical timing view only: paths into and
 out of them carry a 10% derate, and their power is what Liberty and the
 sign-off configuration state, so the drop figures are estimates.
@@ -167,7 +189,8 @@ sign-off configuration state, so the drop figures are estimates.
 Hand-off views
 --------------
 
-``make handoff`` copies, for each level, the GDS, the abstract LEF, Liberty
+``make handoff`` copies, for each level, and ``make handoff-eco`` for each
+level with the variable-length change, the GDS, the abstract LEF, Liberty
 at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each
 mode and the final database into build/handoff/, with a manifest of every
 file's size, digest, build and commit. The SPEF is the sign-off run's where
@@ -176,13 +199,15 @@ which the manifest states. The SDC files source the sign-off command's
 helper for the mean clock arrival; a receiver without it sets the port
 delays from the tables above.
 
+The hand-off of release 1.0 holds four folders (``attn_part``,
+``attn_engine``, ``attn_part-eco`` and ``attn_engine-eco``) of 13 files
+each, and every manifest gives the sign-off verdict of its DEF, PASS for all
+four (run release_01). The three SPEF files of a level are equal, because
+the kit has one set of extraction rules.
+
 Open
 ----
 
-* The variable-length change is specified, modelled and made as an RTL
-  patch with its tests, but its layout ECO, the engine re-assembled with it
-  and their sign-off are not finished. Until they are, only the first
-  release is signed off.
 * ``clk`` reaches the partition pins up to 11 ps after the plan's 320 ps,
   because of the port's 147 um wire to the spine, which no buffer can
   shorten. The engine's own insertion and skew limits hold with 72.9 ps and

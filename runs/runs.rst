@@ -127,3 +127,14 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 beyond stock markers at both levels
      - 545 new or resized cells (2.00%), outline and pins kept
+   * - :doc:`release_01`
+     - both, first release and with the variable-length change
+     - ``make signoff`` with the release bars from a clean checkout: SIGNOFF
+       PASS for all four configurations, flat timing and own scripts pass,
+       hand-off views built (release 1.0)
+     - +40.3 / +27.9; +28.5 / +29.3 (ECO)
+     - 0
+     - +9.9 / +12.6; +10.9 / +8.4 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers at all four
+     - as signoff_03 and eco_01, byte for byte
