@@ -571,10 +571,9 @@ and ``p`` are forced to 1.0 and +0 at S4.
 The ECO adds 540 cells and resizes 5 of the partition's 27,211 (2.00%
 against the 3% limit) and removes 86 gates of the frozen cones that the
 patch replaces (32 inverters, 8 buffers and 46 other gates), counted by
-``make eco-cells`` (run eco_01). The 86 registers that it adds sit in the
-partition's scan chains,
-which now hold 722 to 768 flops each, and the scan flush runs on the ECO'd
-netlist. The outline, the ports, the pins and their order, and the place of
+``make eco-cells`` (runs eco_01 and release_01). The 86 registers that it
+adds sit in the partition's scan chains, which now hold 722 to 768 flops
+each, and the scan flush runs on the ECO'd netlist. The outline, the ports, the pins and their order, and the place of
 every cell that the ECO does not remove, the macros among them, are those
 of the frozen database, as the ECO'd partition's sign-off holds them.
 
