@@ -169,9 +169,10 @@ Other DRC windows
 -----------------
 
 The deck samples windows, so four more draws of the partition (``--seed``
-1 to 4, 66 windows each) and one of the top (``--seed 1``, 609 windows) were
-run on the same layouts in the main build, with ``--only drc``: 0 markers
-in each, beside the stock rules' markers (624,057 at the top). These runs
+1 to 4, 66 windows each) and two of the top (``--seed`` 1 and 2, 609
+windows each) were run on the same layouts in the main build, with
+``--only drc``: 0 markers in each, beside the stock rules' markers (624,057
+and 617,505 at the top). These runs
 are not sign-off runs, and the windows of different draws may overlap.
 
 Not checked here
