@@ -3,7 +3,7 @@
 # counts them. A step's log is in build/ci/STEP.log.
 
 CI_BUILD := $(abspath $(BUILD))/ci
-CI_STEPS ?= model-test unit function part-ci part-cases top-early
+CI_STEPS ?= model-test unit function part-ci part-cases top-early top-check top-check-cases
 
 .PHONY: ci function function-part function-engine part-cases top-early
 

@@ -13,6 +13,7 @@ PART_PDN := $(PART_BUILD)/pdn/pdn.odb
 PART_SCAN_SWAP := $(PART_BUILD)/scan_swap/scan_swap.odb
 PART_PLACE_GLOBAL := $(PART_BUILD)/place_global/place_global.odb
 PART_SCAN_STITCH := $(PART_BUILD)/scan_stitch/scan_stitch.odb
+PART_SPARES := $(PART_BUILD)/spares/spares.odb
 PART_PLACE := $(PART_BUILD)/place_detail/place.odb
 PART_PLACE_DEF := $(PART_BUILD)/place_detail/place.def
 PART_PLACE_NETLIST := $(PART_BUILD)/place_detail/place.v
@@ -36,7 +37,7 @@ PART_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=part BUILD_DIR=$(PART_BUILD) NETL
 PART_OWN := flow/common/asap7.tcl flow/common/libs.tcl flow/part/settings.tcl $(LAYOUT_TOOL_FILES)
 PART_FRONT_END := $(FRONT_END_COMMON) flow/part/settings.tcl
 
-.PHONY: part-synth part-floorplan part-pdn part-scan-swap part-place-global part-scan-stitch \
+.PHONY: part-synth part-floorplan part-pdn part-scan-swap part-place-global part-scan-stitch part-spares \
   part-place part-report part-image part-check part-check-cases part-scan-equivalence part-early \
   part-gate part-gate-cases part-equivalence part-equivalence-case part-check-global part-early-global part-ci
 
@@ -46,6 +47,7 @@ part-pdn: $(PART_PDN)
 part-scan-swap: $(PART_SCAN_SWAP)
 part-place-global: $(PART_PLACE_GLOBAL)
 part-scan-stitch: $(PART_SCAN_STITCH)
+part-spares: $(PART_SPARES)
 part-place: $(PART_PLACE) $(PART_REPORT) $(PART_SHIFT_REPORT)
 part-report: $(PART_REPORT) $(PART_SHIFT_REPORT)
 part-image: $(PART_IMAGE)
@@ -81,9 +83,13 @@ $(PART_SCAN_STITCH):
 	$(call layout_stage,PART,scan_stitch,$(STAGE_SCRIPTS)/scan_stitch.tcl)
 $(eval $(call stage_inputs,$(PART_SCAN_STITCH),$(STAGE_SCRIPTS)/scan_stitch.tcl $(PART_FRONT_END) $(PART_PLACE_GLOBAL) $(PART_SDC)))
 
+$(PART_SPARES):
+	$(call layout_stage,PART,spares,$(STAGE_SCRIPTS)/spares.tcl)
+$(eval $(call stage_inputs,$(PART_SPARES),$(STAGE_SCRIPTS)/spares.tcl $(PART_FRONT_END) $(PART_SCAN_STITCH)))
+
 $(PART_PLACE):
 	$(call layout_stage,PART,place_detail,$(STAGE_SCRIPTS)/place_detail.tcl)
-$(eval $(call stage_inputs,$(PART_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(PART_FRONT_END) $(PART_SCAN_STITCH) $(PART_SDC)))
+$(eval $(call stage_inputs,$(PART_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(PART_FRONT_END) $(PART_SPARES) $(PART_SDC)))
 
 $(PART_PLACE_DEF) $(PART_PLACE_NETLIST): $(PART_PLACE)
 	@test -s $@
@@ -108,11 +114,11 @@ part_check = $(PYTHON) scripts/check_floorplan.py --settings flow/part/settings.
 part-check: $(PART_PLACE)
 	$(part_check) --def $(PART_BUILD)/place_detail/place.def
 
-# The scan-stitched global placement, where CI stops.
+# The scan-stitched global placement with its spare cells, where CI stops.
 part-check-global: $(PART_GATE)
 	$(part_check) --def $(PART_GATE) --unlegalized
 
-# The bad case must fail, and for its own reason.
+# Each bad case must fail, and for its own reason.
 part-check-cases: $(PART_PLACE)
 	@mkdir -p $(PART_BUILD)/cases
 	$(PYTHON) tests/cases/check_floorplan_pin_moved.py $(PART_BUILD)/place_detail/place.def \
@@ -122,6 +128,20 @@ part-check-cases: $(PART_PLACE)
 	fi
 	@grep -q "pin clk" $(PART_BUILD)/cases/pin_moved.txt || { cat $(PART_BUILD)/cases/pin_moved.txt; exit 1; }
 	@echo "pin_moved: failed as expected"
+	$(PYTHON) tests/cases/check_floorplan_island_removed.py $(PART_BUILD)/place_detail/place.def \
+	  $(PART_BUILD)/cases/island_removed.def
+	@if $(part_check) --def $(PART_BUILD)/cases/island_removed.def > $(PART_BUILD)/cases/island_removed.txt 2>&1; then \
+	  echo "the checker passed a DEF with a spare island taken out"; exit 1; \
+	fi
+	@grep -q "^FAIL: [0-9]* spare islands" $(PART_BUILD)/cases/island_removed.txt || \
+	  { cat $(PART_BUILD)/cases/island_removed.txt; exit 1; }
+	@echo "island_removed: failed as expected, $$(grep '^FAIL: [0-9]* spare islands' $(PART_BUILD)/cases/island_removed.txt)"
+
+# The clock tree and repair add cells after placement, so the spare plan is
+# checked again on the final layout.
+.PHONY: part-spares-final
+part-spares-final: $(PART_BUILD)/final/$(PART).def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/part/settings.tcl --parts spares --def $<
 
 # SCAN EQUIVALENCE
 # The placed netlist, with its chains, against the synthesized one, scan_en at 0.
@@ -142,13 +162,14 @@ part-early-global: $(PART_GATE)
 	signoff run signoff/attn_part.toml -j 4 --early $(PART_GATE)
 
 # GATE
-# Constraints, macros and supplies of the scan-stitched global placement.
+# Constraints, macros and supplies of the scan-stitched global placement with
+# its spare cells.
 # It writes the DEF and netlist that the later CI steps read.
 part-gate: $(PART_GATE)
 
 $(PART_GATE):
 	$(call layout_stage,PART,gate,flow/part/gate.tcl)
-$(eval $(call stage_inputs,$(PART_GATE),flow/part/gate.tcl $(PART_OWN) $(PART_SCAN_STITCH) $(PART_SDC)))
+$(eval $(call stage_inputs,$(PART_GATE),flow/part/gate.tcl $(PART_OWN) $(PART_SPARES) $(PART_SDC)))
 
 $(PART_GATE_NETLIST): $(PART_GATE)
 	@test -s $@
@@ -173,13 +194,13 @@ part-gate-cases: $(PART_GATE) tests/cases/gate_sdc_missing_port.py tests/cases/g
 	@rm -rf $(PART_CASES)/gate_* && mkdir -p $(PART_CASES)/gate_sdc_missing_port $(PART_CASES)/gate_sdc_open_input \
 	  $(PART_CASES)/gate_macro_off_grid $(PART_CASES)/gate_supply_open
 	@$(PYTHON) tests/cases/gate_sdc_missing_port.py $(PART_SDC) $(PART_CASES)/gate_sdc_missing_port/case.sdc
-	$(call gate_case,gate_sdc_missing_port,constraints,$(PART_SCAN_STITCH),$(PART_CASES)/gate_sdc_missing_port/case.sdc)
+	$(call gate_case,gate_sdc_missing_port,constraints,$(PART_SPARES),$(PART_CASES)/gate_sdc_missing_port/case.sdc)
 	@$(PYTHON) tests/cases/gate_sdc_open_input.py $(PART_SDC) $(PART_CASES)/gate_sdc_open_input/case.sdc
-	$(call gate_case,gate_sdc_open_input,timing,$(PART_SCAN_STITCH),$(PART_CASES)/gate_sdc_open_input/case.sdc)
-	@CASE_IN=$(PART_SCAN_STITCH) CASE_OUT=$(PART_CASES)/gate_macro_off_grid/case.odb \
+	$(call gate_case,gate_sdc_open_input,timing,$(PART_SPARES),$(PART_CASES)/gate_sdc_open_input/case.sdc)
+	@CASE_IN=$(PART_SPARES) CASE_OUT=$(PART_CASES)/gate_macro_off_grid/case.odb \
 	  $(call layout,tests/cases/gate_macro_off_grid.tcl,$(PART_CASES)/gate_macro_off_grid/case.log)
 	$(call gate_case,gate_macro_off_grid,macros,$(PART_CASES)/gate_macro_off_grid/case.odb,$(PART_SDC))
-	@CASE_IN=$(PART_SCAN_STITCH) CASE_OUT=$(PART_CASES)/gate_supply_open/case.odb \
+	@CASE_IN=$(PART_SPARES) CASE_OUT=$(PART_CASES)/gate_supply_open/case.odb \
 	  $(call layout,tests/cases/gate_supply_open.tcl,$(PART_CASES)/gate_supply_open/case.log)
 	$(call gate_case,gate_supply_open,supply,$(PART_CASES)/gate_supply_open/case.odb,$(PART_SDC))
 
@@ -223,7 +244,7 @@ part-equivalence-case: $(PART_RTL_EQUIVALENCE)/seconds tests/cases/equivalence_c
 # CI
 # The flow through global placement and scan stitching, its checks, and one
 # line for each step.
-PART_CI_STEPS := synth floorplan pdn scan-swap place-global scan-stitch gate equivalence check-global early-global
+PART_CI_STEPS := synth floorplan pdn scan-swap place-global scan-stitch spares gate equivalence check-global early-global
 
 part-ci:
 	@passed=0; \

@@ -24,6 +24,7 @@ TOP_PDN := $(TOP_BUILD)/pdn/pdn.odb
 TOP_SCAN_SWAP := $(TOP_BUILD)/scan_swap/scan_swap.odb
 TOP_PLACE_GLOBAL := $(TOP_BUILD)/place_global/place_global.odb
 TOP_SCAN_STITCH := $(TOP_BUILD)/scan_stitch/scan_stitch.odb
+TOP_SPARES := $(TOP_BUILD)/spares/spares.odb
 TOP_PLACE := $(TOP_BUILD)/place_detail/place.odb
 TOP_PLACE_DEF := $(TOP_BUILD)/place_detail/place.def
 TOP_REPORT := $(TOP_BUILD)/report/timing.txt
@@ -39,7 +40,7 @@ TOP_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=top BUILD_DIR=$(TOP_BUILD) VIEW_DI
 TOP_FRONT_END := $(FRONT_END_COMMON) flow/top/settings.tcl $(TOP_PART_LEF) $(TOP_VIEWS)/attn_part_slow.lib
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-scan-swap top-place-global \
-  top-scan-stitch top-place top-report top-image
+  top-scan-stitch top-spares top-place top-report top-image
 
 top: top-views top-place top-image
 top-views: $(TOP_PART_LEF) $(TOP_PART_LIBS)
@@ -49,6 +50,7 @@ top-pdn: $(TOP_PDN)
 top-scan-swap: $(TOP_SCAN_SWAP)
 top-place-global: $(TOP_PLACE_GLOBAL)
 top-scan-stitch: $(TOP_SCAN_STITCH)
+top-spares: $(TOP_SPARES)
 top-place: $(TOP_PLACE) $(TOP_REPORT) $(TOP_SHIFT_REPORT)
 top-report: $(TOP_REPORT) $(TOP_SHIFT_REPORT)
 top-image: $(TOP_IMAGE)
@@ -104,9 +106,13 @@ $(TOP_SCAN_STITCH):
 	$(call layout_stage,TOP,scan_stitch,$(STAGE_SCRIPTS)/scan_stitch.tcl)
 $(eval $(call stage_inputs,$(TOP_SCAN_STITCH),$(STAGE_SCRIPTS)/scan_stitch.tcl $(TOP_FRONT_END) $(TOP_PLACE_GLOBAL) $(TOP_SDC)))
 
+$(TOP_SPARES):
+	$(call layout_stage,TOP,spares,$(STAGE_SCRIPTS)/spares.tcl)
+$(eval $(call stage_inputs,$(TOP_SPARES),$(STAGE_SCRIPTS)/spares.tcl $(TOP_FRONT_END) $(TOP_SCAN_STITCH)))
+
 $(TOP_PLACE):
 	$(call layout_stage,TOP,place_detail,$(STAGE_SCRIPTS)/place_detail.tcl)
-$(eval $(call stage_inputs,$(TOP_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(TOP_FRONT_END) $(TOP_SCAN_STITCH) $(TOP_SDC)))
+$(eval $(call stage_inputs,$(TOP_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(TOP_FRONT_END) $(TOP_SPARES) $(TOP_SDC)))
 
 $(TOP_PLACE_DEF): $(TOP_PLACE)
 	@test -s $@
@@ -144,3 +150,27 @@ top-early: $(TOP_PLACE) $(TOP_PART_LEF) $(TOP_PART_LIBS)
 .PHONY: top-sources
 top-sources: $(TOP_PDN)
 	cp $(TOP_BUILD)/pdn/power_sources.toml signoff/attn_engine.sources.toml
+
+# FLOORPLAN CHECK
+# The top is held to its spare plan alone, since the partition's floorplan,
+# pin and chain targets do not describe it.
+top_check = $(PYTHON) scripts/check_floorplan.py --settings flow/top/settings.tcl --parts spares --lef $(TOP_PART_LEF)
+
+.PHONY: top-check top-check-cases top-spares-final
+top-check: $(TOP_PLACE_DEF) $(TOP_PART_LEF)
+	$(top_check) --def $(TOP_PLACE_DEF)
+
+top-check-cases: $(TOP_PLACE_DEF) $(TOP_PART_LEF)
+	@mkdir -p $(TOP_BUILD)/cases
+	$(PYTHON) tests/cases/check_floorplan_island_removed.py $(TOP_PLACE_DEF) $(TOP_BUILD)/cases/island_removed.def
+	@if $(top_check) --def $(TOP_BUILD)/cases/island_removed.def > $(TOP_BUILD)/cases/island_removed.txt 2>&1; then \
+	  echo "the checker passed a DEF with a spare island taken out"; exit 1; \
+	fi
+	@grep -q "^FAIL: [0-9]* spare islands" $(TOP_BUILD)/cases/island_removed.txt || \
+	  { cat $(TOP_BUILD)/cases/island_removed.txt; exit 1; }
+	@echo "island_removed: failed as expected, $$(grep '^FAIL: [0-9]* spare islands' $(TOP_BUILD)/cases/island_removed.txt)"
+
+# The clock tree and repair add cells after placement, so the spare plan is
+# checked again on the final layout.
+top-spares-final: $(TOP_BUILD)/final/$(TOP).def $(TOP_PART_LEF)
+	$(top_check) --def $<

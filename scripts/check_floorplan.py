@@ -8,10 +8,13 @@ import re
 import sys
 from collections import defaultdict
 
+import numpy
+
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.005
 EDGE_TOLERANCE_UM = 1.0
 PASS_THROUGH = ("BUF", "INV", "HB")
+PARTS = ("floorplan", "macros", "pins", "chains", "layers", "spares")
 
 ORIENT_FLIP = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
@@ -25,11 +28,13 @@ def read_settings(path):
     return settings
 
 
-def read_lef_sizes(lef_dir):
+def read_lef(paths):
     sizes = {}
     blocks = set()
-    for path in sorted(glob.glob(os.path.join(lef_dir, "*.lef"))):
+    pins = defaultdict(dict)
+    for path in paths:
         macro = None
+        pin = None
         for line in open(path, errors="replace"):
             words = line.split()
             if not words:
@@ -40,9 +45,16 @@ def read_lef_sizes(lef_dir):
                 sizes.setdefault(macro, (float(words[1]), float(words[3])))
             elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
                 blocks.add(macro)
+            elif macro and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+                pins[macro].setdefault(pin, ["INOUT", "SIGNAL"])
+            elif pin and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                pins[macro][pin][0 if words[0] == "DIRECTION" else 1] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, blocks
+    return sizes, blocks, pins
 
 
 class Def:
@@ -284,7 +296,9 @@ def check_chains(checker, placed, settings):
                 pin_net[(inst, pin)] = net
                 loads[net].append((inst, pin))
     masters = {name: master for name, (master, _) in placed.components.items()}
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    spare_prefix = settings.get("spare_prefix")
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")
+                  and not (spare_prefix and name.startswith(spare_prefix))}
 
     def next_flops(net, chain_end):
         found = []
@@ -342,43 +356,353 @@ def check_chains(checker, placed, settings):
         len(missing), sorted(missing)[:3]) if missing else "")
 
 
+SPARE_SETTINGS = ("spare_prefix", "spare_mix", "spare_tie_low", "spare_tie_high", "spare_islands", "spare_share",
+                  "spare_reach", "spare_pin_band", "spare_clock_band", "spare_west_clearance", "spare_corridors")
+SUPPLY_USES = ("POWER", "GROUND")
+REACH_CHUNK = 1024
+
+
+def signal_pins(pins, master, direction):
+    return [pin for pin, (pin_direction, use) in pins.get(master, {}).items()
+            if pin_direction == direction and use not in SUPPLY_USES]
+
+
+def read_spare_plan(checker, settings):
+    halo = ("macro_halo_x", "macro_halo_y") if "macro_halo_x" in settings else ("part_halo_x", "part_halo_y")
+    missing = [name for name in SPARE_SETTINGS + halo if name not in settings]
+    if missing:
+        checker.check(False, "spare plan in the settings", "missing %s" % ", ".join(missing))
+        return None
+    plan = dict(settings)
+    try:
+        words = settings["spare_mix"].split()
+        plan["mix"] = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+        words = settings["spare_corridors"].split()
+        plan["corridors"] = [(words[index], float(words[index + 1])) for index in range(0, len(words), 2)]
+        for name in ("spare_share", "spare_reach", "spare_pin_band", "spare_clock_band", "spare_west_clearance") + halo:
+            plan[name] = float(settings[name])
+        plan["spare_islands"] = int(settings["spare_islands"])
+        plan["halo"] = (plan[halo[0]], plan[halo[1]])
+    except (ValueError, IndexError) as error:
+        checker.check(False, "spare plan in the settings", "unreadable value (%s)" % error)
+        return None
+    return plan
+
+
+def spare_keepouts(checker, placed, plan, sizes, blocks, row_height):
+    die = placed.die
+    core = placed.core()
+    spine_bottom = core[1]
+    spine_top = core[3] + row_height
+    centre = (spine_bottom + spine_top) / 2
+    halo_x, halo_y = plan["halo"]
+    keepouts = []
+    unplaced = []
+    for name, (master, location) in placed.components.items():
+        if master in blocks and location:
+            box = box_of(location, sizes[master])
+            keepouts.append(("the halo of %s" % name,
+                             (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)))
+        elif master in blocks:
+            unplaced.append("block %s is not placed" % name)
+    labels = ["%d halos" % len(keepouts)]
+
+    pin_band = plan["spare_pin_band"]
+    if pin_band > 0:
+        keepouts.append(("the lower pin band", (die[0], spine_bottom, die[2], spine_bottom + pin_band)))
+        keepouts.append(("the upper pin band", (die[0], spine_top - pin_band, die[2], spine_top)))
+        labels.append("pin bands %.2f um along y %.3f and %.3f" % (pin_band, spine_bottom, spine_top))
+
+    band = plan["spare_clock_band"]
+    if band > 0:
+        keepouts.append(("the clock band", (die[0], centre - band, die[2], centre + band)))
+        labels.append("clock band %.2f um each side of y %.3f" % (band, centre))
+
+    clearance = plan["spare_west_clearance"]
+    if clearance > 0:
+        keepouts.append(("the west strip", (core[0], die[1], core[0] + clearance, die[3])))
+        labels.append("west strip %.2f um" % clearance)
+
+    for pattern, margin in plan["corridors"]:
+        located = [(name, location) for name, (special, _, location) in placed.pins.items()
+                   if not special and location and fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        edges = set()
+        for _, (x, y) in located:
+            edges.add("north" if die[3] - y <= EDGE_TOLERANCE_UM else "south" if y - die[1] <= EDGE_TOLERANCE_UM
+                      else "other")
+        if not located or len(edges) != 1 or "other" in edges:
+            checker.check(False, "corridor of %s" % pattern, "%d pins on the %s edges" % (
+                len(located), ", ".join(sorted(edges)) or "no"))
+            continue
+        low = min(x for _, (x, _) in located) - margin
+        high = max(x for _, (x, _) in located) + margin
+        if "north" in edges:
+            keepouts.append(("the corridor of %s" % pattern, (low, centre, high, spine_top)))
+        else:
+            keepouts.append(("the corridor of %s" % pattern, (low, spine_bottom, high, centre)))
+        labels.append("corridor %s x %.3f to %.3f %s" % (pattern, low, high, "north" if "north" in edges else "south"))
+    return keepouts, labels, unplaced
+
+
+def clock_source(net, placed, pin_net, masters, pins, cache):
+    path = []
+    source = None
+    while net is not None and source is None:
+        if net in cache:
+            source = cache[net]
+            break
+        if net in path:
+            source = "a loop at %s" % net
+            break
+        path.append(net)
+        terms = placed.nets.get(net, [])
+        drivers = [term for term in terms if term[0] != "PIN" and
+                   pins.get(masters.get(term[0]), {}).get(term[1], ("", ""))[0] == "OUTPUT"]
+        ports = [term for term in terms if term[0] == "PIN"]
+        if len(drivers) > 1 or not drivers and len(ports) != 1:
+            source = "net %s with %d drivers" % (net, len(drivers) or len(ports))
+        elif not drivers:
+            source = "PIN " + ports[0][1]
+        else:
+            cell = drivers[0][0]
+            inputs = signal_pins(pins, masters[cell], "INPUT")
+            follow = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+            if follow is None:
+                source = "cell %s" % cell
+            else:
+                net = pin_net.get((cell, follow))
+                if net is None:
+                    source = "open pin %s/%s" % (cell, follow)
+    for step in path:
+        cache[step] = source
+    return source
+
+
+def check_spares(checker, placed, settings, sizes, blocks, pins, row_height):
+    plan = read_spare_plan(checker, settings)
+    if plan is None:
+        return
+    prefix = plan["spare_prefix"]
+    mix = plan["mix"]
+    ties = (plan["spare_tie_low"], plan["spare_tie_high"])
+    unknown = [master for master in list(mix) + list(ties) if master not in sizes or master not in pins]
+    if unknown:
+        checker.check(False, "spare masters in the LEF", "none for %s" % ", ".join(unknown))
+        return
+    masters = {name: master for name, (master, _) in placed.components.items()}
+
+    # ISLANDS
+    numbered = re.compile(re.escape(prefix) + r"(\d{2,3})_")
+    islands = defaultdict(list)
+    misnamed = []
+    for name in sorted(masters):
+        if name.startswith(prefix):
+            match = numbered.match(name)
+            if match:
+                islands[int(match.group(1))].append(name)
+            else:
+                misnamed.append(name)
+    island_of = {name: number for number, members in islands.items() for name in members}
+    detail = []
+    if islands:
+        gaps = sorted(set(range(min(islands), max(islands) + 1)) - set(islands))
+        if gaps:
+            detail.append("no island %s" % " ".join("%02d" % number for number in gaps))
+    if misnamed:
+        detail.append("%d spares without an island number, such as %s" % (len(misnamed), misnamed[0]))
+    checker.check(len(islands) == plan["spare_islands"] and not misnamed,
+                  "%d spare islands (%d planned)" % (len(islands), plan["spare_islands"]), "; ".join(detail))
+
+    expected = dict(mix)
+    for tie in ties:
+        expected[tie] = expected.get(tie, 0) + 1
+    wrong = []
+    for number, names in sorted(islands.items()):
+        counts = defaultdict(int)
+        for name in names:
+            counts[masters[name]] += 1
+        for master in sorted(set(counts) | set(expected)):
+            if counts[master] != expected.get(master, 0):
+                wrong.append("island %02d has %d %s of %d" % (number, counts[master], master, expected.get(master, 0)))
+    checker.check(islands and not wrong, "mix faults %d (%d islands of %d spare cells and two ties)" % (
+        len(wrong), len(islands), sum(mix.values())), "; ".join(wrong[:5]))
+
+    # SHARE
+    standard = [name for name, master in masters.items() if master not in blocks and not master.startswith("FILLER")]
+    spares = [name for name in island_of if masters[name] in mix]
+    share = len(spares) / len(standard) if standard else 0.0
+    checker.check(share >= plan["spare_share"], "spare share %.2f%% (%d of %d standard cells, at least %.2f%%)" % (
+        100 * share, len(spares), len(standard), 100 * plan["spare_share"]))
+
+    # REACH
+    def centre(name):
+        master, location = placed.components[name]
+        box = box_of(location, sizes[master])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    unknown = sorted({masters[name] for name in standard if masters[name] not in sizes})
+    unplaced = [name for name in standard if placed.components[name][1] is None]
+    members = [name for name in island_of if masters[name] in sizes and placed.components[name][1]]
+    cells = [name for name in standard if not name.startswith(prefix) and masters[name] in sizes
+             and placed.components[name][1]]
+    if unknown or unplaced or not members or not cells:
+        reasons = []
+        if unknown:
+            reasons.append("%d masters without a LEF size, such as %s" % (len(unknown), unknown[0]))
+        if unplaced:
+            reasons.append("%d unplaced cells, such as %s" % (len(unplaced), unplaced[0]))
+        if not members:
+            reasons.append("no placed spare cell")
+        if not cells:
+            reasons.append("no other standard cell")
+        checker.check(False, "distance to the nearest island", "; ".join(reasons))
+    else:
+        member_xy = numpy.array([centre(name) for name in members])
+        cell_xy = numpy.array([centre(name) for name in cells])
+        distance = numpy.empty(len(cells))
+        nearest = numpy.empty(len(cells), dtype=int)
+        for start in range(0, len(cells), REACH_CHUNK):
+            chunk = cell_xy[start:start + REACH_CHUNK]
+            squares = ((chunk[:, None, :] - member_xy[None, :, :]) ** 2).sum(axis=2)
+            closest = squares.argmin(axis=1)
+            nearest[start:start + len(chunk)] = closest
+            distance[start:start + len(chunk)] = numpy.sqrt(squares[numpy.arange(len(chunk)), closest])
+        worst = int(distance.argmax())
+        beyond = int((distance > plan["spare_reach"]).sum())
+        checker.check(beyond == 0, "largest distance to an island %.2f um at %s, island %02d (reach %.1f um, %d cells)"
+                      % (distance[worst], cells[worst].replace("\\", ""), island_of[members[nearest[worst]]],
+                         plan["spare_reach"], len(cells)), "%d cells out of reach" % beyond)
+
+    # KEEP-OUTS
+    keepouts, labels, intruders = spare_keepouts(checker, placed, plan, sizes, blocks, row_height)
+    for name in sorted(island_of):
+        master, location = placed.components[name]
+        if location is None or master not in sizes:
+            intruders.append("%s is not placed or of an unknown master" % name)
+            continue
+        box = box_of(location, sizes[master])
+        intruders.extend("%s in %s" % (name, label) for label, keepout in keepouts if overlaps(box, keepout))
+    checker.check(not intruders, "keep-out faults %d (%s)" % (len(intruders), ", ".join(labels)),
+                  "; ".join(intruders[:5]))
+
+    # TIES AND OPEN OUTPUTS
+    pin_net = {}
+    for net, terms in placed.nets.items():
+        for term in terms:
+            pin_net[term] = net
+    tie_faults = []
+    open_faults = []
+    inputs = outputs = 0
+    clocked = []
+    for name in sorted(island_of):
+        master = masters[name]
+        if master in ties:
+            continue
+        for pin in signal_pins(pins, master, "INPUT"):
+            if pin == "CLK":
+                clocked.append(name)
+                continue
+            inputs += 1
+            net = pin_net.get((name, pin))
+            terms = placed.nets.get(net, [])
+            drivers = [inst for inst, _ in terms
+                       if masters.get(inst) in ties and island_of.get(inst) == island_of[name]]
+            strangers = [inst for inst, _ in terms if island_of.get(inst) != island_of[name]]
+            if net is None or len(drivers) != 1 or strangers:
+                tie_faults.append("%s/%s on %s" % (name, pin, "no net" if net is None else "%s with %d tie drivers and "
+                                                   "%d pins outside the island" % (net, len(drivers), len(strangers))))
+        for pin in signal_pins(pins, master, "OUTPUT"):
+            outputs += 1
+            net = pin_net.get((name, pin))
+            if net is not None and len(placed.nets[net]) > 1:
+                open_faults.append("%s/%s drives %s" % (name, pin, net))
+    checker.check(inputs and not tie_faults, "tie faults %d (%d spare inputs)" % (len(tie_faults), inputs),
+                  "; ".join(tie_faults[:5]))
+    checker.check(outputs and not open_faults, "open-output faults %d (%d spare outputs)" % (len(open_faults), outputs),
+                  "; ".join(open_faults[:5]))
+
+    # SPARE FLOP CLOCKS
+    # The clock is whatever port clocks the level's own flops, traced back
+    # through buffers, inverters and clock gates.
+    cache = {}
+    roots = defaultdict(int)
+    for name, master in masters.items():
+        if name in island_of or "CLK" not in signal_pins(pins, master, "INPUT") or "GCLK" in pins.get(master, {}):
+            continue
+        source = clock_source(pin_net.get((name, "CLK")), placed, pin_net, masters, pins, cache)
+        if source and source.startswith("PIN "):
+            roots[source] += 1
+    clock_faults = []
+    for name in clocked:
+        net = pin_net.get((name, "CLK"))
+        source = clock_source(net, placed, pin_net, masters, pins, cache) if net else "no net"
+        if source not in roots:
+            clock_faults.append("%s/CLK from %s" % (name, source))
+    checker.check(clocked and not clock_faults, "spare flop clock faults %d (%d flops, clocks %s)" % (
+        len(clock_faults), len(clocked), ", ".join(root[4:] for root in sorted(roots)) or "none found"),
+        "; ".join(clock_faults[:5]))
+    print("not judged: supply pins of the spare cells, which the DEF joins only through the supply nets' wildcards")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Check a placed partition against its floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Check a placed level against its floorplan, scan and spare targets.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
-    parser.add_argument("--floorplan-def", required=True, help="DEF written at the floorplan")
+    parser.add_argument("--floorplan-def", help="DEF written at the floorplan, for the floorplan part")
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
     parser.add_argument("--unlegalized", action="store_true", help="the DEF is from before detailed placement")
+    parser.add_argument("--parts", default=",".join(PARTS),
+                        help="comma-separated parts to run, of %s" % ", ".join(PARTS))
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, besides the kit's")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
 
-    for path in (args.placed, args.floorplan_def, args.settings):
+    parts = [part for part in args.parts.split(",") if part]
+    unknown = [part for part in parts if part not in PARTS]
+    if unknown or not parts:
+        print("FAIL: unknown parts %s, expected some of %s" % (" ".join(unknown), ", ".join(PARTS)))
+        print("0 passed, 1 failed")
+        return 1
+    print("parts run: %s" % ", ".join(part for part in PARTS if part in parts))
+    print("parts not run: %s" % (", ".join(part for part in PARTS if part not in parts) or "none"))
+
+    needed = [args.placed, args.settings] + args.lef
+    if "floorplan" in parts:
+        needed.append(args.floorplan_def or "the floorplan DEF (--floorplan-def)")
+    for path in needed:
         if not os.path.isfile(path):
             print("FAIL: %s is missing" % path)
             print("0 passed, 1 failed")
             return 1
 
     settings = read_settings(args.settings)
-    sizes, blocks = read_lef_sizes(args.lef_dir)
+    sizes, blocks, pins = read_lef(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))) + args.lef)
     if not blocks:
         print("FAIL: no LEF macros in %s" % args.lef_dir)
         print("0 passed, 1 failed")
         return 1
     row_height = 0.270
     site_width = 0.054
-    max_layer = layer_number(settings["max_routing_layer"])
     checker = Checker()
 
-    floorplan = Def(args.floorplan_def)
     placed = Def(args.placed)
-    check_floorplan(checker, floorplan, settings, sizes, blocks, row_height)
-    check_outline(checker, placed, settings, row_height)
-    check_macros(checker, placed, settings, sizes, blocks, row_height, site_width, not args.unlegalized)
-    check_pins(checker, placed, 6)
-    check_chains(checker, placed, settings)
-    checker.check(max_layer is not None and max_layer <= 6, "routing layers of the flow end at M%s" % max_layer)
-    high = sorted(layer for layer in placed.special_layers | placed.net_layers if layer_number(layer) > 6)
-    checker.check(not high, "wires within M1-M6", " ".join(high))
+    if "floorplan" in parts:
+        floorplan = Def(args.floorplan_def)
+        check_floorplan(checker, floorplan, settings, sizes, blocks, row_height)
+        check_outline(checker, placed, settings, row_height)
+    if "macros" in parts:
+        check_macros(checker, placed, settings, sizes, blocks, row_height, site_width, not args.unlegalized)
+    if "pins" in parts:
+        check_pins(checker, placed, 6)
+    if "chains" in parts:
+        check_chains(checker, placed, settings)
+    if "layers" in parts:
+        max_layer = layer_number(settings["max_routing_layer"])
+        checker.check(max_layer is not None and max_layer <= 6, "routing layers of the flow end at M%s" % max_layer)
+        high = sorted(layer for layer in placed.special_layers | placed.net_layers if layer_number(layer) > 6)
+        checker.check(not high, "wires within M1-M6", " ".join(high))
+    if "spares" in parts:
+        check_spares(checker, placed, settings, sizes, blocks, pins, row_height)
 
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 1 if checker.failed else 0

@@ -8,7 +8,7 @@ if {[info exists ::env(GATE_DIR)]} {
 }
 file mkdir $stage_dir
 
-set layout_db $::env(BUILD_DIR)/scan_stitch/scan_stitch.odb
+set layout_db $::env(BUILD_DIR)/spares/spares.odb
 if {[info exists ::env(GATE_DB)]} {
   set layout_db $::env(GATE_DB)
 }

@@ -67,6 +67,24 @@ set place_port_buffers 0
 set place_setup_repair 0
 set place_repair_legalized 1
 
+# SPARE CELLS
+# Islands of one mix each for metal-only changes (Partition implementation
+# notes, Spare cells). Every standard cell lies within spare_reach of an
+# island, and the units named in spare_units get that many islands more.
+# The rows along the pin edge are left to the port buffers.
+set spare_prefix spare_
+set spare_mix {INVx1_ASAP7_75t_R 2 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_islands 48
+set spare_share 0.015
+set spare_reach 25.0
+set spare_units {u_softmax 4 u_sched 3}
+set spare_pin_band 3.0
+set spare_clock_band 0
+set spare_west_clearance 0
+set spare_corridors {}
+
 # PICTURE
 set image_resolution 0.1
 set image_layers {M5 M6}

@@ -1,7 +1,7 @@
 set stage place_detail
 source $::env(FLOW_DIR)/common/front_end.tcl
 
-open_stage scan_stitch
+open_stage spares
 read_placement_constraints
 
 # PORT BUFFERS AND REPAIR
