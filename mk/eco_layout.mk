@@ -118,11 +118,15 @@ eco_cells = $(PYTHON) scripts/eco_cells.py --original $(PART_FINAL_DEF) --max-sh
 eco-cells: $(PART_ECO_FINAL_DEF) $(PART_FINAL_DEF)
 	@$(eco_cells) --eco $(PART_ECO_FINAL_DEF) --list $(PART_ECO_BUILD)/final/cells.txt
 
-# The bad case resizes cells of the ECO'd layout past the share, which the
-# count must fail on.
-eco-cells-cases: $(PART_ECO_FINAL_DEF) $(PART_FINAL_DEF) tests/cases/eco_cells_over_share.py
+# The first bad case resizes cells of the ECO'd layout past the share, and the
+# second moves an input of a spare gate off its tie net. The count must fail
+# on each.
+eco-cells-cases: $(PART_ECO_FINAL_DEF) $(PART_FINAL_DEF) tests/cases/eco_cells_over_share.py \
+  tests/cases/eco_cells_spare_changed.py
 	$(PYTHON) tests/cases/eco_cells_over_share.py $(PART_ECO_FINAL_DEF) $(CHECK_CASES)/eco_cells_over_share.def
 	$(call check_case,eco_cells_over_share,$(eco_cells) --eco $(CHECK_CASES)/eco_cells_over_share.def,^eco cells: FAIL: .* over 3.00%)
+	$(PYTHON) tests/cases/eco_cells_spare_changed.py $(PART_ECO_FINAL_DEF) $(CHECK_CASES)/eco_cells_spare_changed.def
+	$(call check_case,eco_cells_spare_changed,$(eco_cells) --eco $(CHECK_CASES)/eco_cells_spare_changed.def,^eco cells: FAIL: spare pin [^ ]+ is on [^ ]+ was on)
 
 # SIGN-OFF OF THE PARTITION
 eco-part-signoff: $(PART_ECO_GDS) $(PART_ECO_VIEW_LIBS)

@@ -5,11 +5,12 @@ import os
 import re
 import sys
 
+from netlist import NetlistError, def_name, read_verilog
+
 HEADER = re.compile(r"^chain (\d+)(?: clock (\S+))? length (\d+) polarity (true|inverted)$")
 MEMBER = re.compile(r"^  (\S.*)$")
 SAMPLE = re.compile(r"^scan (\d+) ([01xzXZ]+)$")
 DONE = re.compile(r"^scan done (\d+)$")
-SCAN_FLOP = re.compile(r"^\s*SDFHx\d+_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\(")
 
 
 def fail(message):
@@ -23,11 +24,6 @@ def chain_range(text):
         first, _, last = part.partition("-")
         chains.extend(range(int(first), int(last or first) + 1))
     return chains
-
-
-def unescape(name):
-    name = name[1:] if name.startswith("\\") else name
-    return name.replace("\\", "")
 
 
 # CHAIN LIST
@@ -47,7 +43,7 @@ def read_chains(path):
                            "inverted": header.group(4) == "inverted", "flops": []}
                 chains[index] = current
             elif member and current is not None:
-                current["flops"].append(unescape(member.group(1)))
+                current["flops"].append(def_name(member.group(1)))
             else:
                 fail(f"{path}:{number}: unparsed line: {line!r}")
     for index, chain in chains.items():
@@ -59,16 +55,37 @@ def read_chains(path):
     return chains
 
 
-def netlist_flops(path):
-    if not os.path.isfile(path):
-        fail(f"missing {path}")
+# SCAN FLOPS
+# A spare flop stays off the chains by design, with D, SI and SE on the tie
+# nets of its island. Every other scan flop must be on a chain.
+SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(?:R|L|SL)$")
+TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(?:R|L|SL)$")
+
+
+def netlist_flops(path, spare_prefix):
+    def spare(name):
+        return bool(spare_prefix) and name.startswith(spare_prefix)
+
     flops = set()
-    with open(path) as handle:
-        for line in handle:
-            found = SCAN_FLOP.match(line)
-            if found:
-                flops.add(unescape(found.group(1)))
-    return flops
+    spares = set()
+    for module in read_verilog(path):
+        ties = set()
+        for instance in module.instances.values():
+            if spare(instance.name) and TIE.match(instance.master):
+                ties.update(net for nets in instance.pins.values() for net in nets)
+        for instance in module.instances.values():
+            if not SCAN_FLOP.match(instance.master):
+                continue
+            if not spare(instance.name):
+                flops.add(instance.name)
+                continue
+            for pin in ("D", "SI", "SE"):
+                nets = instance.pins.get(pin, [])
+                if len(nets) != 1 or nets[0] not in ties:
+                    net = nets[0] if nets else "no net"
+                    fail(f"spare flop {instance.name} has {pin} on {net}, not on a spare tie")
+            spares.add(instance.name)
+    return flops, spares
 
 
 # STIMULUS
@@ -97,11 +114,18 @@ def prepare(args):
     if others:
         fail(f"{args.chains} also lists chains {others}, which this level does not own")
 
-    # Every scan flop of the netlist must sit in exactly one listed chain.
-    flops = netlist_flops(args.netlist)
+    # Every scan flop of the netlist but the spares must sit in exactly one
+    # listed chain.
+    try:
+        flops, spares = netlist_flops(args.netlist, args.spare_prefix)
+    except NetlistError as error:
+        fail(str(error))
     listed = [name for index in selected for name in chains[index]["flops"]]
     if len(set(listed)) != len(listed):
         fail("a flop is listed in two chains")
+    chained_spares = sorted(spares & set(listed))
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops are listed in chains, first {chained_spares[0]}")
     absent = [name for name in listed if name not in flops]
     if absent:
         fail(f"{len(absent)} listed flops are not scan flops of {args.netlist}, first {absent[0]}")
@@ -134,6 +158,7 @@ def prepare(args):
     with open(os.path.join(args.work, "plusargs"), "w") as out:
         out.write(f"+stimulus={os.path.abspath(os.path.join(args.work, 'stimulus.hex'))} +cycles={cycles}\n")
     print(f"scan flush: {len(selected)} chains, {len(listed)} flops, {cycles} shift cycles")
+    print(f"scan flush: {len(spares)} spare flops off the chains")
 
 
 # JUDGEMENT
@@ -224,6 +249,7 @@ def main():
     setup.add_argument("--check", required=True, help="chains of this level, such as 0-7 or 64-67")
     setup.add_argument("--width", type=int, required=True, help="width of scan_in")
     setup.add_argument("--work", required=True)
+    setup.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells and their ties")
     verdict = steps.add_parser("judge")
     verdict.add_argument("--work", required=True)
     verdict.add_argument("--log", required=True)

@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from netlist import NetlistError, read_verilog
+
 # Registers, clock gates and memories bound the logic cones. Buffers pass a
 # value on unchanged, whatever their drive or delay.
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)")
@@ -16,7 +18,6 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FUNCTION = re.compile(r"^(.*?)x(p?\d+[a-z]*)_ASAP7_75t_(L|R|SL)$")
 FLAVOR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # Each net is simulated on this many random words of its cone's inputs. A
 # value with fewer ones or zeros than the floor says too little to stand for
@@ -35,10 +36,6 @@ AND_OR = re.compile(r"^(AO|OA|AOI|OAI)\d+$")
 def fail(message):
     print(f"eco patch: FAIL: {message}")
     sys.exit(1)
-
-
-def unescape(name):
-    return name[1:] if name.startswith("\\") else name
 
 
 def function_of(master):
@@ -106,126 +103,60 @@ def read_liberty_functions(paths):
 
 
 # NETLIST
+# Spare cells are left out of the graph, so that no patched net is matched
+# to their tie nets or takes a constant from them, their flops are not
+# endpoints, and none of them becomes a partner of the patch or a dead cell.
 class Netlist:
-    def __init__(self, path, pins):
+    def __init__(self, path, pins, spare_prefix):
         self.path = path
-        self.inputs = []
-        self.outputs = []
         self.cells = {}
+        self.spares = set()
+        self.spare_reads = set()
         self.driver = {}
         self.loads = defaultdict(list)
         self.alias = {}
-        self.read(path, pins)
+        self.read(path, pins, spare_prefix)
 
-    def statements(self, text):
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        tokens = TOKEN.findall(text)
-        statement = []
-        for token in tokens:
-            if token == ";":
-                yield statement
-                statement = []
-            else:
-                statement.append(token)
-        if statement and statement != ["endmodule"]:
-            yield statement
-
-    def reference(self, tokens, at):
-        """One net, or the bits of a concatenation, from tokens[at]."""
-        if tokens[at] == "{":
-            nets = []
-            at += 1
-            while tokens[at] != "}":
-                if tokens[at] == ",":
-                    at += 1
-                    continue
-                found, at = self.reference(tokens, at)
-                nets += found
-            return nets, at + 1
-        name = unescape(tokens[at])
-        at += 1
-        if re.match(r"^\d+'[bB][01]$", name):
-            return ["constant " + name[-1]], at
-        if at + 2 < len(tokens) and tokens[at] == "[" and tokens[at + 2] == "]":
-            return [f"{name}[{tokens[at + 1]}]"], at + 3
-        if at + 4 < len(tokens) and tokens[at] == "[" and tokens[at + 2] == ":" and tokens[at + 4] == "]":
-            high, low = int(tokens[at + 1]), int(tokens[at + 3])
-            step = -1 if high >= low else 1
-            return [f"{name}[{bit}]" for bit in range(high, low + step, step)], at + 5
-        return [name], at
-
-    def read(self, path, pins):
-        if not os.path.isfile(path):
-            fail(f"missing {path}")
-        with open(path) as handle:
-            text = handle.read()
-        text = text.split("endmodule")[0]
-        for statement in self.statements(text):
-            if not statement:
-                continue
-            head = statement[0]
-            if head == "module" or head == "wire":
-                continue
-            if head in ("input", "output"):
-                names = [t for t in statement[1:] if t not in ("[", "]", ":", ",") and not t.isdigit()]
-                width = None
-                if len(statement) > 4 and statement[1] == "[":
-                    width = (int(statement[2]), int(statement[4]))
-                for name in names:
-                    name = unescape(name)
-                    if width:
-                        bits = [f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)]
-                    else:
-                        bits = [name]
-                    (self.inputs if head == "input" else self.outputs).extend(bits)
-                continue
-            if head == "assign":
-                equals = statement.index("=")
-                left, _ = self.reference(statement, 1)
-                right, _ = self.reference(statement, equals + 1)
-                for net, source in zip(left, right):
-                    self.alias[net] = source
-                continue
-            master = head
-            name = unescape(statement[1])
-            if statement[2] != "(":
-                fail(f"{path}: unparsed statement {' '.join(statement[:6])}")
+    def read(self, path, pins, spare_prefix):
+        module = read_verilog(path)[0]
+        self.inputs = module.port_bits("input")
+        self.outputs = module.port_bits("output")
+        for left, right in module.assigns:
+            for net, source in zip(left, right):
+                self.alias[net] = source
+        spare_nets = defaultdict(list)
+        for name, instance in module.instances.items():
+            master = instance.master
             if master not in pins:
                 fail(f"{path}: no LEF pins for {master}")
             connections = {}
-            at = 3
-            while at < len(statement) and statement[at] != ")":
-                if statement[at] == ",":
-                    at += 1
+            for pin, nets in instance.pins.items():
+                if not nets:
                     continue
-                if statement[at] != ".":
-                    fail(f"{path}: {name}: unparsed connection at {' '.join(statement[at:at + 4])}")
-                pin = unescape(statement[at + 1])
-                if statement[at + 2] != "(":
-                    fail(f"{path}: {name}: unparsed pin {pin}")
-                at += 3
-                if statement[at] == ")":
-                    at += 1
-                    continue
-                nets, at = self.reference(statement, at)
-                if statement[at] != ")":
-                    fail(f"{path}: {name}: unparsed value of pin {pin}")
-                at += 1
                 if len(nets) == 1:
                     connections[pin] = nets[0]
-                else:
-                    bits = sorted((p for p in pins[master] if p.startswith(pin + "[")),
-                                  key=lambda p: int(p[len(pin) + 1:-1]), reverse=True)
-                    if len(bits) != len(nets):
-                        fail(f"{path}: {len(nets)} nets on the {len(bits)} bits of {master}/{pin}")
-                    connections.update(zip(bits, nets))
+                    continue
+                bits = sorted((p for p in pins[master] if p.startswith(pin + "[")),
+                              key=lambda p: int(p[len(pin) + 1:-1]), reverse=True)
+                if len(bits) != len(nets):
+                    fail(f"{path}: {len(nets)} nets on the {len(bits)} bits of {master}/{pin}")
+                connections.update(zip(bits, nets))
+            if spare_prefix and name.startswith(spare_prefix):
+                self.spares.add(name)
+                for pin, net in connections.items():
+                    if pins[master].get(pin) == "OUTPUT":
+                        spare_nets[net].append(name)
+                    else:
+                        self.spare_reads.add(net)
+                continue
             self.cells[name] = (master, connections)
         for name, (master, connections) in self.cells.items():
             for pin, net in connections.items():
                 direction = pins[master].get(pin)
                 if direction is None:
                     fail(f"{path}: {master} has no pin {pin}")
+                if net in spare_nets:
+                    fail(f"{path}: {name}/{pin} is on {net}, a net of the spare {spare_nets[net][0]}")
                 if direction == "OUTPUT":
                     if net in self.driver:
                         fail(f"{path}: net {net} has two drivers")
@@ -368,6 +299,7 @@ def main():
     parser.add_argument("--tcl", required=True, help="edit list for the layout")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
 
     def expand(patterns):
@@ -381,9 +313,12 @@ def main():
 
     pins = read_lef_pins(expand(args.lef))
     functions = read_liberty_functions(expand(args.liberty))
-    frozen = Netlist(args.frozen, pins)
-    patched = Netlist(args.patched, pins)
-    layout = Netlist(args.layout, pins)
+    try:
+        frozen = Netlist(args.frozen, pins, args.spare_prefix)
+        patched = Netlist(args.patched, pins, args.spare_prefix)
+        layout = Netlist(args.layout, pins, args.spare_prefix)
+    except NetlistError as error:
+        fail(str(error))
     if set(frozen.inputs) != set(patched.inputs) or set(frozen.outputs) != set(patched.outputs):
         fail("the patched netlist has other ports, and the ECO keeps the pins")
     if set(layout.inputs) != set(patched.inputs) or set(layout.outputs) != set(patched.outputs):
@@ -510,6 +445,9 @@ def main():
     for point, net in layout_points.items():
         if point not in changed_set:
             keep_cone(net)
+    # The clock buffers that reach only spare flops stay too.
+    for net in sorted(layout.spare_reads):
+        keep_cone(net)
     for name, (master, connections) in layout.cells.items():
         if not is_bound(master) and not any(pins[master][p] == "OUTPUT" for p in connections):
             live.add(name)
@@ -732,6 +670,7 @@ def main():
         out.write("\n".join(lines) + "\n")
     for line in lines[:8]:
         print(f"eco patch: {line}")
+    print(f"eco patch: spare cells kept as they are {len(layout.spares)}")
     print("eco patch: PASS")
 
 

@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from netlist import NetlistError, read_verilog
+
 FLAVORS = ("R", "L", "SL")
 CELL_FILES = (
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -12,7 +14,7 @@ CELL_FILES = (
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
 )
-PHYSICAL = re.compile(r"^\s*(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(\s*\)\s*;\s*$")
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 PRIMITIVE = re.compile(r"^primitive\b.*?^endprimitive\b[^\n]*\n", re.S | re.M)
 
 
@@ -50,36 +52,37 @@ def cell_library(stdcell_dir, out_path):
 
 def strip_netlist(netlist, out_path):
     # Fill, tap and decap cells have no pins, so they only cost compile time.
-    dropped = 0
-    kept = 0
-    with open(netlist) as source, open(out_path, "w") as out:
-        for line in source:
-            if PHYSICAL.match(line):
-                dropped += 1
-            else:
-                out.write(line)
-                kept += 1
-    if kept == 0:
-        fail(f"{netlist} is empty")
-    print(f"netlist: {dropped} physical cells dropped, {out_path}")
+    modules = read_verilog(netlist)
+    text = modules[0].text
+    cuts = []
+    for module in modules:
+        for instance in module.instances.values():
+            if PHYSICAL.match(instance.master) and not instance.pins:
+                cuts.append(module.statement_lines(instance.span))
+    cuts.sort()
+    with open(out_path, "w") as out:
+        start = 0
+        for cut_start, cut_end in cuts:
+            out.write(text[start:cut_start])
+            start = cut_end
+        out.write(text[start:])
+    print(f"netlist: {len(cuts)} physical cells dropped, {out_path}")
 
 
 def black_box(netlist, out_path):
     # The ports of the first module, with no body, so that its outputs float.
-    text = read(netlist)
-    header = re.search(r"^module\s+(\w+)\s*\((.*?)\);(.*?)^\s*(wire|\w+_ASAP7_75t_\w+|assign)\b", text, re.S | re.M)
-    if not header:
-        fail(f"no module header in {netlist}")
-    declarations = [line.strip() for line in header.group(3).splitlines()
-                    if re.match(r"^\s*(input|output|inout)\b", line)]
+    module = read_verilog(netlist)[0]
+    header = module.source(module.span)
+    ports = header[header.index("(") + 1:header.rindex(")")].strip() if module.ports else ""
+    declarations = [module.source(d.span) for d in module.declarations if d.kind in ("input", "output", "inout")]
     if not declarations:
         fail(f"no port declarations in {netlist}")
     with open(out_path, "w") as out:
-        out.write(f"module {header.group(1)} ({header.group(2).strip()});\n")
+        out.write(f"module {module.name} ({ports});\n")
         for line in declarations:
             out.write(f" {line}\n")
         out.write("endmodule\n")
-    print(f"black box: {header.group(1)} with {len(declarations)} port declarations, {out_path}")
+    print(f"black box: {module.name} with {len(declarations)} port declarations, {out_path}")
 
 
 def main():
@@ -98,13 +101,16 @@ def main():
 
     os.makedirs(os.path.dirname(os.path.abspath(args.cells_out)), exist_ok=True)
     cell_library(args.stdcell_dir, args.cells_out)
-    for netlist, out_path in zip(args.netlist, args.netlist_out):
-        if not os.path.isfile(netlist):
-            fail(f"missing {netlist}")
-        os.makedirs(os.path.dirname(os.path.abspath(out_path)), exist_ok=True)
-        strip_netlist(netlist, out_path)
-    if args.black_box:
-        black_box(args.black_box, args.black_box_out)
+    try:
+        for netlist, out_path in zip(args.netlist, args.netlist_out):
+            if not os.path.isfile(netlist):
+                fail(f"missing {netlist}")
+            os.makedirs(os.path.dirname(os.path.abspath(out_path)), exist_ok=True)
+            strip_netlist(netlist, out_path)
+        if args.black_box:
+            black_box(args.black_box, args.black_box_out)
+    except NetlistError as error:
+        fail(str(error))
 
 
 if __name__ == "__main__":
