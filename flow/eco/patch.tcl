@@ -102,6 +102,8 @@ set roots [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $new_names [$inst getName]]} continue
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # A spare flop lends no clock leaf, scan enable or chain.
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {![dict exists $roots [$clock_net getName]]} {
         dict set roots [$clock_net getName] [clock_root $clock_net]

@@ -43,6 +43,16 @@ close $summary
 # tool layer's hook may narrow the repair to the failing paths.
 set setup_options [list -setup -setup_margin $setup_margin]
 run_hook eco_route
+
+# The start's cells are locked through the repairs, since the placement of
+# new buffers nudges its neighbours otherwise.
+set repair_locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend repair_locked $inst
+    }
+}
 repair_design
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
     repair_timing {*}$setup_options
@@ -81,6 +91,9 @@ foreach bterm [$block getBTerms] {
     puts "[string tolower [$bterm getIoType]] [$bterm getName] given a buffer"
 }
 global_connect
+foreach inst $repair_locked {
+    $inst setPlacementStatus PLACED
+}
 
 # LEGAL PLACES
 # Cells of the start that kept master and place are locked, so that only
