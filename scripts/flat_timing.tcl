@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/asap7.tcl
+source $::env(FLOW_DIR)/common/hooks.tcl
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
@@ -46,6 +47,12 @@ foreach instance $part_instances {
         exit 1
     }
 }
+
+# DELAY MODEL
+# Sign-off times the inputs of a gate one at a time, as the Liberty tables
+# were made. Where the timer would take inputs on one net as switching
+# together, the tool layer's hook sets it back to that model.
+run_hook flat_timing
 
 # PARASITICS
 proc read_parasitics {} {
