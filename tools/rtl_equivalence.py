@@ -23,10 +23,12 @@ parser.add_argument("--stages", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--clock", action="append", required=True)
 parser.add_argument("--blackbox", action="append", default=[])
+parser.add_argument("--box-liberty", action="append", default=[], help="NAME=PATH, a box with a view of its own")
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
 parser.add_argument("--budget", type=int, default=600, help="wall seconds")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--control-rule", choices=["on", "off"])
 parser.add_argument("rtl", nargs="+")
 args = parser.parse_args()
 
@@ -52,6 +54,15 @@ for path in macro_libs:
         fail("no Liberty for the black box %s" % path)
 if len(cell_libs) != 15:
     fail("found %d of the 15 slow-corner cell libraries in %s" % (len(cell_libs), lib_dir))
+
+# A hardened block of the project is a box through its own timing view,
+# which holds its pins.
+for item in args.box_liberty:
+    name, _, path = item.partition("=")
+    if not name or not os.path.isfile(path):
+        fail("no Liberty for the box %s" % item)
+    args.blackbox.append(name)
+    macro_libs.append(os.path.realpath(path))
 
 # REFERENCE
 # The RTL instantiates the kit's clock gate, which the reference takes from
@@ -112,6 +123,9 @@ job = [
 ]
 if constants:
     job.append("constants: {%s}" % ", ".join("%s: %s" % item for item in constants.items()))
+# The pulse rule is on unless the call turns it off.
+if args.control_rule:
+    job.append("control_rule: %s" % args.control_rule)
 open(os.path.join(work, "job.yaml"), "w").write("\n".join(job) + "\n")
 
 # CHECK
