@@ -20,6 +20,7 @@ include mk/verify.mk
 include mk/checks.mk
 include mk/eco.mk
 include mk/eco_layout.mk
+include mk/proofs.mk
 include mk/ci.mk
 include mk/handoff.mk
 
@@ -33,10 +34,14 @@ model-test:
 # SIGN-OFF
 # Every level from synthesis to GDS, the sign-off command at each level (the
 # partition first, since the top's levels check reads its run), then the
-# project's own scripts; then the same for the ECO'd engine. Each step runs
-# even when one before it failed.
+# project's own scripts, the spare plan on the final layouts and the proofs of
+# the final netlists; then the same for the ECO'd engine. Each step runs even
+# when one before it failed.
 SIGNOFF_STEPS := part-final part-signoff top-final top-signoff check-own check-cases \
-  eco-part-final eco-part-signoff eco-top-final eco-top-signoff eco-check-own eco-cells-cases
+  part-spares-final top-spares-final part-equivalence-final part-equivalence-final-case \
+  top-equivalence-final top-equivalence-final-case \
+  eco-part-final eco-part-signoff eco-top-final eco-top-signoff eco-check-own eco-cells-cases \
+  eco-part-equivalence-final eco-part-equivalence-final-case eco-top-equivalence-final eco-top-equivalence-final-case
 
 signoff:
 	@failed=0; \
