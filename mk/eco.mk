@@ -17,20 +17,8 @@ ECO_APPLIED := $(ECO_BUILD)/applied.log
 eco-rtl: $(ECO_APPLIED)
 
 $(ECO_APPLIED):
-	@rm -rf $(ECO_RTL) $@ && mkdir -p $(ECO_BUILD)
-	@cp -r rtl $(ECO_RTL)
-	@if grep '^+++ ' $(ECO_PATCH) | grep -qvE '^\+\+\+ b/rtl/part/[a-z0-9_]+\.sv'; then \
-	  echo "eco-rtl: FAIL, the patch touches a file outside rtl/part"; exit 1; \
-	fi
-	@if ! patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUILD) \
-	    -i $(abspath $(ECO_PATCH)) > $(ECO_BUILD)/patch.log 2>&1 \
-	  || grep -qiE 'offset|fuzz|reject|fail|ignor|reversed' $(ECO_BUILD)/patch.log; then \
-	  cat $(ECO_BUILD)/patch.log; rm -rf $(ECO_RTL); \
-	  echo "eco-rtl: FAIL, the patch does not apply cleanly"; exit 1; \
-	fi
-	@mv $(ECO_BUILD)/patch.log $@
-	@echo "eco-rtl: $$(grep -c '^patching file' $@) files patched in $(ECO_RTL)"
-$(eval $(call stage_inputs,$(ECO_APPLIED),$(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk))
+	@$(PYTHON) scripts/eco_rtl.py --rtl rtl --patch $(ECO_PATCH) --build $(ECO_BUILD) --log $@
+$(eval $(call stage_inputs,$(ECO_APPLIED),$(ECO_PATCH) $(wildcard rtl/*/*) mk/eco.mk scripts/eco_rtl.py))
 
 # SYNTHESIS
 
@@ -49,16 +37,9 @@ $(ECO_NETLIST): | $(PART_NETLIST)
 	  $(call synthesize,$(ECO_SYNTH)/synth.log); then \
 	  echo "eco-synth failed, see $(ECO_SYNTH)/synth.log"; tail -20 $(ECO_SYNTH)/synth.log; rm -f $@; exit 1; \
 	fi
-	@awk '$$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$/ { print $$2 }' $(PART_NETLIST) \
-	  | sort > $(ECO_SYNTH)/registers_frozen.txt
-	@awk '$$1 ~ /^(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+$$/ { print $$2 }' $@ | sort > $(ECO_SYNTH)/registers.txt
-	@comm -13 $(ECO_SYNTH)/registers_frozen.txt $(ECO_SYNTH)/registers.txt > $(ECO_SYNTH)/registers_new.txt
-	@comm -23 $(ECO_SYNTH)/registers_frozen.txt $(ECO_SYNTH)/registers.txt > $(ECO_SYNTH)/registers_gone.txt
-	@frozen=$$(awk '$$1 == "cells" { print $$2 }' $(PART_BUILD)/synth/reports/results.txt); \
-	patched=$$(awk '$$1 == "cells" { print $$2 }' $(ECO_SYNTH)/reports/results.txt); \
-	test -n "$$frozen" && test -n "$$patched" || { echo "eco-synth: no cell count in a results report"; exit 1; }; \
-	echo "eco-synth: $$patched cells against $$frozen frozen ($$((patched - frozen)) more)"; \
-	echo "eco-synth: $$(wc -l < $(ECO_SYNTH)/registers_new.txt) new registers, $$(wc -l < $(ECO_SYNTH)/registers_gone.txt) gone"
+	@$(PYTHON) scripts/eco_registers.py --frozen $(PART_NETLIST) --patched $@ \
+	  --frozen-results $(PART_BUILD)/synth/reports/results.txt --patched-results $(ECO_SYNTH)/reports/results.txt \
+	  --out $(ECO_SYNTH)
 $(eval $(call stage_inputs,$(ECO_NETLIST),$(ECO_APPLIED) $(ECO_PATCH) $(PART_SYNTH_INPUTS)))
 
 # BENCHES ON THE PATCHED COPY
@@ -115,26 +96,8 @@ endef
 # on the engine bench in DIR. A run counts only if the bench loaded the case
 # that it was given. With EXPECT pass it must end on BENCH PASS, with EXPECT
 # fail on BENCH FAIL after mismatches. Verilator's exit code is 0 in both.
-define eco_engine_cases
-	@status=0; index=0; \
-	for run in $(3); do \
-	  index=$$((index + 1)); test=$${run%%:*}; args="$$(echo $${run#*:} | tr , ' ')"; \
-	  name=$$(echo "$$args" | sed -n 's/.*+case=\([a-z0-9_]*\).*/\1/p'); \
-	  log=$(2)/run$$index.log; \
-	  $(call unit_run,attn_engine_tb,$(2),+test=$$test $$args) > $$log 2>&1; \
-	  if ! grep -q "^case $$name: " $$log; then \
-	    echo "  $$test $$args: FAIL, the bench did not load case $$name, log $$log"; status=1; \
-	  elif [ "$(4)" = pass ] && grep -qx 'BENCH PASS' $$log; then \
-	    echo "  $$test $$args: PASS"; grep '^FIGURE' $$log; \
-	  elif [ "$(4)" = fail ] && grep -q '^BENCH FAIL ([0-9]* errors' $$log && grep -q 'differs' $$log; then \
-	    echo "  $$test $$args: failed as expected, $$(grep -c differs $$log) result beats differ"; \
-	  else \
-	    echo "  $$test $$args: FAIL where $(4) was expected, log $$log"; \
-	    grep -m 4 'ERROR' $$log | sed 's/^/    /'; status=1; \
-	  fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; exit 1; fi
-endef
+eco_engine_cases = @$(PYTHON) scripts/eco_runs.py cases --label "$(1)" --bench "$(call unit_run,attn_engine_tb,$(2),)" \
+  --dir $(2) --expect $(4) $(3)
 
 ECO_PART_DIR := $(ECO_UNIT)/part
 ECO_ENGINE_DIR := $(ECO_UNIT)/engine
@@ -168,22 +131,14 @@ eco-unit-part: $(ECO_PART_DIR)/attn_part_tb $(ECO_PART_VECTORS)
 # The sign-off runs of the first release, as the sign-off configuration lists
 # them, then the length runs, in the two-state simulator that sign-off uses.
 eco-unit-engine: $(ECO_ENGINE_DIR)/attn_engine_tb $(ECO_ENGINE_VECTORS)
-	@status=0; index=0; \
-	while IFS= read -r args; do \
-	  index=$$((index + 1)); log=$(ECO_ENGINE_DIR)/release$$index.log; \
-	  $(call unit_run,attn_engine_tb,$(ECO_ENGINE_DIR),$$args) > $$log 2>&1; \
-	  if grep -qx 'BENCH PASS' $$log; then echo "  $$args: PASS"; grep '^FIGURE' $$log; \
-	  else echo "  $$args: FAIL, log $$log"; status=1; fi; \
-	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/attn_engine.json"))["bench"]["plusargs"]))'); \
-	[ $$index -gt 0 ] || { echo "eco-unit engine: no runs listed in designs/attn_engine.json"; status=1; }; \
-	if [ $$status -eq 0 ]; then echo "eco-unit engine first release: PASS"; else echo "eco-unit engine first release: FAIL"; exit 1; fi
+	@$(PYTHON) scripts/eco_runs.py release --label "eco-unit engine" \
+	  --bench "$(call unit_run,attn_engine_tb,$(ECO_ENGINE_DIR),)" --dir $(ECO_ENGINE_DIR) --design designs/attn_engine.json
 	@$(eco_engine_ready) || { echo "eco-unit engine length: FAIL, $(ECO_ENGINE_BENCH) takes no +case or knows no length KV set"; exit 1; }
 	$(call eco_engine_cases,eco-unit engine length,$(ECO_ENGINE_DIR),$(ECO_ENGINE_RUNS),pass)
 
 eco-unit:
-	@status=0; \
-	for group in part engine; do $(MAKE) --no-print-directory eco-unit-$$group || status=1; done; \
-	if [ $$status -eq 0 ]; then echo "eco-unit: PASS"; else echo "eco-unit: FAIL"; exit 1; fi
+	@$(PYTHON) scripts/make_each.py --label eco-unit --summary verdict --make "$(MAKE) --no-print-directory" \
+	  eco-unit-part eco-unit-engine
 
 # FROZEN RTL
 
@@ -202,24 +157,14 @@ $(ECO_FROZEN_ENGINE_DIR)/attn_engine_tb: $(wildcard rtl/*/*) $(ECO_ENGINE_BENCH)
 
 eco-unit-frozen-part: $(ECO_FROZEN_PART_DIR)/attn_part_tb $(ECO_PART_VECTORS)
 	@$(eco_part_ready) || { echo "eco-unit-frozen part: FAIL, $(ECO_PART_BENCH) ties part_id to 0 or reads no length KV set"; exit 1; }
-	@status=0; index=0; \
-	for run in $(ECO_PART_RUNS); do \
-	  index=$$((index + 1)); name=$${run%%:*}; log=$(ECO_FROZEN_PART_DIR)/run$$index.log; \
-	  $(call unit_run,attn_part_tb,$(ECO_FROZEN_PART_DIR),+cases=$(UNIT_CASES) +case=$$name $$(echo $${run#*:} | tr , ' ')) \
-	    > $$log 2>&1; \
-	  if grep -q "^attn_part_tb $$name: FAIL ([0-9]* errors)" $$log && grep -q 'link word' $$log; then \
-	    echo "  $$name: failed as expected, $$(sed -n 's/.*FAIL (\([0-9]*\) errors).*/\1/p' $$log) errors"; \
-	  else \
-	    echo "  $$name: FAIL, the frozen RTL did not fail it on link words, log $$log"; status=1; \
-	  fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "eco-unit-frozen part: PASS"; else echo "eco-unit-frozen part: FAIL"; exit 1; fi
+	@$(PYTHON) scripts/eco_runs.py frozen --label "eco-unit-frozen part" \
+	  --bench "$(call unit_run,attn_part_tb,$(ECO_FROZEN_PART_DIR),)" --dir $(ECO_FROZEN_PART_DIR) --cases $(UNIT_CASES) \
+	  $(ECO_PART_RUNS)
 
 eco-unit-frozen-engine: $(ECO_FROZEN_ENGINE_DIR)/attn_engine_tb $(ECO_ENGINE_VECTORS)
 	@$(eco_engine_ready) || { echo "eco-unit-frozen engine: FAIL, $(ECO_ENGINE_BENCH) takes no +case or knows no length KV set"; exit 1; }
 	$(call eco_engine_cases,eco-unit-frozen engine,$(ECO_FROZEN_ENGINE_DIR),$(ECO_ENGINE_RUNS),fail)
 
 eco-unit-frozen:
-	@status=0; \
-	for group in part engine; do $(MAKE) --no-print-directory eco-unit-frozen-$$group || status=1; done; \
-	if [ $$status -eq 0 ]; then echo "eco-unit-frozen: PASS"; else echo "eco-unit-frozen: FAIL"; exit 1; fi
+	@$(PYTHON) scripts/make_each.py --label eco-unit-frozen --summary verdict --make "$(MAKE) --no-print-directory" \
+	  eco-unit-frozen-part eco-unit-frozen-engine
