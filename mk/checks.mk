@@ -112,26 +112,19 @@ CHECK_FLAT_SDC_shift := $(abspath constraints/attn_engine_shift.sdc)
 CHECK_FLAT_UNTIMED := part_id,scan_en,scan_in
 CHECK_PART_INSTANCES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
 check_flat_folder = $(CHECKS_BUILD)/flat/$(subst :,_,$(1))
+# $(call check_flat_judge,BUDGETS,FOLDERS) judges the runs in FOLDERS.
+check_flat_judge = $(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
+  --budgets $(1) --untimed $(CHECK_FLAT_UNTIMED) $(2)
 check_flat_env = FLOW_DIR=$(abspath flow) FLAT_TOP=attn_engine FLAT_PART=attn_part FLAT_PART_CLOCK=clk \
   FLAT_PART_INSTANCES="$(CHECK_PART_INSTANCES)" FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) \
   FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_SPEF=$(CHECK_PART_SPEF) FLAT_TOP_SPEF=$(CHECK_TOP_SPEF)
 
 check-flat:
-	@for run in $(CHECK_FLAT_RUNS); do \
-	  corner=$${run%%:*}; mode=$${run#*:}; folder=$(CHECKS_BUILD)/flat/$${corner}_$${mode}; \
-	  case $$mode in func) sdc=$(CHECK_FLAT_SDC_func) ;; shift) sdc=$(CHECK_FLAT_SDC_shift) ;; *) exit 1 ;; esac; \
-	  mkdir -p $$folder; rm -f $$folder/summary.txt $$folder/insertion.txt; start=$$(date +%s); \
-	  if $(check_flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$$folder FLAT_SDC=$$sdc \
-	    $(call flat_timer,scripts/flat_timing.tcl,$$folder/flat.log); then \
-	    echo "flat timing $$corner $$mode: $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    grep 'flat timing' $$folder/flat.log; echo "flat timing: FAIL: the $$corner $$mode run stopped, see $$folder/flat.log"; \
-	    exit 1; \
-	  fi; \
-	done
-	@$(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
-	  --budgets signoff/attn_part.budgets.toml --untimed $(CHECK_FLAT_UNTIMED) \
-	  $(foreach run,$(CHECK_FLAT_RUNS),$(call check_flat_folder,$(run)))
+	@$(PYTHON) scripts/flat_runs.py --folder $(CHECKS_BUILD)/flat --sdc func=$(CHECK_FLAT_SDC_func) \
+	  --sdc shift=$(CHECK_FLAT_SDC_shift) --timer '$(check_flat_env) $(call flat_timer,scripts/flat_timing.tcl,{log})' \
+	  $(CHECK_FLAT_RUNS)
+	@$(call check_flat_judge,signoff/attn_part.budgets.toml,$(foreach run,$(CHECK_FLAT_RUNS),\
+	  $(call check_flat_folder,$(run))))
 
 # STATIC DROP
 # Each rail gets 1.0% in a partition and 2.0% in the top, 3% in all.
@@ -146,17 +139,9 @@ check-ir:
 CHECK_CASES := $(CHECKS_BUILD)/cases
 
 # $(call check_case,NAME,COMMAND,EXPECTED) runs COMMAND, which must fail with
-# a line that matches EXPECTED.
-define check_case
-	@mkdir -p $(CHECK_CASES)
-	@if ( $(2) ) > $(CHECK_CASES)/$(1).log 2>&1; then \
-	  cat $(CHECK_CASES)/$(1).log; echo "case $(1): FAIL: the check passed"; exit 1; \
-	elif grep -q -E '$(3)' $(CHECK_CASES)/$(1).log; then \
-	  grep -E '$(3)' $(CHECK_CASES)/$(1).log | head -3; echo "case $(1): PASS"; \
-	else \
-	  tail -15 $(CHECK_CASES)/$(1).log; echo "case $(1): FAIL: it failed for another reason"; exit 1; \
-	fi
-endef
+# a line that matches EXPECTED. COMMAND is one command, without pipes or
+# other shell operators.
+check_case = @$(PYTHON) scripts/check_case.py --name $(1) --folder $(CHECK_CASES) --expect '$(3)' -- $(2)
 
 # A case runs its check in a make of this file alone, with its own inputs.
 CASE_RUN := -f mk/checks.mk CHECKS_BUILD=$(CHECK_CASES)/run
@@ -167,8 +152,7 @@ CASE_TARGETS = $(call check_targets,$(CHECK_CASES)/targets_channel_wide.def,$(CH
 CASE_FLAT = $(MAKE) --no-print-directory check-flat $(CASE_RUN) CHECK_FLAT_RUNS=slow:func \
   CHECK_FLAT_SDC_func=$(CHECK_CASES)/flat_period_short.sdc
 # The budget case reads the slow run that the case above has just made.
-CASE_FLAT_BUDGET = $(PYTHON) scripts/check_flat.py --max-insertion-ps 600 --max-skew-ps 100 \
-  --budgets $(CHECK_CASES)/flat_budget_short.toml --untimed $(CHECK_FLAT_UNTIMED) $(CHECK_CASES)/run/flat/slow_func
+CASE_FLAT_BUDGET = $(call check_flat_judge,$(CHECK_CASES)/flat_budget_short.toml,$(CHECK_CASES)/run/flat/slow_func)
 # The top's own report may not exist yet, so the partition's stands in for it.
 CASE_IR = $(call check_ir,$(CHECK_CASES)/ir_part_drop_high,$(CHECK_PART_SIGNOFF))
 
@@ -193,8 +177,4 @@ check-cases:
 CHECK_OWN := check-scan-part check-reset-part check-scan-top check-reset-top check-targets check-flat check-ir
 
 check-own:
-	@passed=0; failed=0; \
-	for check in $(CHECK_OWN); do \
-	  if $(MAKE) --no-print-directory -f mk/checks.mk $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(PYTHON) scripts/make_each.py --label checks --make "$(MAKE) --no-print-directory -f mk/checks.mk" $(CHECK_OWN)
