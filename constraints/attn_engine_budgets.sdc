@@ -17,8 +17,10 @@ set_max_delay 925 -ignore_clock_latency -from $launch -to [get_pins {u_part*/cmd
 set_max_delay 950 -ignore_clock_latency -from $launch -to [get_pins {u_part*/fill_*}]
 
 # LINK CREDIT
-# Budget 475 ps.
-set_max_delay 450 -ignore_clock_latency -from $launch -to [get_pins {u_part*/link_credit}]
+# Budget 475 ps. The registers that drive the credits were clocked up to
+# 29 ps after a partition's mean register arrival (flat timing of the 1.1
+# top), so this bound keeps 50 ps back.
+set_max_delay 425 -ignore_clock_latency -from $launch -to [get_pins {u_part*/link_credit}]
 
 # RESET
 # Budget 700 ps.
@@ -27,3 +29,15 @@ set_max_delay 675 -ignore_clock_latency -from $launch -to [get_pins {u_part*/rst
 # SCAN INPUTS
 # Budget 1,050 ps in the functional mode.
 set_max_delay 1025 -ignore_clock_latency -from $launch -to [get_pins {u_part*/scan_in*}]
+
+# The partition chains start at the top's own scan ports, whose input delay
+# counts from the top's mean clock arrival. So this bound runs to the
+# partition's clock pin and adds the partition's mean latency from that pin
+# to its registers, which its view's latency report gives. Without it hold
+# repair padded the path from scan_in[59] to u_part7/scan_in[3] 23 ps past
+# the budget.
+set view_latency [read [open $::env(VIEW_DIR)/latency_slow.txt]]
+if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $view_latency -> part_early part_late]} {
+    error "no latency line in $::env(VIEW_DIR)/latency_slow.txt"
+}
+set_max_delay [expr {1025 + ($part_early + $part_late) / 2}] -from [get_ports {scan_in[*]}] -to [get_pins {u_part*/scan_in*}]
