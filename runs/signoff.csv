@@ -38,33 +38,33 @@ attn_engine-eco,wire_length_um,1.0328e+06
 attn_part,bench_lanes,4
 attn_part,bench_pass_cycles,33124
 attn_part,bench_pass_cycles_fill,33142
-attn_part,cell_area_um2,4343.62
+attn_part,cell_area_um2,4454.64
 attn_part,core_area_um2,29796.1
 attn_part,die_area_um2,30716.4
 attn_part,excepted_endpoints,0
 attn_part,exceptions,2
-attn_part,hold_slack_ns,0.009858
+attn_part,hold_slack_ns,0.009956
 attn_part,period_ns,1.25
-attn_part,power_mw,60.2775
-attn_part,setup_slack_ns,0.040283
+attn_part,power_mw,60.5786
+attn_part,setup_slack_ns,0.035142
 attn_part,synth_cells,23934
 attn_part,timed_endpoints,26248
-attn_part,wire_length_um,252003
+attn_part,wire_length_um,256141
 attn_part-eco,bench_lanes,4
 attn_part-eco,bench_pass_cycles,33124
 attn_part-eco,bench_pass_cycles_fill,33142
 attn_part-eco,bench_pass_cycles_fill_workload,33142
 attn_part-eco,bench_pass_cycles_workload,33124
-attn_part-eco,cell_area_um2,4407.07
+attn_part-eco,cell_area_um2,4527.89
 attn_part-eco,core_area_um2,29796.1
 attn_part-eco,die_area_um2,30716.4
-attn_part-eco,eco_cell_share_pct,2.00287
+attn_part-eco,eco_cell_share_pct,2.48772
 attn_part-eco,excepted_endpoints,0
 attn_part-eco,exceptions,2
-attn_part-eco,hold_slack_ns,0.010877
+attn_part-eco,hold_slack_ns,0.008251
 attn_part-eco,period_ns,1.25
-attn_part-eco,power_mw,60.3995
-attn_part-eco,setup_slack_ns,0.028546
+attn_part-eco,power_mw,60.7083
+attn_part-eco,setup_slack_ns,0.035101
 attn_part-eco,synth_cells,24435
 attn_part-eco,timed_endpoints,26592
-attn_part-eco,wire_length_um,261037
+attn_part-eco,wire_length_um,265302
