@@ -2,20 +2,20 @@ name,figure,value
 attn_engine,bench_lanes,4
 attn_engine,bench_pass_cycles,33124
 attn_engine,bench_pass_cycles_fill,33142
-attn_engine,cell_area_um2,8651.17
+attn_engine,cell_area_um2,8693.5
 attn_engine,core_area_um2,45780
 attn_engine,die_area_um2,296908
 attn_engine,excepted_endpoints,856
 attn_engine,exceptions,18
-attn_engine,hold_slack_ns,0.01264
+attn_engine,hold_slack_ns,0.000895
 attn_engine,max_delays_ns,1.25
 attn_engine,pass_cycles_8_lanes,16562
 attn_engine,period_ns,1.25
-attn_engine,power_mw,490.337
-attn_engine,setup_slack_ns,0.027871
-attn_engine,synth_cells,35685
+attn_engine,power_mw,492.899
+attn_engine,setup_slack_ns,0.024783
+attn_engine,synth_cells,35705
 attn_engine,timed_endpoints,45798
-attn_engine,wire_length_um,1.03368e+06
+attn_engine,wire_length_um,1.01861e+06
 attn_engine-eco,bench_lanes,4
 attn_engine-eco,bench_pass_cycles,33124
 attn_engine-eco,bench_pass_cycles_fill,33142
