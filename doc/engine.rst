@@ -342,6 +342,68 @@ walked in columns of 20 um, up one and down the next. A chain never mixes the
 clocks, and no synchronizer first stage is in a chain. The partition chains
 pass through the top by wiring in the RTL.
 
+Spare cells
+-----------
+
+From release 1.1 the top carries islands of spare cells for later
+metal-only changes, of the same mix as the partition's (Partition
+implementation notes, Spare cells): two INVx1 and an INVx3, BUFx2 and
+BUFx4, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, an AO22 for a
+two-to-one selection, two SDFHx1 and a tie cell of each polarity. All but
+14 of the top's 9,835 registers are SDFHx1 too. The others are nine larger
+sizes that repair chose and the five synchronizer first stages, plain
+DFFHQNx1, which a fix would not add to, so the mix needs no plain flop.
+
+The spares stage runs after scan stitching, as in the partition. It sets
+islands first where a change is most likely: three along the register
+block, three along the query conversion, four along the merge and three
+along the normalize, each at the middle of a share of the unit's cells. It
+then covers the spine until every placed cell is within 32 um of an island
+(80% of the 40 um that the plan allows), and goes on to the planned 84
+islands. The spine is narrow, so the cover itself needs only about half of
+them, and the rest bring the share over the plan's 1.5%.
+
+Islands keep out of the partition halos and of four corridors of the
+spine, each found from the layout:
+
+* the clock trunk's band, 2.7 um each side of the spine's centre line, where
+  the trunk buffers and the register tap stand at fixed places,
+* a band of 3 um along each of the spine's two long edges, whose rows hold
+  the registers and buffers at the partition pins,
+* the strip of 10 um at the west end, with the query and result port
+  buffers and the clock's entry buffer,
+* the spine half where the KV fill bus (pins ``kv_*``, north) and the
+  register bus (``reg_*``, south) enter, 3 um beyond their outer pins.
+
+Ties, open outputs, dont_touch, the clock of the spare flops and their place
+off the scan chains are as in the partition. The spare flops hang on the
+``clk`` net before the tree is built, so the tree builder moves them to the
+register tap with the other registers. The top's chains keep their lengths,
+since the spares come after stitching.
+
+.. list-table:: Spare cells of the top (run spares_01)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Islands
+     - 84, 13 of them at the register block, the query conversion, the merge
+       and the normalize
+   * - Spare cells
+     - 1,344 (16 an island) and 168 tie cells, 186.2 um2 with the ties
+   * - Share of the placed standard cells
+     - 2.65% at placement (1,344 of 50,675), 1.93% in the final layout
+       (1,344 of 69,510, taps and ties counted), against at least 1.5%
+   * - Largest distance from a cell to an island
+     - 28.6 um at placement and in the final layout, against 40 um
+   * - Faults of the spare plan
+     - 0 in the final layout (``make top-spares-final``)
+
+The placed top is held to the plan in CI (``make top-check``), and a layout
+with one island taken out fails it (``make top-check-cases``). A metal-only
+change at the top is made as in the partition, on M1 to M7 and their vias,
+with every cell and the fill kept in place.
+
 Placement results
 -----------------
 
@@ -599,6 +661,432 @@ violation.
 
 The flat figures come from the project's flat timing script, which reads
 both levels with their own parasitics.
+
+Buffers and hold cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The final top of run release_01 holds 66,294 cells without fill and taps,
+against 35,685 from synthesis. Synthesis puts in no buffer, and the growth
+is almost all buffers that the layout flow adds: 30,657 cells with
+2,364.6 um2, which is 27% of the top's 8,651.2 um2 of cells. The flow adds
+no inverter pairs. Of the 5,925 inverters, 93 come from logic cones that
+setup repair rebuilt after the clock tree and the rest from synthesis.
+
+The tables of this section come from ``scripts/top_buffers.py``, run on the
+final DEF and netlist of release_01 together with the DEFs of the earlier
+stages:
+
+.. code-block:: text
+
+   lef=$FLOW_HOME/platforms/asap7/lef
+   scripts/top_buffers.py --def build/attn_engine/final/attn_engine.def \
+       --netlist build/attn_engine/final/attn_engine.v \
+       --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef \
+       --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef build/attn_engine/views/attn_part.lef \
+       --synthesized build/attn_engine/synth/attn_engine.v \
+       --stage place_global build/attn_engine/place_global/place_global.def \
+       --stage place_detail build/attn_engine/place_detail/place.def \
+       --stage cts build/attn_engine/cts/cts.def --stage route build/attn_engine/route/route.def
+
+The script names the step that inserted a buffer by the prefix that the
+layout tool gives new cells (``input`` and ``output`` for port buffers,
+``load_slew`` and ``max_length`` for design repair, ``rebuffer`` for
+rebuffering, ``hold`` for hold repair, ``clkbuf_`` for the clock tree), and
+its stage by the first stage DEF that holds it. Rebuffering in global
+placement belongs to that stage's timing-driven design repair and is counted
+there. The route stage's hold cells are split between the global and the
+extracted routes by the stage log (6,878 and 1,630 cells inserted), which
+the order of the cells' names follows.
+
+.. list-table:: Buffers of the final top by stage and step (run release_01)
+   :header-rows: 1
+
+   * - Stage
+     - Step
+     - Cells
+     - Area (um2)
+   * - Global placement
+     - design repair of the timing-driven placement
+     - 4,605
+     - 374.3
+   * - Detailed placement
+     - port buffers
+     - 662
+     - 48.3
+   * - Detailed placement
+     - design repair
+     - 3,239
+     - 256.9
+   * - Clock tree
+     - trunk, arms and register tree
+     - 729
+     - 94.6
+   * - Clock tree
+     - design and setup repair
+     - 1,251
+     - 111.3
+   * - Clock tree
+     - hold repair
+     - 1,990
+     - 132.6
+   * - Route, global routes
+     - design and setup repair
+     - 9,673
+     - 760.7
+   * - Route, global routes
+     - hold repair
+     - 6,878
+     - 466.9
+   * - Route, extracted routes
+     - hold repair
+     - 1,630
+     - 119.1
+   * - Total
+     -
+     - 30,657
+     - 2,364.6
+
+Repeaters
+^^^^^^^^^
+
+The script follows each buffer's tree from its first driver that is not a
+buffer to its loads, and names the bus by the partition pins or top ports at
+either end, or else by the unit that drives the net. Hold cells are counted
+here by the net they sit on, and by path class further below.
+
+.. list-table:: Buffers by bus or unit (run release_01, some rows merged)
+   :header-rows: 1
+
+   * - Bus or unit
+     - Repeaters and port buffers
+     - Hold cells
+     - Clock tree
+     - Area (um2)
+   * - KV fill (``kv_*``, ``fill_*``)
+     - 9,875
+     - 1,274
+     -
+     - 858.6
+   * - Scan chains
+     - 1,316
+     - 7,333
+     -
+     - 598.5
+   * - Command (``cmd_*``)
+     - 2,478
+     - 762
+     -
+     - 261.2
+   * - Links (``link_*``)
+     - 1,384
+     - 55
+     -
+     - 113.0
+   * - Merge logic
+     - 1,100
+     - 36
+     -
+     - 96.1
+   * - Query (``q_*``) and query conversion
+     - 716
+     - 843
+     -
+     - 115.0
+   * - Result (``res_*``)
+     - 854
+     - 2
+     -
+     - 62.6
+   * - ``scan_en``
+     - 730
+     -
+     -
+     - 64.9
+   * - Clock
+     -
+     -
+     - 729
+     - 94.6
+   * - Normalize logic
+     - 333
+     - 173
+     -
+     - 38.8
+   * - Register port (``reg_*``) and register block
+     - 144
+     -
+     -
+     - 19.1
+   * - Resets and other top logic
+     - 500
+     - 20
+     -
+     - 42.1
+   * - Total
+     - 19,430
+     - 10,498
+     - 729
+     - 2,364.6
+
+Most repeaters sit on the broadcast buses, whose nets run from a copy
+register near the middle of the spine to the pins of the four partitions of
+a row:
+
+* The KV fill data (``u_kvsteer`` half copies to ``fill_data``) take 8,654
+  repeaters on 504 nets, 17 a net spread over some 570 um of spine. The
+  fill addresses add 251 on 16 nets.
+* The command data (``cmd_data_half_n`` to ``cmd_data``) take 2,073 on 128
+  nets, 16 a net.
+* ``scan_en`` is one tree of 730 buffers for 9,913 loads.
+* The links take 611 buffers from the partitions' ``link_data`` pins to the
+  merge's input registers and 1,010 from there to the link FIFO entries,
+  about two a net.
+* The result takes 858 on the 256 ``res_data`` nets, port buffers
+  included.
+
+The route stage adds half of all repeaters (9,642 from design repair on the
+global routes, 5,174 of them on the KV fill bus and 1,183 on the command
+bus). Its log reports no slew or load violation at that point, but 854 long
+wires and 9,375 nets that run into or over the partitions, which the layout
+tool buffers to sharper edges than the 320 ps slew limit asks.
+
+Hold cells
+^^^^^^^^^^
+
+Hold repair put in 10,498 cells, 7,094 delay cells (4,920 HB1xp67, 1,882
+HB2xp67, 236 HB3xp67 and 56 HB4xp67) and 3,404 plain buffers (2,723 BUFx2 and
+681 BUFx4). The plain buffers go in where the delay cells are barred, inside
+the setup repair and in the last round on the global routes, and on the
+extracted routes. Hold repair also resized 198 existing buffers into delay
+cells, so the top holds 7,292 of them (4,964 HB1xp67 and 2,034 HB2xp67 among
+them).
+
+The script classes each hold cell by the nearest start and end points of
+the path through it. A timing session on the same layout (OpenROAD, with
+the layout's own extraction, at the fast corner and for one check at the
+slow corner) put 10,338 of the cells in the same class.
+
+.. list-table:: Hold cells by path class (run release_01)
+   :header-rows: 1
+
+   * - Launch to capture
+     - Cells
+     - Delay cells
+     - Area (um2)
+     - Clock tree stage
+     - Global routes
+     - Extracted routes
+   * - Top register to top register ``SI`` (shift)
+     - 6,905
+     - 5,063
+     - 452.6
+     - 1,713
+     - 3,675
+     - 1,517
+   * - ``q_*`` port to top register ``D``
+     - 819
+     - 766
+     - 58.4
+     - 270
+     - 549
+     - 0
+   * - Top register to partition ``cmd_*``
+     - 756
+     - 199
+     - 59.0
+     - 1
+     - 755
+     - 0
+   * - ``kv_*`` port to top register ``D``
+     - 639
+     - 447
+     - 47.6
+     - 0
+     - 639
+     - 0
+   * - Top register to partition ``fill_*``
+     - 614
+     - 391
+     - 42.4
+     - 0
+     - 614
+     - 0
+   * - ``scan_in`` port to partition ``scan_in`` (shift)
+     - 392
+     - 68
+     - 32.9
+     - 0
+     - 392
+     - 0
+   * - Top register to top register ``D``
+     - 267
+     - 119
+     - 17.8
+     - 6
+     - 165
+     - 96
+   * - Top register to partition ``link_credit`` and ``rst_n``
+     - 42
+     - 10
+     - 3.4
+     - 0
+     - 42
+     - 0
+   * - Several ends, ``res_*`` port
+     - 64
+     - 31
+     - 4.3
+     - 0
+     - 47
+     - 17
+   * - Total
+     - 10,498
+     - 7,094
+     - 718.5
+     - 1,990
+     - 6,878
+     - 1,630
+
+The same timing session gives each endpoint's hold slack without its chain,
+taken as the slack less the delay of the hold cells on its worst path.
+
+.. list-table:: Endpoints with hold cells at FF on the final layout (run release_01)
+   :header-rows: 1
+
+   * - Launch to capture
+     - Endpoints
+     - Slack without the chain, median (ps)
+     - Under 0 ps without it
+     - Under 10 ps without it
+     - Slack now, worst (ps)
+   * - Top register to top register ``SI``
+     - 4,542
+     - 10.0
+     - 370
+     - 2,273
+     - 19.8
+   * - Top register to top register ``D``
+     - 585
+     - 28.2
+     - 0
+     - 0
+     - 26.5
+   * - Top register to partition ``fill_*``
+     - 295
+     - 112.5
+     - 0
+     - 0
+     - 117.6
+   * - ``kv_*`` port to top register
+     - 249
+     - 31.7
+     - 1
+     - 21
+     - 53.7
+   * - ``q_*`` port to top register
+     - 231
+     - 16.3
+     - 3
+     - 71
+     - 71.4
+   * - Top register to partition ``cmd_*``
+     - 152
+     - 41.6
+     - 0
+     - 3
+     - 110.0
+   * - ``scan_in`` port to partition ``scan_in``
+     - 64
+     - 44.5
+     - 2
+     - 9
+     - 115.4
+   * - Others
+     - 11
+     - 57.3
+     - 0
+     - 0
+     - 76.3
+
+The chains add 190 ns of delay to the worst paths of these 6,129 endpoints.
+13.7 ns would bring every one of them to the 10 ps margin, and 1.7 ns to
+zero. At some 17 ps a cell, about 800 hold cells would do on the final tree,
+and the rest were put in against the estimates of the earlier stages. Three
+things make the top short of hold.
+
+* Shift links. Two thirds of the hold cells sit between a flop's ``QN`` and
+  the ``SI`` of the next flop in its chain. Such a link has no logic, only
+  about 41 ps of clock-to-output and wire at FF. The chains are stitched by
+  location after the first global placement, before the clock tree, so the
+  two flops of a link rarely hang on the same leaf buffer. Of the 4,542
+  links with hold cells, 4,524 have their flops on different leaves, where
+  the capture clock comes mostly 8 to 25 ps after the launch clock (median
+  14.5 ps, late against early, after pessimism removal). With 9 ps of
+  library hold, the 8 ps hold uncertainty and the flow's 10 ps margin, such
+  a link needs 42 ps. The 1,234 links whose flops share a leaf see 0.4 ps
+  and keep 30 ps of slack without any cell, and only 18 of them have one.
+  Every link under the margin has its flops on different leaves. Without
+  the margin, 370 links would fail on the final tree instead of 2,273.
+* The clock on the global routes. The route stage repairs hold on the
+  global routes, where the clock came out far slower than after detailed
+  routing. The partitions' clock pins stood at 475 ps at FF there against
+  229 ps on the final layout, and the top's registers at 487 ps against
+  316 ps (the route and fill stages' clock reports). A replay of that
+  global route on the release_01 clock-tree database laid the trunk and arm
+  nets mostly on M4 (1,370 um, and 250 um of M5), while the detailed route
+  puts them on M6 and M7. The partitions' own registers (their pin plus the
+  view's 87 to 127 ps) then came about 95 ps after the top's registers
+  instead of 20 ps, every path that captures in a partition went short, down
+  to -103.6 ps at ``u_part5/scan_in[3]``, and the repair there added 6,878
+  cells. On the final tree only 12 of the 519 partition-pin endpoints would
+  be under the margin without their chains (3 at ``cmd_*`` and 9 at
+  ``scan_in``), and all of them keep 110 ps of hold slack or more.
+* Port inputs. The ``q_*`` and ``kv_*`` inputs have a minimum input delay of
+  0 from the clock arrival at a reference register near the mean. The
+  launch takes that register's early arrival and the capture the port
+  register's late arrival, and no pessimism is removed between two clock
+  pins (at ``u_qconv.port_data[249]``, 304.1 ps against 338.7 ps at FF).
+  The gap grows with the insertion delay, so it was widest on the global
+  routes.
+
+The top's registers need no other arrival for hold. On the final tree they
+come 20 ps (FF) before the middle of the partitions' sinks, and every path
+from a top register into a partition keeps a positive hold slack without
+its chain (1.6 ps at worst, at ``cmd_*``).
+
+What could change
+^^^^^^^^^^^^^^^^^
+
+* Keep the trunk and arms on M6 and M7 in the global routes, or leave the
+  route stage's hold repair to the extracted routes. Then the 1,412 cells at
+  partition pins, the 392 on the partition scan inputs and most of the 1,458
+  at the ``q_*`` and ``kv_*`` port registers would likely not go in.
+* Stitch the chains again after the clock tree, with the flops of a leaf
+  next to each other, so that most links stay on one leaf.
+* Use a smaller hold margin for the shift links, or keep the margin for the
+  last repair on extracted routes alone.
+* Clock the port registers from nearer the root, or give the port inputs a
+  minimum input delay that the sending side guarantees.
+* Make one copy of the fill and command buses for each half (see Spine
+  height), which shortens their nets and so cuts their repeaters, and find
+  out in the tool layer whether the edge sharpening on nets into and over
+  the partitions is needed (most of the 9,642 design repair cells on the
+  global routes).
+
+Not settled
+^^^^^^^^^^^
+
+* The slack without a chain leaves the wires, the cells that hold repair
+  resized and the other paths through the chain as they are. The tables
+  give FF. At SS, 51 shift links would be under the margin without their
+  chains (420 ps short in all, against 13.2 ns at FF), and 16 of them fare
+  worse there than at FF.
+* The replay shows where the global routes put the trunk, not why, since the
+  route stage sets the clock layers to M6 and M7.
+* On the extracted routes hold repair added 1,630 plain buffers when the
+  worst endpoint stood at 7.2 ps against the 10 ps margin. Why it took so
+  many was not found.
+* No layout was run with any of the changes above.
 
 Sign-off
 ~~~~~~~~

@@ -186,24 +186,280 @@ The memories have no layout and a typical timing view only: paths into and
 out of them carry a 10% derate, and their power is what Liberty and the
 sign-off configuration state, so the drop figures are estimates.
 
+Flat timing against the top's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the top's sign-off gave its own register paths +27.9 ps of
+setup slack at SS, while the flat run gave the class ``top_internal``
++9.9 ps. Both figures start at ``u_norm.divisor[10]$_DFFE_PP_`` and end in
+the first lane of the divider. The flat worst ends at
+``u_norm.u_div.g_lane[1].remainder_n[0][22]$_DFF_P_`` (+28.2 ps in
+sign-off), and the sign-off worst at the neighbouring bit 23 (+10.3 ps
+flat). We timed the path to bit 22 again on both sides from the release_01
+layouts and changed one input at a time.
+
+.. list-table:: Setup path to bit 22 at SS, functional mode (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Sign-off
+     - Flat
+     - Effect on flat slack
+   * - Launch clock at the start register
+     - 557.8
+     - 508.5
+     - +49.3
+   * - Data path from the start register's clock pin
+     - 1104.5
+     - 1127.7
+     - -23.2
+   * - Capture clock at the end register, after the edge
+     - 481.2
+     - 444.5
+     - -36.7
+   * - Clock reconvergence pessimism
+     - 36.5
+     - 28.4
+     - -8.1
+   * - Library setup time
+     - 37.3
+     - 36.8
+     - +0.5
+   * - Slack
+     - 28.2
+     - 9.9
+     - -18.2
+
+Uncertainty (40 ps), the 5% early and late derates and the SS Liberty are
+the same on both sides, and the rows above are rounded to 0.1 ps. The
+partition views against the partition netlists,
+sign-off's own copy of the sequential Liberty and the order of the
+libraries moved this path by less than 0.1 ps, because the path and its
+clock branch cross no partition. On the same inputs the two timers differ
+by 0.2 ps. Sign-off finds every loaded net annotated, and the 438 drivers
+that the flat run leaves without parasitics are full-adder carry outputs
+with no load.
+
+Two causes make up the gap:
+
+* The layout tool's timer, which runs the flat check, takes inputs of a gate
+  that are driven by one net as switching together and adds delay for it.
+  Two gates of the path are wired that way. ``u_norm.u_div._5369_``
+  (OA331x1, A1 and B1 on one net) gains 3.8 ps and ``u_norm.u_div._5372_``
+  (AO332x1, A1, B1 and C1 on one net) gains 7.5 ps. Sign-off's timer reads
+  each arc of the Liberty tables alone. This costs the flat figure 11.5 ps.
+* The flat run reads the flow's final SPEF, which comes from the layout
+  tool's extractor, while sign-off extracts the same DEF afresh with
+  OpenROAD's extractor and the same rules. The layout tool's extractor run
+  on the released DEF gives the flow's SPEF exactly, so the parasitics are
+  neither stale nor of another corner, and the difference lies between the
+  two engines. This costs the flat figure 6.5 ps net.
+
+The parasitic part has two halves of opposite sign. On the data nets the
+layout tool finds a median of 16% more capacitance (197.0 pF against
+182.5 pF over the whole top), which costs the flat figure 11.1 ps. The
+clock trunk runs on M6 and M7 at 0.16 um under the ``clock_wide`` rule, and
+sign-off's extractor gives it the resistance of a 0.032 um wire (11.9 ohm/um
+on M6, the only width that the rules file holds), about five times that of
+the real wire, and too little area capacitance. Sign-off therefore clocks
+the start register 49 ps later. Most of that delay is common to launch and
+capture, and the flat figure gains 4.6 ps from its own trunk.
+
+.. list-table:: Path classes at SS, functional mode, release 1.0 layouts (ps)
+   :header-rows: 1
+
+   * - Timing
+     - ``top_internal``
+     - ``part_internal``
+   * - Flat, as released
+     - 9.9
+     - 34.9
+   * - Flat, inputs timed one at a time
+     - 21.4
+     - 35.1
+   * - Flat, inputs one at a time, sign-off's extraction of both levels
+     - 27.7
+     - 40.2
+   * - Flat, inputs together, sign-off's extraction of both levels
+     - 16.3
+     - 40.0
+   * - Sign-off of each level by itself
+     - 27.9
+     - 40.3
+
+Sign-off's +27.9 ps is the figure to use. We simulated the two gates at
+transistor level on the kit's extracted cell netlists, with the SS models
+at 0.63 V and 100 C and the path's load and input slew. OA331x1 takes
+45.6 ps from A1 alone (Liberty 45.5 ps) and 48.0 ps with B1 switching
+with it, 2.4 ps more where the layout tool adds 3.6 ps before derate.
+AO332x1 takes 38.8 ps from C1 alone in its slowest state (Liberty 38.6 ps)
+but only 26.4 to 29.4 ps with A1 and B1 switching with it. The joint-input
+delay is therefore not borne out on this path, and the one-at-a-time tables
+are the nearer and somewhat pessimistic model. The trunk's share of the
+parasitic gap is an error of sign-off's extraction, and it goes in the flat
+figure's favour. Which engine is nearer on the data nets we could not
+settle, because no field solver was run.
+
+The flat script now runs the tool layer's hook ``flat_timing`` before it
+reads the parasitics, and the hook has the timer take the inputs of a gate
+one at a time, as sign-off does. On the release 1.0 layouts this gives
+``top_internal`` +21.4 ps and ``part_internal`` +35.1 ps at SS, and
+``top_internal`` +524.2 ps at FF (from +517.5 ps). Hold, insertion, skew,
+the port budgets and the classes across the partition pins are unchanged in
+all four flat runs. The remaining 6.5 ps against the top's sign-off
+(5.2 ps against the partition's) is the difference between the extractors. We keep the flow's
+extraction for the flat check. With sign-off's extraction the two classes
+agree with both sign-off runs to 0.2 ps, but the trunk's excess resistance
+lifts the latest flat insertion to 604.0 ps, over the 600 ps limit, where
+the flow's extraction gives 527.1 ps. The bad cases ``flat_period_short``
+and ``flat_budget_short`` still fail, for their own reasons.
+
 Hand-off views
 --------------
 
-``make handoff`` copies, for each level, and ``make handoff-eco`` for each
-level with the variable-length change, the GDS, the abstract LEF, Liberty
-at SS, TT and FF, the final netlist, SPEF at each corner, the SDC of each
-mode and the final database into build/handoff/, with a manifest of every
-file's size, digest, build and commit. The SPEF is the sign-off run's where
-that run judged the same layout, and the flow's own extraction otherwise,
-which the manifest states. The SDC files source the sign-off command's
-helper for the mean clock arrival; a receiver without it sets the port
-delays from the tables above.
+``make handoff`` packages the partition and the engine of the first release,
+and ``make handoff-eco`` the two with the variable-length change, into a
+folder each under build/handoff/ (``attn_part``, ``attn_engine``,
+``attn_part-eco`` and ``attn_engine-eco``). Each folder has a manifest of
+every file's size, digest, origin and commit, and the hand-off has one
+manifest that joins them. The views keep the table of release 1.0 in the
+manifest, and the stand-alone constraints, the budgets and the reports
+follow in a second table.
 
-The hand-off of release 1.0 holds four folders (``attn_part``,
-``attn_engine``, ``attn_part-eco`` and ``attn_engine-eco``) of 13 files
-each, and every manifest gives the sign-off verdict of its DEF, PASS for all
-four (run release_01). The three SPEF files of a level are equal, because
-the kit has one set of extraction rules.
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Contents
+   * - ``DESIGN.gds``, ``.odb``, ``.def``, ``.v``, ``.lef``
+     - layout, final database (OpenDB and DEF), final netlist, abstract
+   * - ``DESIGN_ROLE.lib``, ``DESIGN_ROLE.spef``
+     - timing model and parasitics at the slow (SS), typical (TT) and fast
+       (FF) corners
+   * - ``DESIGN_MODE.sdc``
+     - the project's constraints of the func and shift modes, which source
+       the sign-off command's helper
+   * - ``DESIGN_MODE_ROLE.sdc``
+     - stand-alone constraints of each mode and corner
+   * - ``attn_part_budgets_MODE_ROLE.sdc``
+     - the partition's port budgets pin by pin (partition folders only)
+   * - ``reports/signoff_report.json``
+     - sign-off's report of the handed-off DEF
+   * - ``reports/timing.txt``
+     - worst setup, output setup, hold and output hold slack by mode and
+       corner, with the path of each
+   * - ``reports/setup_MODE_ROLE.rpt``, ``reports/hold_MODE_ROLE.rpt``
+     - sign-off's five worst paths of each mode and corner
+   * - ``reports/clocks.txt``
+     - mean clock arrival, skew, spread of the port registers and clock slew
+   * - ``reports/ir.txt``, ``reports/ir_VDD.rpt``, ``reports/ir_VSS.rpt``
+     - static drop per rail, and in an engine folder the sum of both levels
+       from the project's own check
+   * - ``reports/flat.txt``, ``reports/flat_KIND_MODE_ROLE.*``
+     - in engine folders only, the flat timing of both levels as the
+       project's check judges it, and each run's summary, worst setup and
+       hold paths, clock skew, insertion delay of every sink and the top's
+       side of every partition pin
+
+The SPEF is the sign-off run's where that run judged the same layout. The
+reports must come from that run too, so the packaging stops when the run
+judged another DEF, and it stops on every view or report that is missing or
+empty. The three SPEF files of a level are equal, because the kit has one set
+of extraction rules.
+
+We packaged the build of release 1.0 (commit dbf8e23, run release_01) again
+into a folder of its own. Against the hand-off of release 1.0, every manifest
+differs only in its date, in the new lines that name the reports and the
+verdicts of the engine's own checks, and in the second table. The partition
+folders hold 43 files and the engine folders 62.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's SDC counts the port delays from the mean clock arrival at the
+registers through the sign-off command's helper, which a timer elsewhere
+does not have. A stand-alone SDC holds that arrival as numbers. For each
+mode and corner a timer session on the handed-off netlist and SPEF reads the
+project's SDC up to the helper's call and takes the rising-edge registers of
+each clock, without memories and hardened blocks. It averages their
+midpoints between early and late arrival and picks the register nearest that
+mean. Every ``-max`` port delay then counts from that register's late
+arrival and every ``-min`` delay from its early one, which is how the timer
+applies the helper's reference pin. Every other line of the project's SDC is
+kept, and ``set_propagated_clock`` is added. The packaging fails when the
+mean differs from sign-off's own figure by more than 0.05 ps. On release 1.0
+the means agreed to 0.0001 ps, and in all 24 sessions the register of each
+clock was the one that sign-off had picked.
+
+The partition's budget files restate those port delays pin by pin from the
+budgets of its sign-off configuration, against the same arrivals. They are
+read after the clocks, for example after the stand-alone SDC of the same
+mode and corner, whose slack they then leave as it is (``attn_part``, func,
+SS).
+
+The kit's clock gates give ``GCLK`` a falling arc under the condition
+``(ENA) + (!ENA * SE)``, which the shift mode makes always true with
+``scan_en`` at 1.
+OpenSTA then disables the gate's unconditioned arc, and no rising edge of
+``clk`` reaches the registers behind a gate. We therefore time every mode
+with a copy of the kit's sequential Liberty without that one condition,
+made at run time, as sign-off does, and a receiver must do the same to time
+the shift mode. In the func mode the partition gave the same slack at SS and
+FF with the kit's own file.
+
+Timing of the hand-off alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-timing`` times each folder alone in a plain OpenSTA session
+(``sta``), with the kit's Liberty and the folder's netlist, SPEF and
+stand-alone SDC. An engine takes its partition's Liberty from the partition's
+folder. The worst setup, output setup, hold and output hold slack must be
+within 1 ps of sign-off's report in the folder, in the func and shift modes
+at SS and FF. The tolerance covers sign-off's rounding of the output slack
+to five digits and the arrivals written to 0.1 fs. ``make
+handoff-timing-cases`` moves the late ``clk`` arrival of the partition's
+func SDC at FF by 20 ps, and the comparison fails on it by 20.0 ps.
+
+On the scratch hand-off of release 1.0 all 64 comparisons passed. Setup and
+hold agree to 0.001 ps, and the output checks to 0.035 ps at most.
+
+.. list-table:: Worst slack in the func mode, sign-off / plain timer (ps)
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+     - Largest difference
+   * - ``attn_part``
+     - 40.283 / 40.283
+     - 15.004 / 15.004
+     - 112.915 / 112.915
+     - 9.858 / 9.858
+     - 0.016
+   * - ``attn_engine``
+     - 27.871 / 27.871
+     - 27.501 / 27.501
+     - 304.508 / 304.508
+     - 12.640 / 12.640
+     - 0.026
+   * - ``attn_part-eco``
+     - 28.546 / 28.546
+     - 22.368 / 22.368
+     - 110.676 / 110.676
+     - 10.877 / 10.877
+     - 0.035
+   * - ``attn_engine-eco``
+     - 29.333 / 29.333
+     - 25.439 / 25.439
+     - 310.581 / 310.581
+     - 8.438 / 8.438
+     - 0.035
+
+The largest difference is over all 16 comparisons of a configuration, both
+modes and the output checks included. The TT corner is packaged but not
+compared.
 
 Open
 ----

@@ -289,6 +289,119 @@ Scan
 * The placed netlist is proved equal to the synthesized one with ``scan_en``
   at 0, register by register (``make part-scan-equivalence``).
 
+Spare cells
+-----------
+
+From release 1.1 the partition carries islands of spare cells, so that a
+functional fix found late can be made in metal and vias alone. Every island
+holds the same mix, chosen for the fixes that a datapath and its control
+usually need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - an inverted term, or a stronger driver for a longer net
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - a repeater or a delay in two strengths
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a gated term, an enable or an extra condition
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term and an override in one stage
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a compare, a sign or a parity bit
+   * - ``AO22x1``
+     - 1
+     - a two-to-one selection, with one of the island's inverters on the
+       select, since the kit has no multiplexer cell
+   * - ``SDFHx1``
+     - 2
+     - a new register bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the ties of the island's inputs
+
+All cells are of the regular threshold, as most of the partition's logic is.
+All but 22 of the partition's 5,777 registers are SDFHx1 (the others are
+larger sizes that repair chose), so the spare flops are SDFHx1 too. The design resets synchronously (no scan flop of the
+kit has a reset pin), so a spare register with a reset is an SDFHx1 with the
+island's AND2 or NOR2 in front of its D, as the design's own registers are
+built.
+
+The spares stage runs after scan stitching and before detailed placement.
+It first sets islands at the units where a change is most likely: four
+along the softmax registers (the running maximum and sum, and the masking
+that the variable-length change added beside them) and three along the
+scheduler's, each at the middle of a share of the unit's registers. It then
+puts an island at the cell farthest from any island until every placed cell,
+taps included, is within 20 um of one (80% of the 25 um that the plan
+allows, so that the clock tree's and repair's later cells stay within
+reach), and on to the planned count of 48. An island is four rows of about
+2.6 um, set on legal sites with its cells fixed, so legalization moves the
+logic around it. Islands keep out of the macro halos and of a band of 3 um
+along the pin edge, whose rows hold the port buffers, and along the
+opposite edge.
+
+Inputs are tied to the island's own tie cells (the inputs of AND, NAND, AOI,
+OAI and AO cells high, the others low) and outputs are left open. Gates,
+ties and the two tie nets are dont_touch, so repair, resizing and an ECO
+leave them. The flops are not dont_touch, because the tree builder cannot
+reach the clock pin of such a cell: their clock pin hangs on the functional
+clock before the tree is built, so the tree reaches them as it reaches every
+register, and using one needs no new clock wiring. Their D, SI and SE are
+tied low.
+
+The spare flops stay off the scan chains. A chained spare would drive the
+next flop's scan input, so its output would not be free for a fix, and
+taking it into a fix would mean cutting the chain in metal. Off the chains,
+a spare flop that a fix takes into use has no scan test until a later change
+stitches it in. The scan flush and the chain lengths count the chained flops
+only, and the flush lists the spare flops apart, with their D, SI and SE
+required on their island's tie nets.
+
+.. list-table:: Spare cells of the partition (run spares_01)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Islands
+     - 48, 7 of them at the softmax and the scheduler
+   * - Spare cells
+     - 768 (16 an island) and 96 tie cells, 106.4 um2 with the ties
+   * - Share of the placed standard cells
+     - 2.41% at placement (768 of 31,923), 2.30% in the final layout (768 of
+       33,434, taps and ties counted), against at least 1.5%
+   * - Largest distance from a cell to an island
+     - 18.9 um at placement and in the final layout, against 25 um
+   * - Faults of the spare plan
+     - 0 in the final layout: mix, keep-outs, ties, open outputs and the
+       spare flops' clock (``make part-spares-final``)
+
+The farthest cells are taps at the row ends between the memories, where no
+logic stands. The floorplan check (``make part-check``, and in CI on the
+scan-stitched global placement) holds the placed partition to the same
+plan, and it fails a layout with one island taken out
+(``make part-check-cases``).
+
+A metal-only change with these spares keeps every cell where it is, fill
+included, and changes only the routing layers M1 to M6 and their vias. It
+runs on the routed database as the variable-length ECO does, without the
+placement step: a spare's input is taken off its tie net and connected to
+the new net (the tie cell stays, with the island's other inputs), its output
+is connected to its loads, and the wires of every net that gained or lost a
+pin are taken up and routed again incrementally. The island's tie cells
+drive nothing outside the island, so cutting one input never disturbs
+another island. Sign-off of such a change keeps the base layers under
+``[frozen]``, which holds that the same cells stand in the same places.
+
 Results at placement
 --------------------
 
@@ -568,14 +681,32 @@ masked pair writes ``m`` only at row 0. The compare of a masked pair is
 never used, so the results at the pins are those of the table. ``alpha``
 and ``p`` are forced to 1.0 and +0 at S4.
 
-The ECO adds 540 cells and resizes 5 of the partition's 27,211 (2.00%
-against the 3% limit) and removes 86 gates of the frozen cones that the
-patch replaces (32 inverters, 8 buffers and 46 other gates), counted by
-``make eco-cells`` (runs eco_01 and release_01). The 86 registers that it
-adds sit in the partition's scan chains, which now hold 722 to 768 flops
-each, and the scan flush runs on the ECO'd netlist. The outline, the ports, the pins and their order, and the place of
-every cell that the ECO does not remove, the macros among them, are those
-of the frozen database, as the ECO'd partition's sign-off holds them.
+In release 1.1 the ECO runs on the partition with its spare cells. It adds
+699 cells and resizes none of the partition's 27,247 (2.57% against the 3%
+limit), and removes 87 gates of the frozen cones that the patch replaces,
+counted by ``make eco-cells`` (run spares_01). Release 1.0 added 540 and
+resized 5 of 27,224 (2.00%). The count is higher because the route stage's
+hold repair now adds 217 buffers (64 in release 1.0), and every start cell is
+locked through the repairs: on the 1.1 partition the new hold buffers and
+the port buffers of ``part_id`` otherwise nudged six start cells by a site
+or two, which the frozen placement forbids. The 86 registers that the ECO
+adds sit in the partition's scan chains, and the scan flush runs on the
+ECO'd netlist. The outline, the ports, the pins and their order, and the
+place of every cell that the ECO does not remove, the macros and the spare
+cells among them, are those of the frozen database, as the ECO'd
+partition's sign-off holds them.
+
+The ECO uses, moves and removes no spare cell. The patch leaves the spares
+(instances and nets named ``spare_``) out of its netlist graph, so it never
+matches a patched net to a spare's net, never takes a constant from an
+island's ties, never reuses a spare as a partner and never removes one as
+dead, and it keeps the clock buffers that reach only spare flops. It fails
+if another cell of the routed netlist reads a net that a spare drives. A
+new register takes its clock leaf, scan enable and chain from the nearest
+scan flop that is not a spare. ``make eco-cells`` leaves the 864 spare
+instances out of the share and fails if any of them moved, changed its
+master or orientation or has a pin on another net, or if another cell
+reaches an island's tie nets. It found 0 spares changed (run spares_01).
 
 Open points
 ~~~~~~~~~~~
