@@ -381,6 +381,11 @@ off the scan chains are as in the partition. The spare flops hang on the
 register tap with the other registers. The top's chains keep their lengths,
 since the spares come after stitching.
 
+.. image:: ../runs/spares_01_top.png
+   :width: 600
+
+The top with its 84 islands boxed in red (run spares_01).
+
 .. list-table:: Spare cells of the top (run spares_01)
    :header-rows: 1
 

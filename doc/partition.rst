@@ -367,6 +367,11 @@ stitches it in. The scan flush and the chain lengths count the chained flops
 only, and the flush lists the spare flops apart, with their D, SI and SE
 required on their island's tie nets.
 
+.. image:: ../runs/spares_01_part.png
+   :width: 600
+
+The partition with its 48 islands boxed in red (run spares_01).
+
 .. list-table:: Spare cells of the partition (run spares_01)
    :header-rows: 1
 

@@ -138,3 +138,16 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 beyond stock markers at all four
      - as signoff_03 and eco_01, byte for byte
+   * - :doc:`spares_01`
+     - both, release 1.1 on the main build
+     - spare islands in both levels, the ECO made again, sign-off with
+       ``--record`` (whole at the partitions, without bench, coverage,
+       mutants and DRC at the tops): PASS at the partitions, the tops' checks
+       that ran pass (the ECO'd top's goals could not run without the
+       bench); flat timing, IR sum and targets pass for both engines
+     - +35.1 / +24.8; +35.1 / +18.8 (ECO)
+     - 0
+     - +10.0 / +0.9; +8.3 / +6.8 (FF)
+     - 0 over real capacity
+     - 0 at the partitions, DRC of the tops not run
+     - partition 28,098 cells (864 spare instances), top 65,848 (1,512)
