@@ -398,7 +398,7 @@ The top with its 84 islands boxed in red (run spares_01).
      - 1,344 (16 an island) and 168 tie cells, 186.2 um2 with the ties
    * - Share of the placed standard cells
      - 2.65% at placement (1,344 of 50,675), 1.93% in the final layout
-       (1,344 of 69,510, taps and ties counted), against at least 1.5%
+       (1,344 of 69,606, taps and ties counted), against at least 1.5%
    * - Largest distance from a cell to an island
      - 28.6 um at placement and in the final layout, against 40 um
    * - Faults of the spare plan

@@ -143,41 +143,41 @@ Timing and drop at sign-off
 
 Both levels of both engines, the first release and the one with the
 variable-length change, were signed off whole with the release bars from a
-clean checkout (run release_01): the partition by itself with its port
-budgets, the engine with the partitions by their views, and both levels
-together by the project's flat timing script. Excerpts of the first
+clean checkout (run release_02, release 1.1): the partition by itself with
+its port budgets, the engine with the partitions by their views, and both
+levels together by the project's flat timing script. Excerpts of the first
 release:
 
 .. code-block:: text
 
-   attn_part    PASS  slack   setup/func/SS +40.3 ps, hold/func/FF +9.9 ps, hold/shift/FF +9.9 ps
-   attn_part    PASS  ir      drop/VDD 0.57443 % (at most 1), drop/VSS 0.52571 % (at most 1)
-   attn_engine  PASS  slack   setup/func/SS +27.9 ps, hold/func/FF +12.6 ps
-   attn_engine  PASS  clocks  port registers 0.020142 ns from the mean (at most 0.0625); slew 52.496 ps at TT (at most 60)
-   attn_engine  PASS  ir      drop/VDD 1.3939 % at u_part6, drop/VSS 1.5011 % at u_part5 (at most 2)
+   attn_part    PASS  slack   setup/func/SS +35.1 ps, hold/func/FF +10.0 ps, hold/shift/FF +10.0 ps
+   attn_part    PASS  ir      drop/VDD 0.45114 % (at most 1), drop/VSS 0.42686 % (at most 1)
+   attn_engine  PASS  slack   setup/func/SS +24.8 ps, hold/func/FF +0.9 ps (kv_data[118] into its port register)
+   attn_engine  PASS  clocks  port registers 0.030951 ns from the mean (at most 0.0625); slew 52.515 ps at TT (at most 60)
+   attn_engine  PASS  ir      drop/VDD 1.4009 % at u_part6, drop/VSS 1.5089 % at u_part5 (at most 2)
 
    flat         corner mode  setup   hold   insertion       skew
-                slow   func   +9.9  +14.0   469.1-527.1 ps  58.0 ps
-                fast   func +332.4   +9.7   321.7-368.3 ps  46.6 ps
+                slow   func  +16.0  +26.2   489.6-538.0 ps  48.4 ps
+                fast   func +340.8   +9.3   316.4-370.4 ps  54.0 ps
 
-   IR sum       VDD 0.574% + 1.394% = 1.968%, VSS 0.526% + 1.501% = 2.027% (at most 3%)
+   IR sum       VDD 0.451% + 1.401% = 1.852%, VSS 0.427% + 1.509% = 1.935% (at most 3%)
 
 With the variable-length change:
 
 .. code-block:: text
 
-   attn_part-eco    PASS  slack   setup/func/SS +28.5 ps, hold/func/FF +10.9 ps
-   attn_part-eco    PASS  ir      drop/VDD 0.58143 % (at most 1), drop/VSS 0.53186 % (at most 1)
-   attn_part-eco    PASS  frozen  ports, pins, pin_order, outline, placement: 0 changes (86 removed cells listed)
-   attn_engine-eco  PASS  slack   setup/func/SS +29.3 ps, hold/func/FF +8.4 ps
-   attn_engine-eco  PASS  clocks  port registers 0.020748 ns from the mean (at most 0.0625); slew 53.818 ps at TT (at most 60)
-   attn_engine-eco  PASS  ir      drop/VDD 1.3967 % at u_part6, drop/VSS 1.5043 % at u_part5 (at most 2)
+   attn_part-eco    PASS  slack   setup/func/SS +35.1 ps, hold/func/FF +8.3 ps
+   attn_part-eco    PASS  ir      drop/VDD 0.451 % (at most 1), drop/VSS 0.42686 % (at most 1)
+   attn_part-eco    PASS  frozen  ports, pins, pin_order, outline, placement: 0 changes (87 removed cells listed)
+   attn_engine-eco  PASS  slack   setup/func/SS +18.8 ps, hold/func/FF +6.8 ps (kv_data[85] into its port register)
+   attn_engine-eco  PASS  clocks  port registers 0.026005 ns from the mean (at most 0.0625); slew 52.911 ps at TT (at most 60)
+   attn_engine-eco  PASS  ir      drop/VDD 1.4039 % at u_part6, drop/VSS 1.512 % at u_part5 (at most 2)
 
    flat             corner mode  setup   hold   insertion       skew
-                    slow   func  +13.7  +24.3   478.8-533.4 ps  54.6 ps
-                    fast   func +331.1  +10.1   320.7-367.9 ps  47.2 ps
+                    slow   func  +12.3  +22.2   483.3-575.7 ps  92.4 ps
+                    fast   func +353.5   +7.5   316.5-408.3 ps  91.8 ps
 
-   IR sum           VDD 0.581% + 1.397% = 1.978%, VSS 0.532% + 1.504% = 2.036% (at most 3%)
+   IR sum           VDD 0.451% + 1.404% = 1.855%, VSS 0.427% + 1.512% = 1.938% (at most 3%)
 
 The ECO'd partition keeps the outline, pins and port budgets of the first
 release, so the engine's ports, pins and budgets are the same for both.

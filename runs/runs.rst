@@ -151,3 +151,15 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 at the partitions, DRC of the tops not run
      - partition 28,098 cells (864 spare instances), top 65,848 (1,512)
+   * - :doc:`release_02`
+     - both, release 1.1, first release and with the variable-length change
+     - ``make signoff`` with the release bars from a clean checkout: SIGNOFF
+       PASS for all four configurations, flat timing, own scripts, spare
+       checks and final proofs pass, hand-off built and timed against
+       sign-off
+     - +35.1 / +24.8; +35.1 / +18.8 (ECO)
+     - 0
+     - +10.0 / +0.9; +8.3 / +6.8 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers at all four
+     - as spares_01, byte for byte
