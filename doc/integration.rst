@@ -420,10 +420,11 @@ to five digits and the arrivals written to 0.1 fs. ``make
 handoff-timing-cases`` moves the late ``clk`` arrival of the partition's
 func SDC at FF by 20 ps, and the comparison fails on it by 20.0 ps.
 
-On the scratch hand-off of release 1.0 all 64 comparisons passed. Setup and
-hold agree to 0.001 ps, and the output checks to 0.035 ps at most.
+On the hand-off of release 1.1 (run release_02) all 64 comparisons passed,
+setup and hold to 0.001 ps and the output checks to 0.049 ps at most. On a
+scratch hand-off of release 1.0 they had passed as well, to 0.035 ps.
 
-.. list-table:: Worst slack in the func mode, sign-off / plain timer (ps)
+.. list-table:: Worst slack in the func mode, sign-off / plain timer (ps, run release_02)
    :header-rows: 1
 
    * - Configuration
@@ -433,29 +434,29 @@ hold agree to 0.001 ps, and the output checks to 0.035 ps at most.
      - Hold at FF
      - Largest difference
    * - ``attn_part``
-     - 40.283 / 40.283
-     - 15.004 / 15.004
-     - 112.915 / 112.915
-     - 9.858 / 9.858
-     - 0.016
+     - 35.142 / 35.142
+     - 26.337 / 26.337
+     - 98.992 / 98.992
+     - 9.956 / 9.956
+     - 0.014
    * - ``attn_engine``
-     - 27.871 / 27.871
-     - 27.501 / 27.501
-     - 304.508 / 304.508
-     - 12.640 / 12.640
-     - 0.026
+     - 24.783 / 24.783
+     - 28.369 / 28.369
+     - 335.430 / 335.430
+     - 0.895 / 0.895
+     - 0.049
    * - ``attn_part-eco``
-     - 28.546 / 28.546
-     - 22.368 / 22.368
-     - 110.676 / 110.676
-     - 10.877 / 10.877
-     - 0.035
+     - 35.101 / 35.101
+     - 23.072 / 23.072
+     - 99.227 / 99.227
+     - 8.251 / 8.251
+     - 0.015
    * - ``attn_engine-eco``
-     - 29.333 / 29.333
-     - 25.439 / 25.439
-     - 310.581 / 310.581
-     - 8.438 / 8.438
-     - 0.035
+     - 18.768 / 18.768
+     - 27.624 / 27.624
+     - 349.675 / 349.675
+     - 6.805 / 6.806
+     - 0.029
 
 The largest difference is over all 16 comparisons of a configuration, both
 modes and the output checks included. The TT corner is packaged but not
@@ -466,5 +467,6 @@ Open
 
 * ``clk`` reaches the partition pins up to 11 ps after the plan's 320 ps,
   because of the port's 147 um wire to the spine, which no buffer can
-  shorten. The engine's own insertion and skew limits hold with 72.9 ps and
-  42 ps to spare.
+  shorten. The engine's own insertion and skew limits hold with 62.0 ps and
+  46 ps to spare in release 1.1, and with 24.3 ps and 7.6 ps in the ECO'd
+  engine (run release_02).

@@ -50,7 +50,18 @@ Verdicts
    attn_engine eco final equivalence: EQUIVALENT (exit 0)
    final_cone_cell_changed: failed as expected, NOT-EQUIVALENT (exit 1)   (both levels)
    make signoff rc=0 8851 s
-HANDOFF_VERDICTS
+   handoff attn_part, attn_part-eco: 43 files each; attn_engine, attn_engine-eco: 62 files each
+   make handoff rc=0
+   handoff timing: PASS (64 checks within 1 ps)
+   case handoff_arrival_late: PASS
+   make handoff-timing rc=0
+
+The hand-off timing read each folder alone in a plain timer session
+(netlist, Liberty, SPEF and the stand-alone SDC of each mode and corner) and
+gave sign-off's worst setup and hold, and the output setup and hold, within
+0.049 ps at every check of all four configurations (the largest at the
+top's output setup in shift mode at FF, which sign-off rounds to five
+digits). The whole script, hand-off and timing included, took 10,500 s.
 
 Every run is a release run: ``lock`` compared the locked limits, ``record``
 compared the figures with runs/signoff.csv, and the partition bench did not
