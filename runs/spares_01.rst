@@ -53,12 +53,16 @@ What failed on the way
   ``-ignore_clock_latency``, did not hold: the ports' input delay counts from
   a reference register's clock arrival, which that option keeps, so every
   scan path read 490 ps over and the clock tree stage ended 60.8 ps short.
-  It was taken out again.
-* The next top met the scan inputs (48.3 ps to spare) but found
-  ``u_part2/link_credit`` 478.7 ps into its 475 ps budget, since its
+  The bound that stands runs without that option to the partition's clock
+  pin, at 1,025 ps plus the partition's mean latency from that pin to its
+  registers, which the budget file reads from the view's latency report.
+  It went in with the link credit change below (commit ``2f48ee1``, whose
+  message names only the latter).
+* With that bound the next top met the scan inputs (24.2 ps to spare) but
+  found ``u_part2/link_credit`` 478.7 ps into its 475 ps budget, since its
   launching register clocks about 29 ps after that partition's mean register
   arrival, past the 25 ps that the flow's bound kept back. The bound is now
-  425 ps, and flat timing passes.
+  425 ps, and flat timing passes, the scan inputs with 48.3 ps to spare.
 
 Results
 -------
