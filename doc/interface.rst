@@ -5,6 +5,12 @@ This document gives what is seen at the ports of ``attn_engine`` and
 ``attn_part``: signals, message formats, registers, ordering rules and
 resets. The arithmetic is defined in the Snohomish-ATTN specification.
 
+Three engines share this interface: the first release, the engine with the
+variable-length change of release 1.1, and the metal engine of release 1.2.
+The metal engine is the variable-length engine with a metal-only change to
+its top, which adds the register CONTROL. Where the engines differ, the text
+names them.
+
 Engine ports
 ------------
 
@@ -134,7 +140,8 @@ A query is five beats: a header and four data beats.
        ignored. In the engine with the variable-length change it is the
        context length (unsigned): the query attends to tokens 0 to
        ``length - 1``, and zero or any value of 2,048 or more keeps the
-       whole set
+       whole set. The metal engine does the same while CONTROL bit [0] is
+       clear
    * - [255:32]
      - reserved, ignored
 
@@ -189,9 +196,9 @@ the next.
    * - [17]
      - status: a query element saturated to 448
    * - [18]
-     - status: the length field was not zero. The top is the same in both
-       engines, so the bit is set whenever the field is not zero, also where
-       a length of 2,048 or more masks nothing. In the engine with the
+     - status: the length field was not zero. Every engine sets the bit
+       whenever the received field is not zero, also where a length of 2,048
+       or more masks nothing and where CONTROL bit [0] is set. With the
        variable-length change it reads "a length was given"
    * - [19]
      - status: ``L`` was zero and every element is +0
@@ -258,8 +265,8 @@ raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
    * - 0x00
      - ID
      - read
-     - 0x41540401
-     - [31:16] 0x4154, [15:8] ``LANES`` (4), [7:0] release 1
+     - see below
+     - [31:16] 0x4154, [15:8] ``LANES`` (4), [7:0] release
    * - 0x01
      - SCALE
      - read, write
@@ -291,10 +298,34 @@ raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
      - read, write clears
      - 0
      - cycles in which a pass is running
+   * - 0x07
+     - CONTROL
+     - read, write
+     - 0
+     - [0] ignore length; [31:1] read as zero. Metal engine only
+
+.. list-table:: Registers by engine
+   :header-rows: 1
+
+   * - Engine
+     - ID
+     - Address 0x07
+   * - first release
+     - 0x41540401
+     - reads zero, ignores writes
+   * - variable-length change (release 1.1)
+     - 0x41540401
+     - reads zero, ignores writes
+   * - metal engine (release 1.2)
+     - 0x41540402
+     - CONTROL
 
 Other addresses read zero and ignore writes, as do writes to ID and STATUS.
 Counters wrap at 2^32. A write of SCALE affects queries whose first data beat
-is accepted after the write's acknowledge rises.
+is accepted after the write's acknowledge rises. A write of CONTROL affects
+every query whose header beat is accepted after the write's acknowledge
+rises. For a query whose header beat was accepted before that, either the
+old or the new value of bit [0] applies, and which one is free.
 
 Resets
 ------
@@ -309,12 +340,13 @@ Resets
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - every ``clk`` register of the top and the partitions, the registers
-       at address 0x01 to 0x06, all slots, passes, link credits and FIFOs
+       at address 0x01 to 0x06 (0x01 to 0x07 in the metal engine), all
+       slots, passes, link credits and FIFOs
      - SRAM contents; the register handshake, which runs on ``reg_rst_n``
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
      - the handshake registers on both sides of the crossing
-     - all ``clk`` logic and the registers
+     - all ``clk`` logic and the registers, CONTROL included
    * - both
      - the longer of the two
      - all but SRAM contents
@@ -347,12 +379,15 @@ A register access met by a reset:
 Variable-length contexts
 ------------------------
 
-This section holds for the engine with the variable-length change. The
-masking of tokens beyond a query's length, and the arithmetic of a masked
-pair, are defined in the section Variable-length contexts of the
-Snohomish-ATTN specification. The top is unchanged, so every port of
-``attn_engine`` keeps its timing and format, and ID still reads 0x41540401.
-The host cannot tell the two engines apart through the registers.
+This section holds for the engine with the variable-length change and for
+the metal engine. The masking of tokens beyond a query's length, and the
+arithmetic of a masked pair, are defined in the section Variable-length
+contexts of the Snohomish-ATTN specification. In release 1.1 the top is
+unchanged, so every port of ``attn_engine`` keeps its timing and format, ID
+reads 0x41540401 as in the first release, and the host cannot tell these two
+engines apart through the registers. The metal engine reads 0x41540402 and
+adds CONTROL, and its ports otherwise keep the timing and format of release
+1.1.
 
 * A query's length applies to the pass that its slot joins. A query that
   replaces a loaded one also replaces its length, so the latest query before
@@ -373,6 +408,12 @@ The host cannot tell the two engines apart through the registers.
   does not touch the lengths.
 * A partition that masks every pair of a slot sends the ``(m, l)`` word
   0x00000000FF800000 for it, and 33 drain words of zero.
+* In the metal engine, while CONTROL bit [0] is set, the top sends a zero
+  length in every header command, so the query's slot attends to the whole
+  set and its result equals the first release's. The top keeps the length
+  as received, so status bit [18] is unchanged. The bit is read as the header
+  command leaves. Which queries a write of CONTROL reaches, and the case
+  where either value may apply, are given in Registers.
 
 Partition ports
 ---------------
@@ -437,7 +478,8 @@ registered at the pin and every output comes from a register.
    * - 1
      - header
      - slot ``cmd_slot`` joins the next pass; ``cmd_data[15:0]`` is the
-       query's length field and ``cmd_data[63:16]`` is zero. With the
+       query's length field (zero in the metal engine while CONTROL bit [0]
+       is set) and ``cmd_data[63:16]`` is zero. With the
        variable-length change the partition stores the slot's limit, formed
        from ``cmd_data[15:0]`` and ``part_id``
    * - 2

@@ -200,16 +200,18 @@ whole set, and so does any length of 2,048 or more. Traffic whose length
 fields are all zero gives exactly the first release's results. Note that
 ``length`` has nothing to do with ``L``, the summed ``l`` at the top.
 
-The top is the same in both engines. It already forwards the field to every
-partition in the header command, and its merge, normalization and status bits
-are unchanged. The change is made as a partition ECO. In the partition the
-command decode keeps a limit for each slot, the scheduler issues a mask bit
-with each pair, the softmax and the value accumulate force the values below,
-and the drain handles a partition that scored nothing.
+The top of release 1.1 is the same in both engines. It already forwards the
+field to every partition in the header command, and its merge, normalization
+and status bits are unchanged. The change is made as a partition ECO. In the
+partition the command decode keeps a limit for each slot, the scheduler
+issues a mask bit with each pair, the softmax and the value accumulate force
+the values below, and the drain handles a partition that scored nothing.
 
-The reference model computes both engines. By default it is the first
-release, in which a nonzero length field only sets status bit [18], and its
-variable-length switch gives the engine with the change.
+The reference model computes every engine. By default it is the first
+release, in which a nonzero length field only sets status bit [18]. Its
+variable-length switch gives the engine with the change, and the
+ignore-length switch on top of it gives the metal engine of release 1.2 (see
+Ignore length).
 
 Limits
 ~~~~~~
@@ -308,6 +310,38 @@ rows, takes ``64 / LANES`` cycles on each unit and waits for a fill write as
 an unmasked pair does. The schedule, the pass time and the throughput of
 Throughput are unchanged and do not depend on the lengths, so a short
 context takes as long as the whole set.
+
+Ignore length
+~~~~~~~~~~~~~
+
+The metal engine of release 1.2 is the engine with the variable-length change
+and a metal-only change to its top, made with the top's spare cells and metal
+alone. It adds the register CONTROL (interface specification, Registers).
+While bit [0] of CONTROL is set, the top sends a length field of zero in
+every header command, whatever the query carried. The partitions are
+unchanged. A zero length gives the limit 256 in every partition, so no pair
+is masked, and the result of every query whose header command carried zero
+equals the first release's bit for bit. The top keeps the length as received,
+so status bit [18] still reports a nonzero field.
+
+The top reads the bit as it sends the header command, so a slot's limits
+for a pass follow the bit's value at its latest header command before the
+start. The rule that the host sees, by header beat and with the case where
+either value applies, is given in the interface specification (Registers).
+The write data and address of CONTROL come from the handshake's held copies,
+as those of SCALE do, so no new signal crosses between the clocks.
+
+The bit is held in a spare flip-flop that has no reset pin. The core's
+synchronized reset clears it synchronously, and because that reset lasts at
+least 16 ``clk`` cycles with the clock running, the minimum reset lengths of
+the interface specification still hold. The flip-flop is on no scan chain,
+so scan does not test it.
+
+The reference model's switch ``ignore_length`` of ``run_engine`` is the bit.
+With the variable-length switch set it zeroes the lengths that the
+partitions see, while the status still takes the length as received. It
+takes one value for a run, one for each pass, or one for each query of a
+pass in arrival order.
 
 Partition units
 ---------------
@@ -452,7 +486,8 @@ Clocks and resets
   reset reaches the registers behind it.
 * In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` high.
   Chains never mix clock domains and never end on a synchronizer's first
-  stage.
+  stage. The CONTROL bit of the metal engine is on no chain (see Ignore
+  length).
 
 The clock tree, floorplan, power grid and their budgets are derived in the
 Implementation notes.
@@ -464,4 +499,5 @@ The RTL is frozen at commit ``08cd420``, the last change to ``rtl/``. Both
 levels were laid out from it and signed off whole (runs part_route_02 and
 top_route_02). From there on an RTL change needs a reason from a sign-off
 report, the design review or a failing test, and the variable-length change
-is made as a patch in ``eco/`` that the build applies to a copy.
+is made as a patch in ``eco/`` that the build applies to a copy. The
+metal-only change of release 1.2 is a second patch, applied after it.

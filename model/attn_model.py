@@ -601,14 +601,24 @@ class PassRecord:
         return words
 
 
-def run_pass(keys, values, scale, queries, variable_length=False):
-    """One pass: queries in arrival order, the last one carrying the last flag."""
+def run_pass(keys, values, scale, queries, variable_length=False, ignore_length=False):
+    """One pass: queries in arrival order, the last one carrying the last flag.
+
+    ignore_length is the CONTROL bit as each query's header command leaves
+    the top, one bool for the pass or one a query. It zeroes the length that
+    the partitions see, while status bit [18] reports the field as received.
+    """
+    if isinstance(ignore_length, (bool, np.bool_)):
+        ignore_length = [ignore_length] * len(queries)
+    if len(ignore_length) != len(queries):
+        raise ValueError("ignore_length takes one value a query")
     loaded = {}
-    for query in queries:
+    for query, ignored in zip(queries, ignore_length):
         codes, status = convert_query(np.array(query.elements), scale)
         if query.length:
             status |= STATUS_LENGTH
-        loaded[query.slot] = (query.tag, status, codes, query.length & 0xFFFF)
+        sent = 0 if ignored else query.length & 0xFFFF
+        loaded[query.slot] = (query.tag, status, codes, sent)
     slots = sorted(loaded)
     query_codes = np.array([loaded[s][2] for s in slots])
     lengths = [loaded[s][3] for s in slots] if variable_length else None
@@ -633,24 +643,32 @@ def run_pass(keys, values, scale, queries, variable_length=False):
     return record
 
 
-def run_engine(kv, scale, passes, variable_length=False):
+def run_engine(kv, scale, passes, variable_length=False, ignore_length=False):
     """Results of a run.
 
     kv: the 8,192 fill beats of tokens 0..2047 (or a (keys, values) pair of
     code arrays). passes: lists of Query objects or of five-beat lists, in
     arrival order. variable_length selects the engine with the change, in
     which each query's length field limits its tokens; by default the first
-    release, which only flags a nonzero field. Returns one PassRecord a
-    pass; record.results is in slot order.
+    release, which only flags a nonzero field. ignore_length is bit [0] of
+    CONTROL in the metal engine (variable_length set), one bool for the run
+    or one entry a pass as run_pass takes it. The other engines have no
+    CONTROL, so it stays False for them. Returns one PassRecord a pass;
+    record.results is in slot order.
     """
     keys, values = kv if isinstance(kv, tuple) else kv_tokens(kv)
     if len(keys) != TOKENS:
         raise ValueError("the KV set must hold 2048 tokens")
+    passes = list(passes)
+    if isinstance(ignore_length, (bool, np.bool_)):
+        ignore_length = [ignore_length] * len(passes)
+    if len(ignore_length) != len(passes):
+        raise ValueError("ignore_length takes one entry a pass")
     records = []
-    for queries in passes:
+    for queries, ignored in zip(passes, ignore_length):
         queries = [q if isinstance(q, Query) else Query.from_beats(q) for q in queries]
         flags = [q.last for q in queries]
         if not queries or not flags[-1] or any(flags[:-1]):
             raise ValueError("exactly the last query of a pass carries the last flag")
-        records.append(run_pass(keys, values, scale, queries, variable_length))
+        records.append(run_pass(keys, values, scale, queries, variable_length, ignored))
     return records

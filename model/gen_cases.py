@@ -36,6 +36,10 @@ def write_case(directory, name, kv_set, scale, passes, records):
     beats = [beat for queries in passes for query in queries for beat in query.beats()]
     write_words(os.path.join(directory, name + "_queries.hex"), beats, 64)
 
+    write_results(directory, name, records)
+
+
+def write_results(directory, name, records):
     beats = [beat for record in records for result in record.results for beat in result.beats()]
     write_words(os.path.join(directory, name + "_results.hex"), beats, 64)
 
@@ -721,6 +725,24 @@ def large_passes(rng, keys, scale):
     return [queries]
 
 
+def check_ignored(kv, scale, passes, records, ignored):
+    """Results with ignore length set must be the first release's, with the
+    status of the variable-length engine. Returns the results that differ
+    from the variable-length ones."""
+    first = am.run_engine(kv, scale, passes)
+    moved = 0
+    for record, plain, reference in zip(ignored, first, records):
+        if record.results != plain.results:
+            raise ValueError("ignore length gives other results than the first release")
+        if (record.limits != am.ROWS).any():
+            raise ValueError("ignore length leaves a limit below 256")
+        for result, other in zip(record.results, reference.results):
+            if result.status != other.status:
+                raise ValueError("ignore length changes the status of slot {}".format(result.slot))
+            moved += result.elements != other.elements
+    return moved
+
+
 def effective_tokens(kv, scale, queries, variable_length=False):
     """Inverse participation of the softmax weights (report only)."""
     keys, _ = kv
@@ -774,6 +796,7 @@ def main():
          True),
     ]
 
+    variable = {}
     for name, kv_set, scale, passes, variable_length in cases:
         if args.only and name not in args.only:
             continue
@@ -781,6 +804,8 @@ def main():
         case_start = time.time()
         records = am.run_engine(kv_sets[kv_set], scale, passes, variable_length)
         write_case(args.out, name, kv_set, scale, passes, records)
+        if variable_length:
+            variable[name] = records
         events = ", ".join("{} {}".format(key, value) for key, value in sorted(am.STATS.items()) if value)
         spread = effective_tokens(kv_sets[kv_set], scale, passes[0], variable_length)
         print("{}: {} passes, {} results, {:.1f} s".format(
@@ -798,6 +823,20 @@ def main():
             highest, checked = check_negative(kv_sets[kv_set], records)
             print("  highest score {:.4f}, {} cuts that move m and the result if masked pairs write m".format(
                 highest, checked))
+
+    # The _ignored results are those of the metal engine with CONTROL bit [0]
+    # set, on the queries and info of the case named.
+    for name, kv_set, scale, passes, variable_length in cases:
+        if not variable_length or (args.only and name + "_ignored" not in args.only):
+            continue
+        case_start = time.time()
+        records = variable.get(name) or am.run_engine(kv_sets[kv_set], scale, passes, True)
+        ignored = am.run_engine(kv_sets[kv_set], scale, passes, True, ignore_length=True)
+        moved = check_ignored(kv_sets[kv_set], scale, passes, records, ignored)
+        write_results(args.out, name + "_ignored", ignored)
+        print("{}_ignored: {} passes, {} results, {:.1f} s".format(
+            name, len(passes), sum(len(r.results) for r in ignored), time.time() - case_start))
+        print("  first release's results, status as received, {} results moved by the lengths".format(moved))
 
     print("total {:.1f} s".format(time.time() - start))
 

@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import attn_model as am  # noqa: E402
+import gen_cases  # noqa: E402
 
 ONE = am.FP32_ONE
 HALF = 0x3F000000
@@ -499,3 +500,60 @@ def test_masked_against_fractions(length):
         assert int(record.g[partition, 0]) == fp32_of(gains[partition])
     assert record.results[0].elements == [bf16_of(x) for x in quotients]
     assert sum(m is None for m, _, _ in partials) == 8 - (length + 255) // 256
+
+
+# IGNORE LENGTH
+
+def results_of(records):
+    return [[(r.slot, r.tag, r.status, r.elements) for r in record.results] for record in records]
+
+
+def test_ignore_length_gives_first_release():
+    keys, values, _ = fraction_case(25)
+    lengths = [1, 255, 300, 0, 2047, 0x8001, 2048, 1100]
+    queries = random_queries(np.random.default_rng(26), lengths)
+    first = am.run_engine((keys, values), 0x3E39, [queries])[0]
+    ignored = am.run_engine((keys, values), 0x3E39, [queries], variable_length=True, ignore_length=True)[0]
+    assert same_record(first, ignored)
+    assert (ignored.limits == am.ROWS).all()
+    assert [r.status for r in ignored.results] == [0 if n == 0 else am.STATUS_LENGTH for n in lengths]
+
+
+def test_ignore_length_by_query_and_pass():
+    keys, values, _ = fraction_case(27)
+    rng = np.random.default_rng(28)
+    queries = random_queries(rng, [300, 1100])
+    limited = am.run_engine((keys, values), 0x3E39, [queries], variable_length=True)[0]
+    whole = am.run_engine((keys, values), 0x3E39, [queries])[0]
+
+    # the flag of each query as its header command leaves
+    mixed = am.run_engine((keys, values), 0x3E39, [queries], True, [[True, False]])[0]
+    assert mixed.results == [whole.results[0], limited.results[1]]
+    assert [int(x) for x in mixed.limits[:, 0]] == [am.ROWS] * am.PARTITIONS
+
+    # a replacing query brings its own flag
+    stale = am.Query(0, queries[0].elements, tag=0, length=300)
+    replaced = am.run_engine((keys, values), 0x3E39, [[stale] + queries], True, [[False, True, False]])[0]
+    assert replaced.results == mixed.results
+
+    two = am.run_engine((keys, values), 0x3E39, [queries, queries], True, [True, False])
+    assert results_of(two) == results_of([whole, limited])
+
+
+def test_ignore_length_shapes():
+    keys, values, _ = fraction_case(29)
+    queries = random_queries(np.random.default_rng(30), [5])
+    with pytest.raises(ValueError):
+        am.run_engine((keys, values), 0x3E39, [queries], True, [True, True])
+    with pytest.raises(ValueError):
+        am.run_engine((keys, values), 0x3E39, [queries], True, [[True, False]])
+
+
+def test_ignored_check_fails_on_limited_results():
+    keys, values, _ = fraction_case(31)
+    passes = [random_queries(np.random.default_rng(32), [300, 0])]
+    limited = am.run_engine((keys, values), 0x3E39, passes, True)
+    ignored = am.run_engine((keys, values), 0x3E39, passes, True, ignore_length=True)
+    assert gen_cases.check_ignored((keys, values), 0x3E39, passes, limited, ignored) == 1
+    with pytest.raises(ValueError, match="first release"):
+        gen_cases.check_ignored((keys, values), 0x3E39, passes, limited, limited)
