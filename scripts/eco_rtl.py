@@ -6,14 +6,15 @@ import shutil
 import subprocess
 import sys
 
-PATCHED_FILE = re.compile(r"^\+\+\+ b/rtl/part/[a-z0-9_]+\.sv")
+PATCHED_FILE = r"^\+\+\+ b/rtl/({})/[a-z0-9_]+\.sv"
 UNCLEAN = re.compile(r"offset|fuzz|reject|fail|ignor|reversed", re.I)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Applies the ECO patch to a copy of the frozen RTL.")
+    parser = argparse.ArgumentParser(description="Applies ECO patches, in order, to a copy of the frozen RTL.")
     parser.add_argument("--rtl", required=True, help="the frozen RTL folder")
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append")
+    parser.add_argument("--folders", default="part", help="the folders of rtl/ that the patches may touch")
     parser.add_argument("--build", required=True, help="the folder that receives the copy as rtl/")
     parser.add_argument("--log", required=True, help="the patch log, written once the patch applied cleanly")
     args = parser.parse_args()
@@ -25,24 +26,32 @@ def main():
     os.makedirs(args.build, exist_ok=True)
     shutil.copytree(args.rtl, copy, copy_function=shutil.copy)
 
-    with open(args.patch) as handle:
-        targets = [line for line in handle if line.startswith("+++ ")]
-    if any(not PATCHED_FILE.match(line) for line in targets):
-        print("eco-rtl: FAIL, the patch touches a file outside rtl/part")
-        sys.exit(1)
+    folders = args.folders.split(",")
+    patched_file = re.compile(PATCHED_FILE.format("|".join(map(re.escape, folders))))
+    for patch in args.patch:
+        with open(patch) as handle:
+            targets = [line for line in handle if line.startswith("+++ ")]
+        if any(not patched_file.match(line) for line in targets):
+            print(f"eco-rtl: FAIL, {patch} touches a file outside rtl/{{{','.join(folders)}}}")
+            sys.exit(1)
 
     log = os.path.join(args.build, "patch.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
-                                 "-d", args.build, "-i", os.path.abspath(args.patch)],
-                                stdout=handle, stderr=subprocess.STDOUT)
-    with open(log) as handle:
-        text = handle.read()
-    if result.returncode or UNCLEAN.search(text):
-        sys.stdout.write(text)
-        shutil.rmtree(copy)
-        print("eco-rtl: FAIL, the patch does not apply cleanly")
-        sys.exit(1)
+    if os.path.exists(log):
+        os.remove(log)
+    text = ""
+    for patch in args.patch:
+        with open(log, "a") as handle:
+            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "--no-backup-if-mismatch",
+                                     "-d", args.build, "-i", os.path.abspath(patch)],
+                                    stdout=handle, stderr=subprocess.STDOUT)
+        with open(log) as handle:
+            text = handle.read()
+        if result.returncode or UNCLEAN.search(text):
+            sys.stdout.write(text)
+            shutil.rmtree(copy)
+            os.remove(log)
+            print(f"eco-rtl: FAIL, {patch} does not apply cleanly")
+            sys.exit(1)
     os.rename(log, args.log)
     count = sum(1 for line in text.splitlines() if line.startswith("patching file"))
     print(f"eco-rtl: {count} files patched in {copy}")
