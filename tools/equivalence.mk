@@ -39,6 +39,14 @@ top_rtl_equivalence = $(PYTHON) tools/rtl_equivalence.py --top $(TOP) --netlist 
   --remove-port scan_out --constant scan_en=0 --budget $(EQUIVALENCE_BUDGET) --threads 4 \
   $(abspath $(TOP_RTL)) > $(3).txt 2>&1
 
+# $(call top_rtl_equivalence_tree,NETLIST,STAGES,FOLDER,PARTITION_LIB,RTL) is
+# the top's proof against another copy of its RTL, such as the metal-only
+# change's patched one.
+top_rtl_equivalence_tree = $(PYTHON) tools/rtl_equivalence.py --top $(TOP) --netlist $(1) --stages $(2) --work $(3) \
+  --clock clk --clock reg_clk --box-liberty $(PART)=$(strip $(4)) --control-rule off \
+  --remove-port scan_out --constant scan_en=0 --budget $(EQUIVALENCE_BUDGET) --threads 4 \
+  $(5) > $(3).txt 2>&1
+
 # $(call synthesize_top_stages,FOLDER,LOG) reruns the top's synthesis of the
 # recipe's SYNTH_* variables and writes its inner stages to FOLDER, through a
 # script that the rule below writes into the build folder.
