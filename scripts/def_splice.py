@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+NET_START = re.compile(r"^\s*- (\S+)")
+SECTION_COUNT = re.compile(r"^NETS (\d+) ;$")
+
+
+def net_blocks(lines, path):
+    """Entries of the NETS section: name to its lines, in order."""
+    try:
+        start = next(i for i, line in enumerate(lines) if SECTION_COUNT.match(line.rstrip("\n")))
+        end = next(i for i in range(start, len(lines)) if lines[i].startswith("END NETS"))
+    except StopIteration:
+        sys.exit(f"def splice: FAIL: {path} has no NETS section")
+    blocks = {}
+    order = []
+    current = None
+    for line in lines[start + 1:end]:
+        match = NET_START.match(line)
+        if current is None:
+            if not match:
+                sys.exit(f"def splice: FAIL: {path}: a NETS line outside an entry: {line.strip()[:80]}")
+            current = match.group(1)
+            if current in blocks:
+                sys.exit(f"def splice: FAIL: {path}: net {current} appears twice")
+            blocks[current] = []
+            order.append(current)
+        blocks[current].append(line)
+        if line.rstrip().endswith(";"):
+            current = None
+    if current is not None:
+        sys.exit(f"def splice: FAIL: {path}: net {current} has no end")
+    declared = int(SECTION_COUNT.match(lines[start].rstrip("\n")).group(1))
+    if declared != len(order):
+        sys.exit(f"def splice: FAIL: {path} declares {declared} nets and holds {len(order)}")
+    return start, end, blocks, order
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Puts the wiring of the changed nets into the routed top's DEF.")
+    parser.add_argument("--start", required=True, help="the routed top's DEF, whose other nets stay as they are")
+    parser.add_argument("--routed", required=True, help="the DEF of the session that routed the changed nets")
+    parser.add_argument("--nets", required=True, help="the changed nets, one a line")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.nets) as handle:
+        changed = [line.strip() for line in handle if line.strip()]
+    with open(args.start) as handle:
+        start_lines = handle.readlines()
+    with open(args.routed) as handle:
+        routed_lines = handle.readlines()
+    begin, end, start_blocks, start_order = net_blocks(start_lines, args.start)
+    _, _, routed_blocks, _ = net_blocks(routed_lines, args.routed)
+
+    missing = [name for name in changed if name not in routed_blocks]
+    if missing:
+        sys.exit(f"def splice: FAIL: {len(missing)} changed nets are not in {args.routed}: {' '.join(missing[:5])}")
+    unrouted = [name for name in changed if not any("ROUTED" in line for line in routed_blocks[name])]
+    if unrouted:
+        sys.exit(f"def splice: FAIL: {len(unrouted)} changed nets have no wires: {' '.join(unrouted[:5])}")
+
+    changed_set = set(changed)
+    added = [name for name in changed if name not in start_blocks]
+    body = []
+    for name in start_order:
+        body.extend(routed_blocks[name] if name in changed_set else start_blocks[name])
+    for name in added:
+        body.extend(routed_blocks[name])
+    count = len(start_order) + len(added)
+
+    with open(args.out, "w") as handle:
+        handle.writelines(start_lines[:begin])
+        handle.write(f"NETS {count} ;\n")
+        handle.writelines(body)
+        handle.writelines(start_lines[end:])
+    print(f"def splice: {len(changed) - len(added)} nets routed again, {len(added)} new, "
+          f"{len(start_order) - len(changed) + len(added)} kept as they were")
+
+
+if __name__ == "__main__":
+    main()
