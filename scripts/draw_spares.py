@@ -11,6 +11,9 @@ BACKGROUND = (0, 0, 0)
 OUTLINE = (200, 200, 200)
 MACRO = (60, 60, 90)
 SPARE = (255, 60, 60)
+USED = (60, 255, 60)
+WIRE = (255, 230, 40)
+SEGMENT = re.compile(r"(?:ROUTED|NEW) (M\d+)\s+\( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 
 
 def read_sizes(paths):
@@ -44,6 +47,29 @@ def read_def(path):
     return die, components
 
 
+def read_wires(path, nets):
+    """Wire segments of the named nets, in microns."""
+    text = open(path).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    segments = []
+    found = set()
+    for entry in re.finditer(r"^\s*- (\S+)(.*?);\s*$", text[start:], re.M | re.S):
+        name = entry.group(1).replace("\\", "")
+        if name not in nets:
+            continue
+        found.add(name)
+        for match in SEGMENT.finditer(entry.group(2)):
+            x0, y0 = int(match.group(2)), int(match.group(3))
+            x1 = x0 if match.group(4) == "*" else int(match.group(4))
+            y1 = y0 if match.group(5) == "*" else int(match.group(5))
+            segments.append((x0 / dbu, y0 / dbu, x1 / dbu, y1 / dbu))
+    missing = nets - found
+    if missing:
+        raise SystemExit(f"draw_spares: {len(missing)} nets not in {path}, first {sorted(missing)[0]}")
+    return segments
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -67,7 +93,12 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per micron")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--margin", type=float, default=2.0, help="island box margin, um")
+    parser.add_argument("--used", help="used spares, to be marked apart (first word of each line)")
+    parser.add_argument("--nets", help="nets whose wires are drawn (one a line)")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        used = {line.split()[0] for line in open(args.used) if line.strip()}
 
     sizes = read_sizes(args.lef)
     die, components = read_def(args.def_path)
@@ -97,6 +128,7 @@ def main():
     # Standard cells as a density in grey, blocks and macros filled.
     density = numpy.zeros((height, width))
     islands = defaultdict(list)
+    used_boxes = []
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -106,6 +138,8 @@ def main():
         if orient in ("W", "E", "FW", "FE"):
             cell_width, cell_height = cell_height, cell_width
         box = (x, y, x + cell_width, y + cell_height)
+        if name in used:
+            used_boxes.append(box)
         if name.startswith(args.prefix):
             islands[name[len(args.prefix):].split("_")[0]].append(box)
         elif cell_height > 2.0:
@@ -129,6 +163,17 @@ def main():
         right = max(box[2] for box in boxes) + args.margin
         top = max(box[3] for box in boxes) + args.margin
         frame((left, bottom, right, top), SPARE)
+    wires = []
+    if args.nets:
+        wires = read_wires(args.def_path, {line.strip() for line in open(args.nets) if line.strip()})
+        for x0, y0, x1, y1 in wires:
+            fill((min(x0, x1), min(y0, y1), max(x0, x1) + 0.5 / args.scale, max(y0, y1) + 0.5 / args.scale), WIRE)
+    # A used spare stands out as a box a few pixels larger than the cell.
+    grow = 1.5 / args.scale
+    for box in used_boxes:
+        fill((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), USED)
+    if len(used_boxes) != len(used):
+        raise SystemExit(f"draw_spares: {len(used) - len(used_boxes)} used spares are not in {args.def_path}")
     frame(tuple(die), OUTLINE)
     write_png(args.out, image)
     print(f"draw_spares: {len(islands)} islands marked, {sum(len(b) for b in islands.values())} spare cells, "
