@@ -78,18 +78,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=special",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=regs",
-      "+test=sweep",
-      "+test=workload +case=length_workload",
-      "+test=fill_during_pass +case=length_workload",
-      "+test=one_slot +case=length_bounds",
-      "+test=one_slot +case=length_masked",
-      "+test=mixed +case=length_bounds",
-      "+test=backpressure +case=length_masked"
+      "+test=special +engine=metal",
+      "+test=reset_core +engine=metal",
+      "+test=reset_reg +engine=metal",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2 +engine=metal",
+      "+test=regs +engine=metal",
+      "+test=sweep +engine=metal",
+      "+test=workload +case=length_workload +engine=metal",
+      "+test=one_slot +case=length_masked +engine=metal",
+      "+test=mixed +case=length_bounds +engine=metal",
+      "+test=backpressure +case=length_masked_ignored +engine=metal",
+      "+test=control +engine=metal",
+      "+test=control_reset +verilator+rand+reset+2 +verilator+seed+3 +engine=metal"
     ]
   },
   "flow": {

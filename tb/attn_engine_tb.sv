@@ -25,6 +25,7 @@ module attn_engine_tb;
   localparam logic [7:0] ADDR_RESULTS = 8'h04;
   localparam logic [7:0] ADDR_TOKENS = 8'h05;
   localparam logic [7:0] ADDR_BUSY = 8'h06;
+  localparam logic [7:0] ADDR_CONTROL = 8'h07;
   localparam logic [15:0] SCALE_RESET = 16'h3f80;
 
   // CLOCKS
@@ -92,6 +93,8 @@ module attn_engine_tb;
   // RUN STATE
   string test_name = "";
   string vector_name = "";                  // case of +case, else the test's own
+  string engine_name = "";
+  logic  metal_engine = 1'b0;               // +engine=metal: ID release 2 and CONTROL at 0x07
   int    errors = 0;
   int    cycle = 0;
   int    seed = 1;
@@ -135,12 +138,14 @@ module attn_engine_tb;
   logic [255:0] kv_words [0:KV_LINES-1];
   logic [255:0] query_words [0:QUERY_LINES-1];
   logic [255:0] result_words [0:QUERY_LINES-1];
+  logic [255:0] ignored_words [0:QUERY_LINES-1];   // results with CONTROL bit [0] set
   logic [255:0] tie_words [0:QUERY_LINES-1];
   logic [31:0]  case_info [0:INFO_LINES-1];
   string        case_name = "";
   int           kv_set_loaded = -1;
   int           case_kv_set = 0;
   int           case_masked_from = 2048;    // first token that every query of the case masks
+  logic         case_ignored = 1'b0;        // NAME_ignored: the ignore-length results of NAME
   logic [15:0]  case_scale = SCALE_RESET;
   int           case_passes = 0;
   int           case_queries = 0;
@@ -152,7 +157,18 @@ module attn_engine_tb;
   int           pass_first_query [0:MAX_PASSES];
   int           pass_first_result [0:MAX_PASSES];
   int           query_done_cycle [0:MAX_QUERIES-1];
+  int           result_query [0:MAX_QUERIES-1];
+  int           query_result [0:MAX_QUERIES-1];  // -1 for a query that another replaces
   int           result_done_cycle [0:MAX_QUERIES-1];
+
+  function automatic logic file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
 
   task automatic require_file(input string path);
     int handle;
@@ -313,6 +329,7 @@ module attn_engine_tb;
         slot_query[slot] = -1;
       for (int query = pass_first_query[pass]; query < pass_first_query[pass + 1]; query++) begin
         header = query_words[5 * query];
+        query_result[query] = -1;
         if (header[3] != (query == pass_first_query[pass + 1] - 1))
           fail($sformatf("vectors: query %0d of %s has a wrong last flag", query, case_name));
         slot_query[header[2:0]] = query;
@@ -327,9 +344,15 @@ module attn_engine_tb;
           expected[19:16] = query_status(slot_query[slot], case_scale);
           if (result >= pass_first_result[pass + 1]) begin
             fail($sformatf("vectors: pass %0d of %s lacks the result of slot %0d", pass, case_name, slot));
-          end else if (result_words[5 * result][19:0] != expected[19:0] || result_words[5 * result][255:20] != '0) begin
-            fail($sformatf("vectors: result %0d of %s has header %h, interface rules give %h",
-                           result, case_name, result_words[5 * result][31:0], expected[31:0]));
+          end else begin
+            if (result_words[5 * result][19:0] != expected[19:0] || result_words[5 * result][255:20] != '0)
+              fail($sformatf("vectors: result %0d of %s has header %h, interface rules give %h",
+                             result, case_name, result_words[5 * result][31:0], expected[31:0]));
+            if (ignored_words[5 * result][19:0] != expected[19:0] || ignored_words[5 * result][255:20] != '0)
+              fail($sformatf("vectors: ignore-length result %0d of %s has header %h, interface rules give %h",
+                             result, case_name, ignored_words[5 * result][31:0], expected[31:0]));
+            result_query[result] = slot_query[slot];
+            query_result[slot_query[slot]] = result;
           end
           result++;
         end
@@ -362,27 +385,47 @@ module attn_engine_tb;
 
   task automatic load_case(input string name);
     string stem;
+    string base;
     int length;
-    stem = {"tests/cases/", name};
+    logic alternative;
+    base = name;
+    case_ignored = 1'b0;
+    if (name.len() > 8 && name.substr(name.len() - 8, name.len() - 1) == "_ignored") begin
+      base = name.substr(0, name.len() - 9);
+      case_ignored = 1'b1;
+    end
+    stem = {"tests/cases/", base};
     case_name = name;
     require_file({stem, "_info.hex"});
     require_file({stem, "_queries.hex"});
     require_file({stem, "_results.hex"});
+    if (case_ignored)
+      require_file({stem, "_ignored_results.hex"});
+    alternative = file_exists({stem, "_ignored_results.hex"});
     for (int line = 0; line < INFO_LINES; line++)
       case_info[line] = 32'hffffffff;
     for (int line = 0; line < QUERY_LINES; line++) begin
       query_words[line] = EMPTY_LINE;
       result_words[line] = EMPTY_LINE;
+      ignored_words[line] = EMPTY_LINE;
     end
     $readmemh({stem, "_info.hex"}, case_info);
     $readmemh({stem, "_queries.hex"}, query_words);
     $readmemh({stem, "_results.hex"}, result_words);
+    if (alternative)
+      $readmemh({stem, "_ignored_results.hex"}, ignored_words);
+    else
+      ignored_words = result_words;
+
+    // An _ignored case expects the ignore-length results whatever CONTROL holds.
+    if (case_ignored)
+      result_words = ignored_words;
 
     case_kv_set = int'(case_info[0]);
     case_scale = case_info[1][15:0];
     case_passes = int'(case_info[2]);
     if (case_kv_set < 0 || case_kv_set > 4 || case_passes < 1 || case_passes > MAX_PASSES) begin
-      $display("BENCH ERROR: %s_info.hex is malformed", name);
+      $display("BENCH ERROR: %s_info.hex is malformed", base);
       $display("BENCH FAIL (bad vectors)");
       $finish;
     end
@@ -397,25 +440,29 @@ module attn_engine_tb;
     case_queries = pass_first_query[case_passes];
     case_results = pass_first_result[case_passes];
     if (case_queries > MAX_QUERIES || case_results > MAX_QUERIES) begin
-      $display("BENCH ERROR: %s is larger than the bench holds", name);
+      $display("BENCH ERROR: %s is larger than the bench holds", base);
       $display("BENCH FAIL (bad vectors)");
       $finish;
     end
 
     // exact line counts
     if (query_words[5 * case_queries - 1] === EMPTY_LINE || (5 * case_queries < QUERY_LINES && query_words[5 * case_queries] !== EMPTY_LINE))
-      fail($sformatf("%s_queries.hex does not hold %0d lines", name, 5 * case_queries));
+      fail($sformatf("%s_queries.hex does not hold %0d lines", base, 5 * case_queries));
     if (result_words[5 * case_results - 1] === EMPTY_LINE || (5 * case_results < QUERY_LINES && result_words[5 * case_results] !== EMPTY_LINE))
-      fail($sformatf("%s_results.hex does not hold %0d lines", name, 5 * case_results));
+      fail($sformatf("%s_results.hex does not hold %0d lines", base, 5 * case_results));
+    if (alternative && (ignored_words[5 * case_results - 1] === EMPTY_LINE
+                        || (5 * case_results < QUERY_LINES && ignored_words[5 * case_results] !== EMPTY_LINE)))
+      fail($sformatf("%s_ignored_results.hex does not hold %0d lines", base, 5 * case_results));
 
     load_kv_set(case_kv_set);
     check_case_vectors();
     $display("case %s: kv set %0d, scale %h, %0d passes, %0d queries, %0d results",
              name, case_kv_set, case_scale, case_passes, case_queries, case_results);
 
-    // A length of zero or of 2048 and more keeps the whole set.
-    case_masked_from = 0;
-    for (int query = 0; query < case_queries; query++) begin
+    // A length of zero or of 2048 and more keeps the whole set, and so does every length with
+    // CONTROL bit [0] set.
+    case_masked_from = case_ignored ? 2048 : 0;
+    for (int query = 0; query < case_queries && !case_ignored; query++) begin
       length = int'(query_words[5 * query][31:16]);
       if (length == 0 || length > 2048)
         length = 2048;
@@ -483,6 +530,15 @@ module attn_engine_tb;
   int          beats_compared = 0;
   logic        header_only = 1'b0;
   logic [3:0]  header_status = 4'd0;        // expected status where only the header is compared
+  logic [1:0]  result_values = 2'b01;       // CONTROL values that the result still agrees with
+
+  // CONTROL model
+  // Bit v of query_values is set where CONTROL bit [0] = v may apply to the query. A write reaches
+  // every query whose header is accepted after its acknowledge, and may reach any query still open.
+  logic        control_bit = 1'b0;
+  logic [1:0]  query_values [0:MAX_QUERIES-1] = '{default: 2'b01};
+  logic        query_open [0:MAX_QUERIES-1] = '{default: 1'b0};
+  logic        query_release_on_ack = 1'b0;   // a held query header goes at the acknowledge
 
   function automatic logic [255:0] fill_word(input int beat);
     logic [255:0] word;
@@ -528,16 +584,24 @@ module attn_engine_tb;
 
   task automatic check_result_beat(input logic [255:0] beat_data);
     logic [255:0] expected;
+    logic [1:0] values;
+    logic [1:0] agreement;
     if (expect_next >= expect_end) begin
       fail($sformatf("unexpected result beat %h", beat_data[31:0]));
       return;
     end
-    expected = result_words[5 * expect_next + result_beat];
+    values = query_values[result_query[expect_next]];
+    expected = values[0] ? result_words[5 * expect_next + result_beat] : ignored_words[5 * expect_next + result_beat];
+    agreement = {beat_data === ignored_words[5 * expect_next + result_beat],
+               beat_data === result_words[5 * expect_next + result_beat]};
+    if (result_beat == 0)
+      result_values = values;
+    result_values &= agreement;
     if (header_only) begin
       if (result_beat == 0 && (beat_data[15:0] !== expected[15:0] || beat_data[19:16] !== header_status))
         fail($sformatf("result %0d header %h, expected slot and tag %h and status %h",
                        expect_next, beat_data[31:0], expected[15:0], header_status));
-    end else if (beat_data !== expected) begin
+    end else if ((agreement & values) == 2'b00) begin
       result_mismatches++;
       if (result_mismatches <= 3) begin
         fail($sformatf("result %0d beat %0d differs\n  expected %h\n  received %h",
@@ -551,11 +615,26 @@ module attn_engine_tb;
     beats_compared++;
     result_beat++;
     if (result_beat == 5) begin
+      if (!header_only && values == 2'b11)
+        report_control_choice();
+      query_open[result_query[expect_next]] = 1'b0;
       result_done_cycle[expect_next] = cycle;
       result_beat = 0;
       expect_next++;
       last_result_cycle = cycle;
     end
+  endtask
+
+  // A result that either value of CONTROL bit [0] may give must still be one of the two whole.
+  task automatic report_control_choice();
+    logic [255:0] header;
+    header = result_words[5 * expect_next];
+    case (result_values)
+      2'b11: $display("result %0d, slot %0d: the same with either value of CONTROL bit [0]", expect_next, header[2:0]);
+      2'b10: $display("result %0d, slot %0d: CONTROL bit [0] applied as 1, length ignored", expect_next, header[2:0]);
+      2'b01: $display("result %0d, slot %0d: CONTROL bit [0] applied as 0, length applied", expect_next, header[2:0]);
+      default: fail($sformatf("result %0d mixes beats of the results with and without its length", expect_next));
+    endcase
   endtask
 
   task automatic core_step();
@@ -598,6 +677,8 @@ module attn_engine_tb;
     if (q_moved) begin
       if (query_beat == 0) begin
         header = query_word(query_next, 0);
+        query_values[query_next] = 2'b01 << control_bit;
+        query_open[query_next] = 1'b1;
         if (first_query_cycle < 0)
           first_query_cycle = cycle;
         if (header[3])
@@ -630,6 +711,8 @@ module attn_engine_tb;
       query_beat = 0;
       result_beat = 0;
       expect_next = expect_end;
+      control_bit = 1'b0;
+      query_open = '{default: 1'b0};
     end
     rst_n = !core_reset_request;
 
@@ -821,6 +904,21 @@ module attn_engine_tb;
     endcase
   endtask
 
+  // The acknowledge is seen here up to one reg_clk cycle after it rose, so a query header taken
+  // before this point keeps both values open.
+  task automatic reg_acknowledged();
+    if (metal_engine && reg_command_write && reg_command_addr == ADDR_CONTROL) begin
+      control_bit = reg_command_wdata[0];
+      for (int query = 0; query < MAX_QUERIES; query++)
+        if (query_open[query])
+          query_values[query][control_bit] = 1'b1;
+    end
+    if (query_release_on_ack) begin
+      query_release_on_ack = 1'b0;
+      query_paused = 1'b0;
+    end
+  endtask
+
   task automatic reg_sample();
     if (!reg_rst_at_edge && reg_edges_in_reset >= REG_CLOSE_EDGES)
       reg_reset_seen = 1'b1;
@@ -841,6 +939,8 @@ module attn_engine_tb;
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_captured, reg_rdata));
       if (reg_ack === 1'b1 && $isunknown(reg_rdata))
         fail("reg_rdata unknown while reg_ack");
+      if (reg_ack === 1'b1 && !reg_ack_seen && reg_state == 1)
+        reg_acknowledged();
     end
 
     reg_ack_seen = reg_ack === 1'b1;
@@ -926,8 +1026,18 @@ module attn_engine_tb;
     logic [31:0] id;
     reg_read(ADDR_ID, id);
     lane_count = int'(id[15:8]);
-    if (id[31:16] !== 16'h4154 || id[7:0] !== 8'h01 || (lane_count != 4 && lane_count != 8))
+    if (id[31:16] !== 16'h4154 || id[7:0] !== (metal_engine ? 8'h02 : 8'h01) || (lane_count != 4 && lane_count != 8))
       fail($sformatf("ID reads %h", id));
+  endtask
+
+  // The older engines read zero at 0x07 and ignore writes there.
+  task automatic control_expect(input string what);
+    reg_expect(ADDR_CONTROL, {31'd0, control_bit}, what);
+  endtask
+
+  task automatic control_write(input logic value);
+    reg_write_word(ADDR_CONTROL, {31'd0, value});
+    control_expect("CONTROL after a write");
   endtask
 
   // Counters follow the bench's own tally since the last core reset or clear.
@@ -1031,6 +1141,8 @@ module attn_engine_tb;
     check_id(lanes);
     reg_write_word(ADDR_SCALE, {16'd0, case_scale});
     reg_expect(ADDR_SCALE, {16'd0, case_scale}, "SCALE");
+    if (case_ignored)
+      control_write(1'b1);
     fill(0, 2048, case_fill_gap_percent);
     fill_wait();
   endtask
@@ -1495,11 +1607,14 @@ module attn_engine_tb;
     reg_read(ADDR_BUSY, value);
     busy = int'(value);
 
-    // unmapped addresses and aliases of the counters, with every counter nonzero
+    // Unmapped addresses and aliases of the counters, with every counter nonzero. In the metal
+    // engine 0x07 is CONTROL, which the first write sets, so the others are read with it set.
     for (int index = 0; index < unmapped_count; index++) begin
-      reg_expect(unmapped[index], 32'd0, "unmapped read");
+      reg_expect(unmapped[index], (unmapped[index] == ADDR_CONTROL) ? {31'd0, control_bit} : 32'd0, "unmapped read");
       reg_write_word(unmapped[index], 32'hffff_ffff);
     end
+    if (metal_engine)
+      control_expect("CONTROL after unmapped writes");
     reg_expect(ADDR_SCALE, {16'd0, case_scale}, "SCALE after unmapped writes");
     check_counters(busy);
     reg_expect(ADDR_BUSY, 32'(busy), "BUSY kept while idle");
@@ -1533,6 +1648,8 @@ module attn_engine_tb;
     reg_expect(ADDR_RESULTS, 32'd0, "RESULTS after rst_n");
     reg_expect(ADDR_TOKENS, 32'd0, "TOKENS after rst_n");
     reg_expect(ADDR_BUSY, 32'd0, "BUSY after rst_n");
+    if (metal_engine)
+      control_expect("CONTROL after rst_n");
     clear_tally();
 
     // A NaN scale written between the header and the first data beat applies to the query.
@@ -1564,20 +1681,296 @@ module attn_engine_tb;
     check_counters(2 * 4096);
   endtask
 
+  // CONTROL RUNS
+  int changing_queries [0:MAX_QUERIES-1];   // queries whose result depends on CONTROL bit [0]
+  int changing_count = 0;
+
+  task automatic find_changing_queries();
+    int result;
+    changing_count = 0;
+    for (int query = 0; query < case_queries; query++) begin
+      result = query_result[query];
+      if (result >= 0) begin
+        for (int beat = 0; beat < 5; beat++) begin
+          if (result_words[5 * result + beat] != ignored_words[5 * result + beat]) begin
+            changing_queries[changing_count] = query;
+            changing_count++;
+            break;
+          end
+        end
+      end
+    end
+    $display("case %s: %0d of %0d results depend on CONTROL bit [0]", case_name, changing_count, case_results);
+    if (changing_count < 2) begin
+      $display("BENCH ERROR: +test=%s needs a length case with two results or more that CONTROL changes", test_name);
+      $display("BENCH FAIL (bad vectors)");
+      $finish;
+    end
+  endtask
+
+  // One query of the case as a pass of its own, with its slot and the last flag
+  task automatic query_alone_start(input int query);
+    logic [255:0] header;
+    header = query_words[5 * query];
+    query_patch = 1'b1;
+    query_patch_slot = header[2:0];
+    query_patch_last = 1'b1;
+    expect_results(query_result[query], 1);
+    send_queries(query, 1);
+  endtask
+
+  task automatic query_alone_end();
+    queries_wait();
+    results_wait();
+    query_patch = 1'b0;
+  endtask
+
+  task automatic query_alone(input int query);
+    query_alone_start(query);
+    query_alone_end();
+  endtask
+
+  // CONTROL written while the query waits between its header and its first data beat. Either
+  // value may apply, and the result says which.
+  task automatic query_switched_in_header(input int query, input logic value);
+    query_pause_beat = 1;
+    query_alone_start(query);
+    wait (query_paused);
+    reg_write_word(ADDR_CONTROL, {31'd0, value});
+    query_paused = 1'b0;
+    query_pause_beat = -1;
+    query_alone_end();
+    control_expect("CONTROL after a write in a query");
+  endtask
+
+  // The header waits for the acknowledge of the write and goes in the next clk cycle.
+  task automatic query_after_ack(input int query, input logic value);
+    query_paused = 1'b1;
+    query_release_on_ack = 1'b1;
+    query_alone_start(query);
+    wait_cycles(8);
+    reg_write_word(ADDR_CONTROL, {31'd0, value});
+    query_alone_end();
+    control_expect("CONTROL after a write before a header");
+  endtask
+
+  task automatic run_control();
+    logic [7:0] aliases [0:6];
+    int query;
+    int half;
+    aliases = '{8'h0f, 8'h17, 8'h27, 8'h47, 8'h87, 8'hc7, 8'hff};
+    find_changing_queries();
+
+    // bit [0] alone, the other bits reading zero
+    check_id(lanes);
+    control_expect("CONTROL after reset");
+    reg_write_word(ADDR_CONTROL, 32'hffff_ffff);
+    control_expect("CONTROL after writing all ones");
+    reg_expect(ADDR_SCALE, {16'd0, SCALE_RESET}, "SCALE with CONTROL set");
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS with CONTROL set");
+    check_id(lanes);
+    reg_write_word(ADDR_CONTROL, 32'hffff_fffe);
+    control_expect("CONTROL after writing bit [0] clear");
+    control_write(1'b1);
+
+    // aliases of 0x07 and the other registers leave it
+    for (int index = 0; index < 7; index++) begin
+      reg_expect(aliases[index], 32'd0, "alias of CONTROL with the bit set");
+      reg_write_word(aliases[index], 32'h0000_0000);
+    end
+    reg_write_word(ADDR_SCALE, 32'h0000_3e38);
+    reg_write_word(ADDR_ID, 32'h0000_0000);
+    reg_write_word(ADDR_STATUS, 32'h0000_0000);
+    control_expect("CONTROL after writes of zero elsewhere");
+    control_write(1'b0);
+    for (int index = 0; index < 7; index++) begin
+      reg_write_word(aliases[index], 32'hffff_ffff);
+      reg_expect(aliases[index], 32'd0, "alias of CONTROL after a write");
+    end
+    reg_write_word(ADDR_SCALE, 32'hffff_3e39);
+    reg_write_word(ADDR_ID, 32'hffff_ffff);
+    reg_write_word(ADDR_STATUS, 32'hffff_ffff);
+    control_expect("CONTROL after writes of ones elsewhere");
+    reg_expect(ADDR_SCALE, 32'h0000_3e39, "SCALE after writes of CONTROL");
+
+    prepare_case();
+
+    // header beats accepted right after the acknowledge take the new value
+    for (int index = 0; index < 2; index++) begin
+      query = changing_queries[index];
+      query_after_ack(query, 1'b1);
+      query_after_ack(query, 1'b0);
+    end
+
+    // a write between the header and the first data beat, in both directions
+    query_switched_in_header(changing_queries[0], 1'b1);
+    query_switched_in_header(changing_queries[1], 1'b0);
+    control_write(1'b1);
+    query_switched_in_header(changing_queries[changing_count - 1], 1'b0);
+    query_switched_in_header(changing_queries[0], 1'b1);
+
+    // Each pass of the case with the bit changed after half of its queries. The first half may
+    // take either value, the second half takes the new one, replaced queries included.
+    for (int pass = 0; pass < case_passes; pass++) begin
+      control_write(pass % 2 == 1);
+      half = pass_queries[pass] / 2;
+      expect_results(pass_first_result[pass], pass_results[pass]);
+      send_queries(pass_first_query[pass], half);
+      queries_wait();
+      wait_cycles(20);
+      control_write(pass % 2 == 0);
+      send_queries(pass_first_query[pass] + half, pass_queries[pass] - half);
+      queries_wait();
+      results_wait();
+    end
+    settle();
+    check_counters(last_queries_sent * 4096);
+  endtask
+
+  // A reset, and a CONTROL access offered in the first cycle after the reset ends.
+  // mode 0 rst_n alone, 1 reg_rst_n alone, 2 both released together, 3 both at own minimum
+  task automatic reset_then_control(input int mode, input int offset, input logic write, input logic value,
+                                    output logic [31:0] rdata);
+    @(negedge reg_clk);
+    wait_cycles(offset);
+    case (mode)
+      0: begin
+        core_reset_request = 1'b1;
+        wait_cycles(16);
+        reg_start(write, ADDR_CONTROL, {31'd0, value});
+        core_reset_request = 1'b0;
+      end
+      1: begin
+        fork
+          reg_reset(4);
+          begin
+            wait (reg_rst_n == 1'b0);
+            reg_start(write, ADDR_CONTROL, {31'd0, value});
+          end
+        join
+      end
+      2: begin
+        fork
+          reg_reset(4);
+          begin
+            core_reset_request = 1'b1;
+            wait (reg_rst_n == 1'b0);
+            reg_start(write, ADDR_CONTROL, {31'd0, value});
+            wait (reg_rst_n == 1'b1);
+            core_reset_request = 1'b0;
+          end
+        join
+      end
+      default: begin
+        fork
+          reg_reset(4);
+          core_reset(16);
+          begin
+            wait (reg_rst_n == 1'b0);
+            reg_start(write, ADDR_CONTROL, {31'd0, value});
+          end
+        join
+      end
+    endcase
+    reg_finish();
+    rdata = reg_command_rdata;
+    if (mode != 1) begin
+      clear_tally();
+      reg_write_word(ADDR_SCALE, {16'd0, case_scale});
+    end
+  endtask
+
+  task automatic run_control_reset();
+    logic [31:0] value;
+    int query;
+    int offsets [0:5];
+    int modes [0:5];
+    offsets = '{2, 5, 3, 7, 0, 6};
+    modes = '{0, 1, 2, 3, 1, 0};
+    find_changing_queries();
+    query = changing_queries[0];
+
+    // The bit has no reset pin, so the first resets from a random start must clear it.
+    control_expect("CONTROL after the first resets");
+    prepare_case();
+
+    // rst_n alone in a pass and a fill burst clears the bit
+    control_write(1'b1);
+    expect_results(0, pass_results[0]);
+    send_queries(0, pass_queries[0]);
+    queries_wait();
+    wait_cycles(1500);
+    fill(1280, 64);
+    wait_cycles(30);
+    reset_then_control(0, 0, 1'b0, 1'b0, value);
+    if (value !== 32'd0)
+      fail($sformatf("CONTROL reads %h in the first cycle after rst_n in a pass", value));
+    query_alone(query);
+
+    // a write in the first cycle after rst_n takes effect
+    control_write(1'b1);
+    reset_then_control(0, 3, 1'b1, 1'b1, value);
+    control_expect("CONTROL written in the first cycle after rst_n");
+    query_alone(query);
+
+    // reg_rst_n alone in a pass and a fill burst leaves the bit
+    expect_results(0, pass_results[0]);
+    send_queries(0, pass_queries[0]);
+    queries_wait();
+    wait_cycles(700);
+    fill(1280, 16);
+    reset_then_control(1, 0, 1'b0, 1'b0, value);
+    if (value !== {31'd0, control_bit})
+      fail($sformatf("CONTROL reads %h in the first cycle after reg_rst_n in a pass", value));
+    results_wait();
+    reset_then_control(1, 4, 1'b1, 1'b0, value);
+    control_expect("CONTROL written in the first cycle after reg_rst_n");
+    query_alone(query);
+
+    // each reset at its minimum length, with the bit set before it
+    for (int index = 0; index < 6; index++) begin
+      control_write(1'b1);
+      reset_then_control(modes[index], offsets[index], 1'b0, 1'b0, value);
+      if (value !== {31'd0, control_bit})
+        fail($sformatf("CONTROL reads %h in the first cycle after reset mode %0d", value, modes[index]));
+      $display("CONTROL reads %h after reset mode %0d", value, modes[index]);
+      query_alone(query);
+    end
+    control_write(1'b1);
+    query_alone(changing_queries[1]);
+    settle();
+    check_counters(last_queries_sent * 4096);
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", vector_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("engine=%s", engine_name));
     random_state = 32'(seed) * 32'h9e37_79b9 + 32'h1;
     if (random_state == 32'd0)
       random_state = 32'h1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    if (engine_name == "metal") begin
+      metal_engine = 1'b1;
+      $display("engine metal: ID release 2, CONTROL at 0x07");
+    end else if (engine_name != "") begin
+      $display("BENCH ERROR: unknown +engine=%s", engine_name);
+      $display("BENCH FAIL (bad plusargs)");
+      $finish;
+    end
 
     // The reset and register runs are written around the one_slot vectors.
     if (vector_name != "" && (test_name == "reset_core" || test_name == "reset_reg" || test_name == "reset_min"
                               || test_name == "regs")) begin
       $display("BENCH ERROR: +test=%s takes no +case", test_name);
+      $display("BENCH FAIL (bad plusargs)");
+      $finish;
+    end
+    if ((test_name == "control" || test_name == "control_reset") && vector_name.len() > 8
+        && vector_name.substr(vector_name.len() - 8, vector_name.len() - 1) == "_ignored") begin
+      $display("BENCH ERROR: +test=%s takes a length case, not its ignore-length results", test_name);
       $display("BENCH FAIL (bad plusargs)");
       $finish;
     end
@@ -1593,7 +1986,7 @@ module attn_engine_tb;
     join
     $asserton;
     clear_tally();
-    if (test_name != "reset_min") begin
+    if (test_name != "reset_min" && test_name != "control_reset") begin
       reset_both();
     end
 
@@ -1603,6 +1996,7 @@ module attn_engine_tb;
         "mixed", "backpressure": vector_name = "mixed";
         "special": vector_name = "special";
         "sweep": vector_name = "sweep";
+        "control", "control_reset": vector_name = "length_bounds";
         default: vector_name = "one_slot";
       endcase
     end
@@ -1619,6 +2013,8 @@ module attn_engine_tb;
       "reset_reg": run_reset_reg();
       "reset_min": run_reset_min();
       "regs": run_regs();
+      "control": run_control();
+      "control_reset": run_control_reset();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
