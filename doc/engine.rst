@@ -1121,6 +1121,188 @@ check.
    * - ``coverage``
      - pass, lines 100%, branches 99.8%
 
+Hold at the KV fill ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off of release 1.1 gives +0.9 ps of hold at FF in the
+functional mode, from the KV fill port ``kv_data[118]`` into
+``u_kvsteer.port_data_n[118]`` (run spares_01, whose layouts release_02
+repeats). Release 1.0 gave +12.6 ps. The flow's own timing after fill reads
++22.6 ps on the same path at the fast corner. Its worst hold there is
++10.1 ps (the +10.2 ps of the record of run spares_01), on a shift link into
+``u_kvsteer.mid_data[162]``, so the hold repair on the extracted routes,
+with its 10 ps margin, had nothing to do at the port.
+
+We timed the path again from the final database of run spares_01 in
+sessions of our own. The first reads the design as the fill stage does, in
+the layout tool, and each later one changes one input until the last reads
+it as sign-off does.
+
+.. list-table:: Hold from ``kv_data[118]`` at FF, functional mode (ps, layouts of run spares_01)
+   :header-rows: 1
+
+   * - Session
+     - Timer
+     - Slack
+     - Change
+   * - As the fill stage times it, with both corners, the layout tool's
+       extraction and the constraints read before extraction
+     - layout tool
+     - 22.6
+     -
+   * - ``scan_en`` held at 0 and no partition budgets
+     - layout tool
+     - 22.6
+     - 0.0
+   * - Constraints read after the extracted parasitics
+     - layout tool
+     - 19.0
+     - -3.6
+   * - Fast corner alone
+     - layout tool
+     - 19.0
+     - 0.0
+   * - Sign-off's extraction
+     - layout tool
+     - 1.1
+     - -17.9
+   * - Sign-off's copy of the sequential Liberty
+     - layout tool
+     - 1.1
+     - 0.0
+   * - Sign-off's reference register
+     - layout tool
+     - 1.0
+     - -0.2
+   * - Sign-off's timer
+     - OpenROAD
+     - 0.9
+     - -0.1
+
+The last session gives sign-off's report to 0.01 ps. Two causes make up the
+21.7 ps:
+
+* The port budgets count from the register nearest the mean clock arrival,
+  which the constraints choose when they are read. The fill stage reads
+  them before the wires are extracted. Its register,
+  ``u_norm.g_queue[0].entry_n[111]``, is clocked 4.1 ps after the fast
+  corner's mean on the extracted wires, while sign-off's
+  (``u_lsemerge.u_add_high.sum[10]``) lies on it. This gives the flow 3.6 ps
+  too much. Once the parasitics are read first, the register that two
+  corners in one session choose moves this path by less than 0.1 ps on the
+  layout tool's extraction, in either timer, and by 1.4 ps on sign-off's
+  in OpenROAD. The route stage reads the constraints on the clock tree's
+  database, before routing, and its register
+  (``u_lsemerge.g_link[0].g_entry[2].stored[13]``) is clocked 13.3 ps after
+  the mean on the final wires. With it the path reads +30.7 ps on those
+  wires. The repair's own working parasitics were not reproduced.
+* The two extractors give the same DEF different parasitics, which gives
+  the flow 17.9 ps too much. The port net has less capacitance in
+  sign-off's extraction (10.2 fF against 13.6 fF, with the same 4.7 kohm),
+  and the data take 82.5 ps from the reference edge to the D pin instead of
+  92.6 ps, which accounts for 10.1 ps. Sign-off's extraction gives the trunk
+  nets about three times the resistance (3.15 kohm against 1.12 kohm on
+  ``clknet_trunk_entry``), as found for setup (Snohomish-ATTN integration
+  notes, Flat timing against the top's sign-off). The clock then reaches
+  the reference register 47.4 ps later on its early edge and the port
+  register 55.1 ps later on its late edge, which accounts for 7.7 ps. Of
+  that, 5.0 ps come from the 5% early and late derates on the longer
+  trunk, because an input delay counts from its reference pin without
+  reconvergence credit. The library hold time accounts for 0.1 ps.
+
+With the same parasitics and the same reference register, the layout tool
+and OpenROAD agree to 0.1 ps on this path. The derates (5%), the hold
+uncertainty (8 ps), the BUFx4 driving cell on the inputs and the clock's
+source latency (none) are the same on both sides, and neither side sets a
+clock latency on a pin. Changed on both sides at once, a BUFx24 driver on
+the port moved the difference by 0.3 ps, and the uncertainty and the
+partition's slow view at the fast corner moved it by nothing. With the
+derates off on both sides and the same reference register, the
+extraction's share falls from 17.9 ps to 13.4 ps. Which extractor is
+nearer on the port net we did not settle, and the trunk's resistance is the
+error of sign-off's extraction that the integration notes describe.
+Sign-off's figure is the one that counts.
+
+The base layers of 1.1 keep the +0.9 ps, which passes sign-off. The next
+base-layer release is planned with these changes:
+
+* The route stage reads the constraints again once the routed tree is
+  evened out and the wires are extracted, before its hold repair, so that
+  the budgets count from the register nearest the mean on those wires.
+* The inputs timed against ``clk`` (``q_valid``, ``q_data``,
+  ``res_ready``, ``kv_valid``, ``kv_data`` and the scan inputs of the
+  ``clk`` chains) get 18 ps more hold margin in the flow's own constraints,
+  which sign-off does not read, as a minimum input delay of -18 ps. This
+  covers the extraction difference measured on this path, so that the
+  repair's 10 ps margin would hold at sign-off on such paths too. A repair
+  round on sign-off's extraction would serve as well, since the layout tool
+  read this path on it within 0.3 ps of sign-off.
+
+No layout was run with either change, and only this path and the worst
+endpoints of each session were timed. The fill stage keeps its order in
+release 1.2, because a change to it rebuilds the databases of the 1.1 base
+layers. The final stage of the metal-only change (see Metal-only change)
+reads its constraints after its parasitics.
+
+Clock arms of the re-assembled top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO'd top keeps the frozen clock tree, but every net is routed again,
+the trunk and arms among them. The layer range of the clock nets only
+steers the global route, and the detailed route may drop to M4, where the
+wide rule keeps the minimum width of 0.024 um. In the frozen top the west
+arm of ``clknet_trunk_hub_2`` already ends in 110 um of M4 before
+``clkbuf_trunk_west_1``. In the ECO'd top ``clknet_trunk_hub_1`` took the
+arm's M6 track, and the arm leaves the hub buffer on 95 um of M4 instead.
+The M4 length and resistance stay about the same, but the resistance now
+sits in front of the arm's wide M6, so the arm's wire delay goes from 24 to
+62 ps and its buffer sees a 174 ps edge.
+
+The four west partitions therefore take the clock 33.7 ps later than in the
+frozen top, and the flat skew at SS rose from 48.4 to 92.4 ps (run
+release_02). Neither level's sign-off sees this, because the top's clock
+figures cover its own registers and the partition's its inside. We
+measured the arrivals in flat sessions of our own on the release 1.1
+layouts, and estimated the reroute by reading the frozen top's extracted
+arm nets over the ECO'd top.
+
+.. list-table:: Flat timing at SS, release 1.1 layouts
+   :header-rows: 1
+
+   * - Figure
+     - Frozen top
+     - ECO'd top
+     - ECO'd top, frozen arm wires (estimate)
+   * - West partition pins, late
+     - 330.9 ps
+     - 364.8 ps
+     - 331.1 ps
+   * - Latest ``u_dot`` register of ``u_part5``
+     - 532.8 ps
+     - 575.7 ps
+     - 541.6 ps
+   * - Skew at SS and FF
+     - 48.4 and 54.0 ps
+     - 92.4 and 91.8 ps
+     - 63.4 and 59.3 ps
+
+Of the 44.0 ps that the skew grew, 33.7 ps come from the arm, 8.9 ps from
+the ECO'd partition's tree above ``u_dot`` (four new leaf buffers of the
+ECO hang on the level-3 net that feeds the ``u_dot`` leaves and add 12 fF
+to it), and 6.3 ps from the top's own register tree, which the route
+stage's clock repair sized differently (its earliest sink moved from 489.6
+to 483.3 ps); the frozen gap between the top's latest sink and the
+partitions' takes back 5.2 ps. The check pairs two late arrivals, so
+reconvergence credit plays no part.
+
+The metal-only change of release 1.2 leaves the arm as it is: the engine
+meets the skew limit, and the arm's own M6 track is taken by another trunk
+net, so a reroute would move the signal nets beside it as well. The next
+time the top is routed again, its trunk and arm wires are held from the
+frozen top, and the clock report must show the eight partition pins within
+8 ps of each other. The ECO's new leaf buffers go on a level-3 net nearer
+their registers.
+
 Open points
 ~~~~~~~~~~~
 
