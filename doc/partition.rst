@@ -407,6 +407,142 @@ drive nothing outside the island, so cutting one input never disturbs
 another island. Sign-off of such a change keeps the base layers under
 ``[frozen]``, which holds that the same cells stand in the same places.
 
+Reach over the logic
+~~~~~~~~~~~~~~~~~~~~
+
+The spares stage and the plan's check measure the reach over every placed
+cell, taps and endcaps among them. In the 1.1 base layers this drew islands
+into the empty channels between the memories, where they stand near taps
+alone, and the farthest cell of the final layout is an endcap
+(``PHY_EDGE_ROW_105_2_Left_3689``). A change to the logic finds fewer
+spares near it than the 48 islands suggest. This is a weakness of the 1.1
+base layers, and a metal-only change cannot move an island.
+
+We measured the reach over the logic cells alone on the final partition
+layout of release 1.1 (run release_02, whose layout is byte for byte that
+of run spares_01 on the main build) with this command:
+
+.. code-block:: text
+
+   python3 scripts/check_floorplan.py --settings flow/part/settings.tcl --parts spares \
+       --def build/attn_part/final/attn_part.def --spare-reach-over logic
+
+The option reports and does not judge, and the plan's check and its output
+are unchanged. It counts 26,732 logic cells, which are the placed cells of
+LEF class CORE less the spares and the clock tree. Of the layout's 33,434
+standard cells besides fill it leaves out these:
+
+* taps and endcaps (LEF class CORE WELLTAP, 5,336 cells)
+* ties outside the islands (CORE TIEHIGH and TIELOW, 320 cells)
+* the spare cells and their ties, by the ``spare_`` prefix (864 cells)
+* the buffers and inverters of the clock tree, found by tracing every clock
+  pin back through buffers, inverters and clock gates (182 cells)
+
+The fill (CORE SPACER, with no decaps in this layout) and the macros are
+left out as well. The three clock gates are the design's own cells and stay
+with the logic. The figures come from the DEF alone, the largest distance
+was recomputed from its coordinates outside the script, and the layout
+tool was not used.
+
+.. list-table:: Reach over the logic cells (release 1.1, run release_02)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Largest distance to an island
+     - 18.5 um at a scheduler gate (``_33480_``, island 06), against 25 um
+   * - 95th percentile of the distance
+     - 14.4 um
+   * - Islands within 25 um of a logic cell
+     - 3 for the median cell, 1 at the fewest and 7 at the most
+   * - Islands with no logic cell within 25 um
+     - 5 (08, 15, 23, 37 and 40)
+   * - Islands with fewer than 100 logic cells within 25 um
+     - 16 (07, 08, 10, 15, 19, 20, 22, 23, 31, 34, 37, 38, 40, 43, 45 and 47)
+
+Every logic cell is within the reach, so the weakness lies in how the
+islands are spread rather than in the largest distance. The other 32
+islands have 107 to 8,235 logic cells within 25 um (2,346 at the median),
+and the 16 islands with fewer than 100 hold a third of the spares.
+
+Only the registers keep their hierarchy in the instance names. A
+synthesized gate or a repair buffer is counted with the unit of the named
+cells that are fewest nets away, over nets of at most 16 pins so that the
+scan enable and reset trees do not join the units. The partition's own
+registers are counted as the top level. 156 cells reach no named cell
+this way, 132 of them repair buffers.
+
+.. list-table:: Reach over the logic cells by unit (release 1.1, run release_02)
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells (named, by nets)
+     - Largest distance
+     - Islands within 25 um of a cell of the unit
+     - Islands within 25 um of the median cell
+   * - ``u_merge``
+     - 1,560, 7,886
+     - 18.3 um
+     - 22
+     - 3
+   * - ``u_softmax``
+     - 1,362, 5,519
+     - 16.4 um
+     - 18
+     - 5
+   * - ``u_sched``
+     - 681, 2,010
+     - 18.5 um
+     - 33
+     - 5
+   * - ``u_dot``
+     - 314, 1,918
+     - 15.7 um
+     - 14
+     - 3
+   * - top level
+     - 609, 1,441
+     - 18.2 um
+     - 35
+     - 3
+   * - ``u_kvmem``
+     - 1,028, 685
+     - 16.1 um
+     - 28
+     - 3
+   * - ``u_vacc``
+     - 148, 668
+     - 14.6 um
+     - 16
+     - 3
+   * - ``u_link``
+     - 77, 667
+     - 16.7 um
+     - 11
+     - 4
+   * - no named cell reached
+     - 0, 156
+     - 16.7 um
+     - 26
+     - 4
+   * - ``u_pipe_gate``
+     - 1, 2
+     - 8.4 um
+     - 8
+     - 5
+
+The next base-layer release will fix this as follows:
+
+* The spares stage and the plan's check measure the reach over the logic
+  cells only, with the classes left out as above.
+* The islands are moved into the logic, so that each one has logic cells
+  within the reach and none stands in a channel with taps alone.
+* The islands of the softmax and the scheduler are placed first, and the
+  rest then fill the logic.
+
+Until then a change in 1.1 finds its spares among the 32 islands that have
+100 logic cells or more within the reach.
+
 Results at placement
 --------------------
 

@@ -31,6 +31,7 @@ def read_settings(path):
 def read_lef(paths):
     sizes = {}
     blocks = set()
+    classes = {}
     pins = defaultdict(dict)
     for path in paths:
         macro = None
@@ -43,8 +44,10 @@ def read_lef(paths):
                 macro = words[1]
             elif macro and words[0] == "SIZE":
                 sizes.setdefault(macro, (float(words[1]), float(words[3])))
-            elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
-                blocks.add(macro)
+            elif macro and words[0] == "CLASS":
+                classes.setdefault(macro, " ".join(word for word in words[1:] if word != ";"))
+                if words[1] == "BLOCK":
+                    blocks.add(macro)
             elif macro and words[0] == "PIN" and len(words) > 1:
                 pin = words[1]
                 pins[macro].setdefault(pin, ["INOUT", "SIGNAL"])
@@ -54,7 +57,7 @@ def read_lef(paths):
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return sizes, blocks, pins
+    return sizes, blocks, classes, pins
 
 
 class Def:
@@ -478,7 +481,23 @@ def clock_source(net, placed, pin_net, masters, pins, cache):
     return source
 
 
-def check_spares(checker, placed, settings, sizes, blocks, pins, row_height):
+def read_used_spares(path):
+    used = {}
+    problems = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) > 2 or words[0] in used:
+            problems.append("%s:%d: unparsed line %r" % (path, number, line.rstrip("\n")))
+            continue
+        used[words[0]] = words[1] if len(words) == 2 else None
+    if not used and not problems:
+        problems.append("%s lists no spare" % path)
+    return used, problems
+
+
+def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, used=None):
     plan = read_spare_plan(checker, settings)
     if plan is None:
         return
@@ -594,9 +613,15 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height):
     open_faults = []
     inputs = outputs = 0
     clocked = []
+    listed = {}
     for name in sorted(island_of):
         master = masters[name]
         if master in ties:
+            continue
+        if used is not None and name in used:
+            listed[name] = master
+            if "CLK" in signal_pins(pins, master, "INPUT"):
+                clocked.append(name)
             continue
         for pin in signal_pins(pins, master, "INPUT"):
             if pin == "CLK":
@@ -616,10 +641,18 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height):
             net = pin_net.get((name, pin))
             if net is not None and len(placed.nets[net]) > 1:
                 open_faults.append("%s/%s drives %s" % (name, pin, net))
-    checker.check(inputs and not tie_faults, "tie faults %d (%d spare inputs)" % (len(tie_faults), inputs),
-                  "; ".join(tie_faults[:5]))
-    checker.check(outputs and not open_faults, "open-output faults %d (%d spare outputs)" % (len(open_faults), outputs),
-                  "; ".join(open_faults[:5]))
+    if used is None:
+        checker.check(inputs and not tie_faults, "tie faults %d (%d spare inputs)" % (len(tie_faults), inputs),
+                      "; ".join(tie_faults[:5]))
+        checker.check(outputs and not open_faults, "open-output faults %d (%d spare outputs)" % (
+            len(open_faults), outputs), "; ".join(open_faults[:5]))
+    else:
+        unlisted = sum(1 for name in island_of if masters[name] not in ties) - len(listed)
+        checker.check(inputs and not tie_faults, "tie faults %d (%d inputs of %d spares not in the used list)" % (
+            len(tie_faults), inputs, unlisted), "; ".join(tie_faults[:5]))
+        checker.check(outputs and not open_faults, "open-output faults %d (%d outputs of %d spares not in the used "
+                      "list)" % (len(open_faults), outputs, unlisted), "; ".join(open_faults[:5]))
+        check_used_spares(checker, placed, used, listed, island_of, masters, ties, pins, pin_net)
 
     # SPARE FLOP CLOCKS
     # The clock is whatever port clocks the level's own flops, traced back
@@ -644,6 +677,238 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height):
     print("not judged: supply pins of the spare cells, which the DEF joins only through the supply nets' wildcards")
 
 
+# USED SPARES
+# A listed spare may leave its ties, and must drive a net with a load. A
+# flop of the list names the register that it holds, a gate names none.
+def check_used_spares(checker, placed, used, listed, island_of, masters, ties, pins, pin_net):
+    faults = []
+    for name in sorted(set(used) - set(listed)):
+        if name not in masters:
+            faults.append("%s is not in the DEF" % name)
+        else:
+            faults.append("%s (%s) is not a spare cell of an island" % (name, masters[name]))
+    moved = kept = 0
+    for name, master in sorted(listed.items()):
+        holds = used[name]
+        if "CLK" in signal_pins(pins, master, "INPUT") and not holds:
+            faults.append("flop %s names no register" % name)
+        elif "CLK" not in signal_pins(pins, master, "INPUT") and holds:
+            faults.append("gate %s names a register (%s)" % (name, holds))
+        for pin in signal_pins(pins, master, "INPUT"):
+            if pin == "CLK":
+                continue
+            net = pin_net.get((name, pin))
+            if net is None:
+                faults.append("%s/%s is on no net" % (name, pin))
+                continue
+            tied = any(masters.get(inst) in ties and island_of.get(inst) == island_of[name]
+                       for inst, _ in placed.nets[net])
+            kept += tied
+            moved += not tied
+        loads = [len(placed.nets[pin_net[(name, pin)]]) - 1 for pin in signal_pins(pins, master, "OUTPUT")
+                 if (name, pin) in pin_net]
+        if not any(loads):
+            faults.append("%s drives nothing, so it is not in use" % name)
+    checker.check(listed and not faults, "used-spare faults %d (%d spares in the used list, %d of their inputs off "
+                  "the ties and %d on them)" % (len(faults), len(used), moved, kept), "; ".join(faults[:5]))
+
+
+REACH_OVER = ("logic",)
+NON_LOGIC_CLASSES = {"CORE WELLTAP": "taps and endcaps", "CORE SPACER": "fill and decaps",
+                     "CORE TIEHIGH": "ties", "CORE TIELOW": "ties"}
+FEW_LOGIC_CELLS = 100
+UNIT_NET_PINS = 16
+
+
+def clock_pins(placed, masters, pins):
+    return {(inst, pin) for terms in placed.nets.values() for inst, pin in terms
+            if pin.lower().endswith("clk") and pins.get(masters.get(inst), {}).get(pin, ("", ""))[0] == "INPUT"}
+
+
+# The buffers and inverters on the nets into clock pins, traced back through
+# clock gates, which stay with the logic.
+def clock_tree_cells(placed, masters, pins):
+    pin_net = {}
+    for net, terms in placed.nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+    drivers = defaultdict(list)
+    for net, terms in placed.nets.items():
+        for inst, pin in terms:
+            if pins.get(masters.get(inst), {}).get(pin, ("", ""))[0] == "OUTPUT":
+                drivers[net].append(inst)
+    found = set()
+    frontier = [pin_net[term] for term in clock_pins(placed, masters, pins)]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst in drivers[net]:
+            master = masters[inst]
+            if master.startswith(("BUF", "INV")):
+                found.add(inst)
+                frontier.extend(pin_net[(inst, pin)] for pin in signal_pins(pins, master, "INPUT")
+                                if (inst, pin) in pin_net)
+            elif "GCLK" in pins.get(master, {}) and (inst, "CLK") in pin_net:
+                frontier.append(pin_net[(inst, "CLK")])
+    return found
+
+
+def unit_of_name(name):
+    name = name.replace("\\", "")
+    if "." in name:
+        return name.split(".")[0]
+    if "$" in name:
+        return "(top level)"
+    return None
+
+
+def attribute_units(placed, logic, clocks):
+    # Synthesized gates and repair buffers carry no hierarchy in their names.
+    # Each takes the unit of the named cells fewest nets away, the majority
+    # on a tie, over nets of at most UNIT_NET_PINS pins so that scan enable,
+    # reset and similar trees do not join the units.
+    units = {name: unit_of_name(name) for name in logic}
+    neighbours = defaultdict(set)
+    for net, terms in placed.nets.items():
+        cells = {inst for inst, pin in terms if inst in logic and (inst, pin) not in clocks}
+        if 1 < len(terms) <= UNIT_NET_PINS and len(cells) > 1:
+            for cell in cells:
+                neighbours[cell].update(cells - {cell})
+    frontier = [name for name, unit in units.items() if unit]
+    while frontier:
+        votes = defaultdict(lambda: defaultdict(int))
+        for cell in frontier:
+            for other in neighbours[cell]:
+                if units[other] is None:
+                    votes[other][units[cell]] += 1
+        for cell, counts in votes.items():
+            units[cell] = min(counts, key=lambda unit: (-counts[unit], unit))
+        frontier = list(votes)
+    return units
+
+
+def report_logic_reach(checker, placed, settings, sizes, blocks, classes, pins):
+    plan = read_spare_plan(checker, settings)
+    if plan is None:
+        return
+    prefix = plan["spare_prefix"]
+    reach = plan["spare_reach"]
+    masters = {name: master for name, (master, _) in placed.components.items()}
+    numbered = re.compile(re.escape(prefix) + r"(\d{2,3})_")
+    print("spare reach over logic cells, reported and not judged (reach %.1f um)" % reach)
+
+    # CELL CLASSES
+    clock_tree = clock_tree_cells(placed, masters, pins)
+    left_out = defaultdict(int)
+    logic = []
+    members = defaultdict(list)
+    unknown = set()
+    unsorted = defaultdict(int)
+    unplaced = []
+    for name, (master, location) in sorted(placed.components.items()):
+        if master not in classes:
+            unknown.add(master)
+            continue
+        if master in blocks:
+            continue
+        if name.startswith(prefix):
+            left_out["spare cells and their ties (prefix %s)" % prefix] += 1
+            match = numbered.match(name)
+            if match and location and master in sizes:
+                members[match.group(1)].append(name)
+            continue
+        if classes[master] in NON_LOGIC_CLASSES:
+            left_out["%s (LEF CLASS %s)" % (NON_LOGIC_CLASSES[classes[master]], classes[master])] += 1
+            continue
+        if name in clock_tree:
+            left_out["clock-tree buffers and inverters (traced back from the clock pins)"] += 1
+            continue
+        if classes[master] != "CORE":
+            unsorted[classes[master]] += 1
+        elif location is None or master not in sizes:
+            unplaced.append(name)
+        else:
+            logic.append(name)
+    if unknown or unsorted or unplaced or not members or not logic:
+        reasons = []
+        if unknown:
+            reasons.append("%d masters without a LEF class, such as %s" % (len(unknown), sorted(unknown)[0]))
+        if unsorted:
+            reasons.append("cells of LEF CLASS %s, neither logic nor left out" % ", ".join(
+                "%s (%d)" % item for item in sorted(unsorted.items())))
+        if unplaced:
+            reasons.append("%d unplaced or unsized cells, such as %s" % (len(unplaced), unplaced[0]))
+        if not members:
+            reasons.append("no placed spare cell")
+        if not logic:
+            reasons.append("no logic cell")
+        checker.check(False, "distance from the logic cells to the nearest island", "; ".join(reasons))
+        return
+    print("logic cells: %d (LEF CLASS CORE less the spares and the clock tree)" % len(logic))
+    for label, count in sorted(left_out.items()):
+        print("left out: %d %s" % (count, label))
+
+    # DISTANCES
+    def centre(name):
+        master, location = placed.components[name]
+        box = box_of(location, sizes[master])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    islands = sorted(members)
+    logic_xy = numpy.array([centre(name) for name in logic])
+    island_distance = numpy.empty((len(islands), len(logic)))
+    for index, island in enumerate(islands):
+        member_xy = numpy.array([centre(name) for name in members[island]])
+        for start in range(0, len(logic), REACH_CHUNK):
+            chunk = logic_xy[start:start + REACH_CHUNK]
+            squares = ((chunk[:, None, :] - member_xy[None, :, :]) ** 2).sum(axis=2)
+            island_distance[index, start:start + len(chunk)] = numpy.sqrt(squares.min(axis=1))
+    nearest = island_distance.argmin(axis=0)
+    distance = island_distance.min(axis=0)
+    worst = int(distance.argmax())
+    print("largest distance to an island: %.2f um at %s (%s), island %s" % (
+        distance[worst], logic[worst].replace("\\", ""), masters[logic[worst]], islands[nearest[worst]]))
+    print("95th percentile of the distance: %.2f um" % numpy.percentile(distance, 95))
+    print("logic cells beyond the reach: %d" % int((distance > reach).sum()))
+    in_reach = (island_distance <= reach).sum(axis=0)
+    print("islands within the reach of a logic cell: median %g, fewest %d, most %d" % (
+        numpy.median(in_reach), in_reach.min(), in_reach.max()))
+
+    # UNITS
+    units = attribute_units(placed, set(logic), clock_pins(placed, masters, pins))
+    print("per unit: logic cells named in it and given to it by their nets, largest distance, islands within the "
+          "reach of any of its cells, and the median of those within the reach of one cell")
+    print("%-14s %7s %7s %9s %8s %7s  %s" % ("unit", "named", "by nets", "largest", "islands", "median",
+                                             "farthest cell"))
+    groups = defaultdict(list)
+    for index, name in enumerate(logic):
+        groups[units[name] or "(unattributed)"].append(index)
+    for unit in sorted(groups, key=lambda unit: (-len(groups[unit]), unit)):
+        indices = numpy.array(groups[unit])
+        named = sum(1 for index in indices if unit_of_name(logic[index]))
+        farthest = int(indices[distance[indices].argmax()])
+        within = int((island_distance[:, indices].min(axis=1) <= reach).sum())
+        print("%-14s %7d %7d %6.2f um %8d %7g  %s" % (unit, named, len(indices) - named, distance[farthest], within,
+                                                      numpy.median(in_reach[indices]),
+                                                      logic[farthest].replace("\\", "")))
+
+    # ISLAND SURROUNDINGS
+    around = (island_distance <= reach).sum(axis=1)
+    empty = [islands[index] for index in range(len(islands)) if around[index] == 0]
+    few = [islands[index] for index in range(len(islands)) if around[index] < FEW_LOGIC_CELLS]
+    print("islands with no logic cell within %.1f um: %d%s" % (
+        reach, len(empty), (" (%s)" % " ".join(empty)) if empty else ""))
+    print("islands with fewer than %d logic cells within %.1f um: %d%s" % (
+        FEW_LOGIC_CELLS, reach, len(few), (" (%s)" % " ".join(few)) if few else ""))
+    print("logic cells within %.1f um of each island:" % reach)
+    for start in range(0, len(islands), 8):
+        print("  " + "  ".join("%s %5d" % (islands[index], around[index])
+                               for index in range(start, min(start + 8, len(islands)))))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed level against its floorplan, scan and spare targets.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -653,6 +918,10 @@ def main():
     parser.add_argument("--parts", default=",".join(PARTS),
                         help="comma-separated parts to run, of %s" % ", ".join(PARTS))
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block, besides the kit's")
+    parser.add_argument("--used-spares", help="list of the spares taken into use, one instance a line, a flop "
+                        "followed by the register it holds")
+    parser.add_argument("--spare-reach-over", choices=REACH_OVER,
+                        help="also report the distance to the spare islands over these cells alone")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     args = parser.parse_args()
@@ -666,7 +935,7 @@ def main():
     print("parts run: %s" % ", ".join(part for part in PARTS if part in parts))
     print("parts not run: %s" % (", ".join(part for part in PARTS if part not in parts) or "none"))
 
-    needed = [args.placed, args.settings] + args.lef
+    needed = [args.placed, args.settings] + args.lef + ([args.used_spares] if args.used_spares else [])
     if "floorplan" in parts:
         needed.append(args.floorplan_def or "the floorplan DEF (--floorplan-def)")
     for path in needed:
@@ -675,8 +944,20 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
+    used = None
+    if args.used_spares:
+        used, problems = read_used_spares(args.used_spares)
+        if problems:
+            print("FAIL: %s" % "; ".join(problems[:5]))
+            print("0 passed, 1 failed")
+            return 1
+        if "spares" not in parts:
+            print("FAIL: the used spares are given without the spares part")
+            print("0 passed, 1 failed")
+            return 1
+
     settings = read_settings(args.settings)
-    sizes, blocks, pins = read_lef(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))) + args.lef)
+    sizes, blocks, classes, pins = read_lef(sorted(glob.glob(os.path.join(args.lef_dir, "*.lef"))) + args.lef)
     if not blocks:
         print("FAIL: no LEF macros in %s" % args.lef_dir)
         print("0 passed, 1 failed")
@@ -702,7 +983,9 @@ def main():
         high = sorted(layer for layer in placed.special_layers | placed.net_layers if layer_number(layer) > 6)
         checker.check(not high, "wires within M1-M6", " ".join(high))
     if "spares" in parts:
-        check_spares(checker, placed, settings, sizes, blocks, pins, row_height)
+        check_spares(checker, placed, settings, sizes, blocks, pins, row_height, used)
+    if args.spare_reach_over:
+        report_logic_reach(checker, placed, settings, sizes, blocks, classes, pins)
 
     print("%d passed, %d failed" % (checker.passed, checker.failed))
     return 1 if checker.failed else 0
