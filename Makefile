@@ -19,7 +19,10 @@ include mk/top_backend.mk
 include mk/verify.mk
 include mk/checks.mk
 include mk/eco.mk
+include mk/metal_bench.mk
 include mk/eco_layout.mk
+include mk/metal.mk
+include mk/metal_checks.mk
 include mk/proofs.mk
 include mk/ci.mk
 include mk/handoff.mk

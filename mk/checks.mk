@@ -26,6 +26,8 @@ CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/final/attn_engine.spef
 CHECK_PART_LEF ?= $(CHECK_TOP_BUILD)/views/attn_part.lef
 CHECK_PART_SIGNOFF ?= $(abspath $(BUILD))/signoff/attn_part_full
 CHECK_TOP_SIGNOFF ?= $(abspath $(BUILD))/signoff/attn_engine_full
+# Spares taken into use by a metal-only change, none by default.
+CHECK_TOP_USED_SPARES ?=
 
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_STDCELL := $(CHECK_KIT)/verilog/stdcell
@@ -38,12 +40,12 @@ check_models = $(PYTHON) scripts/gate_models.py --stdcell-dir $(CHECK_STDCELL) -
   --netlist $(2) --netlist-out $(1)/netlist.v $(3)
 
 # SCAN FLUSH
-# $(call check_scan,FOLDER,NETLIST,CHAINS,CHAIN_RANGE,WIDTH,BENCH,MODEL_OPTIONS,OTHER_FILES)
+# $(call check_scan,FOLDER,NETLIST,CHAINS,CHAIN_RANGE,WIDTH,BENCH,MODEL_OPTIONS,OTHER_FILES,USED_SPARES)
 define check_scan
 	@mkdir -p $(1)
 	@$(call check_models,$(1),$(2),$(7))
 	@$(PYTHON) scripts/check_scan.py prepare --chains $(3) --netlist $(1)/netlist.v --check $(4) \
-	  --width $(5) --work $(1)
+	  --width $(5) --work $(1)$(if $(9), --used-spares $(9))
 	@printf '%s\n' $(1)/cells.v $(8) $(1)/netlist.v $(abspath tests/gate/$(6).sv) > $(1)/files.f
 	@$(call gate_sim,$(1)/files.f,$(6),$$(cat $(1)/plusargs),$(1)/sim.log) || \
 	  { tail -20 $(1)/sim.log; echo "scan flush: FAIL: the simulation stopped, see $(1)/sim.log"; exit 1; }
@@ -59,7 +61,7 @@ CHECK_SCAN_BOX = $(CHECKS_BUILD)/scan_top/attn_part_box.v
 CHECK_SCAN_BOX_OPTIONS = --black-box $(CHECK_PART_NETLIST) --black-box-out $(CHECK_SCAN_BOX)
 
 check-scan-top:
-	$(call check_scan,$(CHECKS_BUILD)/scan_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_CHAINS),64-67,68,engine_scan_tb,$(CHECK_SCAN_BOX_OPTIONS),$(CHECK_SCAN_BOX))
+	$(call check_scan,$(CHECKS_BUILD)/scan_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_CHAINS),64-67,68,engine_scan_tb,$(CHECK_SCAN_BOX_OPTIONS),$(CHECK_SCAN_BOX),$(CHECK_TOP_USED_SPARES))
 
 # FOUR-STATE RESET
 # The core reset is held for its minimum of 16 clk cycles, which the top's

@@ -55,20 +55,41 @@ def read_chains(path):
     return chains
 
 
+# USED SPARES
+def read_used_spares(path):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) > 2 or words[0] in used:
+                fail(f"{path}:{number}: unparsed line: {line.rstrip(chr(10))!r}")
+            used[words[0]] = words[1] if len(words) == 2 else None
+    if not used:
+        fail(f"{path} lists no spare")
+    return used
+
+
 # SCAN FLOPS
 # A spare flop stays off the chains by design, with D, SI and SE on the tie
-# nets of its island. Every other scan flop must be on a chain.
+# nets of its island. Every other scan flop must be on a chain. A spare flop
+# taken into use keeps SI and SE on the ties and may have D elsewhere.
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(?:R|L|SL)$")
 TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(?:R|L|SL)$")
 
 
-def netlist_flops(path, spare_prefix):
+def netlist_flops(path, spare_prefix, used=None):
     def spare(name):
         return bool(spare_prefix) and name.startswith(spare_prefix)
 
     flops = set()
     spares = set()
+    names = set()
     for module in read_verilog(path):
+        names.update(module.instances)
         ties = set()
         for instance in module.instances.values():
             if spare(instance.name) and TIE.match(instance.master):
@@ -80,11 +101,20 @@ def netlist_flops(path, spare_prefix):
                 flops.add(instance.name)
                 continue
             for pin in ("D", "SI", "SE"):
+                if pin == "D" and used and instance.name in used:
+                    continue
                 nets = instance.pins.get(pin, [])
                 if len(nets) != 1 or nets[0] not in ties:
                     net = nets[0] if nets else "no net"
                     fail(f"spare flop {instance.name} has {pin} on {net}, not on a spare tie")
             spares.add(instance.name)
+    if used:
+        absent = sorted(set(used) - names)
+        if absent:
+            fail(f"{len(absent)} spares of the used list are not in {path}, first {absent[0]}")
+        unnamed = sorted(name for name in spares & set(used) if not used[name])
+        if unnamed:
+            fail(f"used spare flop {unnamed[0]} names no register in the used list")
     return flops, spares
 
 
@@ -116,8 +146,9 @@ def prepare(args):
 
     # Every scan flop of the netlist but the spares must sit in exactly one
     # listed chain.
+    used = read_used_spares(args.used_spares) if args.used_spares else None
     try:
-        flops, spares = netlist_flops(args.netlist, args.spare_prefix)
+        flops, spares = netlist_flops(args.netlist, args.spare_prefix, used)
     except NetlistError as error:
         fail(str(error))
     listed = [name for index in selected for name in chains[index]["flops"]]
@@ -159,6 +190,10 @@ def prepare(args):
         out.write(f"+stimulus={os.path.abspath(os.path.join(args.work, 'stimulus.hex'))} +cycles={cycles}\n")
     print(f"scan flush: {len(selected)} chains, {len(listed)} flops, {cycles} shift cycles")
     print(f"scan flush: {len(spares)} spare flops off the chains")
+    if used is not None:
+        held = sorted(spares & set(used))
+        print(f"scan flush: {len(held)} of them in use, D free: "
+              + (", ".join(f"{name} ({used[name]})" for name in held) or "none"))
 
 
 # JUDGEMENT
@@ -250,6 +285,8 @@ def main():
     setup.add_argument("--width", type=int, required=True, help="width of scan_in")
     setup.add_argument("--work", required=True)
     setup.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells and their ties")
+    setup.add_argument("--used-spares", help="list of the spares taken into use, one instance a line, a flop "
+                       "followed by the register it holds")
     verdict = steps.add_parser("judge")
     verdict.add_argument("--work", required=True)
     verdict.add_argument("--log", required=True)
