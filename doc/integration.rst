@@ -360,12 +360,29 @@ follow in a second table.
        project's check judges it, and each run's summary, worst setup and
        hold paths, clock skew, insertion delay of every sink and the top's
        side of every partition pin
+   * - ``change.txt``
+     - in the metal engine's folder only, the note of the metal-only change
 
 The SPEF is the sign-off run's where that run judged the same layout. The
 reports must come from that run too, so the packaging stops when the run
 judged another DEF, and it stops on every view or report that is missing or
 empty. The three SPEF files of a level are equal, because the kit has one set
 of extraction rules.
+
+``make handoff-metal`` packages the engine of the metal-only change of
+release 1.2 into ``attn_engine-metal``. Its top is the routed top of
+``attn_engine-eco`` with spare cells taken into use, and its partition is the
+ECO'd one, whose folder ``make handoff-eco`` writes. The folder holds the
+files of an engine folder, with the reports of the metal top's own sign-off
+run and flat timing, and a note of the change (``change.txt``). The note
+is the change report of ``make metal-report``, which the target makes again
+from the final DEF first. It gives the spares that the change takes into
+use, the wiring of the changed nets on each layer, which shows the masks to
+be cut again, and every changed net, new or routed again. The manifest
+gives the report's verdict. Like ``make handoff-eco``, the target stops
+while a file of the metal build or of its sign-off run is missing. The
+metal engine's folder has not been packaged yet, because the top's sign-off
+run has not finished.
 
 We packaged the build of release 1.0 (commit dbf8e23, run release_01) again
 into a folder of its own. Against the hand-off of release 1.0, every manifest
@@ -413,12 +430,13 @@ Timing of the hand-off alone
 ``make handoff-timing`` times each folder alone in a plain OpenSTA session
 (``sta``), with the kit's Liberty and the folder's netlist, SPEF and
 stand-alone SDC. An engine takes its partition's Liberty from the partition's
-folder. The worst setup, output setup, hold and output hold slack must be
-within 1 ps of sign-off's report in the folder, in the func and shift modes
-at SS and FF. The tolerance covers sign-off's rounding of the output slack
-to five digits and the arrivals written to 0.1 fs. ``make
-handoff-timing-cases`` moves the late ``clk`` arrival of the partition's
-func SDC at FF by 20 ps, and the comparison fails on it by 20.0 ps.
+folder, and the metal engine takes that of ``attn_part-eco``. The worst
+setup, output setup, hold and output hold slack must be within 1 ps of
+sign-off's report in the folder, in the func and shift modes at SS and FF.
+The tolerance covers sign-off's rounding of the output slack to five digits
+and the arrivals written to 0.1 fs. ``make handoff-timing-cases`` moves the
+late ``clk`` arrival of the partition's func SDC at FF by 20 ps, and the
+comparison fails on it by 20.0 ps.
 
 On the hand-off of release 1.1 (run release_02) all 64 comparisons passed,
 setup and hold to 0.001 ps and the output checks to 0.049 ps at most. On a

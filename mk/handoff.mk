@@ -2,10 +2,10 @@
 
 HANDOFF := $(BUILD_ROOT)/handoff
 HANDOFF_WORK := $(BUILD_ROOT)/handoff_work
-HANDOFF_ORDER := attn_part attn_engine attn_part-eco attn_engine-eco
+HANDOFF_ORDER := attn_part attn_engine attn_part-eco attn_engine-eco attn_engine-metal
 
-.PHONY: handoff handoff-eco handoff-eco-package handoff-timing handoff-timing-cases \
-  $(foreach name,$(HANDOFF_ORDER),handoff-package-$(name))
+.PHONY: handoff handoff-eco handoff-eco-package handoff-metal handoff-metal-package handoff-timing \
+  handoff-timing-cases $(foreach name,$(HANDOFF_ORDER),handoff-package-$(name))
 
 # CONFIGURATIONS
 # $(call handoff_config,NAME,DESIGN,VIEW_FOLDER) sets where the configuration
@@ -22,6 +22,7 @@ $(eval $(call handoff_config,attn_part,$(PART),views))
 $(eval $(call handoff_config,attn_engine,$(TOP),engine_views))
 $(eval $(call handoff_config,attn_part-eco,$(PART),views))
 $(eval $(call handoff_config,attn_engine-eco,$(TOP),engine_views))
+$(eval $(call handoff_config,attn_engine-metal,$(TOP),engine_views))
 
 # REPORTS BESIDE THE VIEWS
 # A partition hands off its port budgets pin by pin. An engine adds the flat
@@ -42,6 +43,10 @@ HANDOFF_REPORTS_$(1) = --block-lib $$(HANDOFF_VIEWS_$(2))/$(PART)_ROLE.lib \
 endef
 $(eval $(call handoff_engine,attn_engine,attn_part,$(CHECKS_BUILD)/flat))
 $(eval $(call handoff_engine,attn_engine-eco,attn_part-eco,$(BUILD_ROOT)/checks-eco/flat))
+$(eval $(call handoff_engine,attn_engine-metal,attn_part-eco,$(BUILD_ROOT)/checks-metal/flat))
+
+# The metal engine adds the report of its change as the folder's note.
+HANDOFF_REPORTS_attn_engine-metal += --change-report $(METAL_REPORT)
 
 # PACKAGE
 # The folder of each configuration is assembled beside its place and moved
@@ -95,6 +100,39 @@ handoff-eco:
 handoff-eco-package: handoff-package-attn_part-eco handoff-package-attn_engine-eco
 	$(handoff_manifest)
 
+# METAL-ONLY CHANGE
+# The top of the metal-only change, from the layout of mk/metal.mk, on the
+# ECO'd partition, whose folder handoff-eco writes. Like handoff-eco it stops
+# while a file of those builds is missing, and it writes only the top's views.
+# The change report is made again first, so that the note is that of the
+# final DEF.
+HANDOFF_TOP_METAL := attn_engine-metal
+HANDOFF_TOP_METAL_BUILD := $(HANDOFF_BUILD_attn_engine-metal)
+HANDOFF_TOP_METAL_ENV := FLOW_DIR=$(abspath flow)
+HANDOFF_TOP_METAL_FINAL := $(HANDOFF_TOP_METAL_BUILD)/final/$(TOP)
+HANDOFF_TOP_METAL_VIEWS := $(HANDOFF_VIEWS_attn_engine-metal)
+$(foreach role,$(VIEW_ROLES),$(eval $(call engine_view,HANDOFF_TOP_METAL,$(HANDOFF_VIEWS_attn_part-eco),$(role))))
+HANDOFF_TOP_METAL_LIBS := $(foreach role,$(VIEW_ROLES),$(HANDOFF_TOP_METAL_VIEWS)/$(TOP)_$(role).lib)
+
+$(HANDOFF_TOP_METAL_VIEWS)/$(TOP).lef: $(HANDOFF_TOP_METAL_VIEWS)/$(TOP)_slow.lib
+	@test -s $@
+
+handoff-package-attn_engine-metal: $(HANDOFF_TOP_METAL_LIBS) $(HANDOFF_TOP_METAL_VIEWS)/$(TOP).lef metal-report
+
+HANDOFF_METAL_INPUTS := $(HANDOFF_CONFIG_attn_engine-metal) \
+  $(foreach role,$(VIEW_ROLES),$(HANDOFF_VIEWS_attn_part-eco)/$(PART)_$(role).lib) \
+  $(foreach suffix,odb def v spef gds,$(HANDOFF_TOP_METAL_FINAL).$(suffix)) \
+  $(HANDOFF_RUN_attn_engine-metal)/report.json
+
+handoff-metal:
+	@$(PYTHON) scripts/handoff.py require --label handoff-metal --what "files of the metal-only change" \
+	  --hint "mk/metal.mk builds the layout and metal-signoff runs its sign-off" --build-root $(BUILD_ROOT) \
+	  $(HANDOFF_METAL_INPUTS)
+	@$(MAKE) --no-print-directory handoff-metal-package
+
+handoff-metal-package: handoff-package-attn_engine-metal
+	$(handoff_manifest)
+
 # TIMING OF THE HAND-OFF ALONE
 # Each folder is timed with its stand-alone SDC, netlist, Liberty and SPEF in
 # a plain timer session, and its worst setup and hold slack must be within
@@ -104,8 +142,8 @@ HANDOFF_TIMING_RUNS := $(foreach name,$(HANDOFF_ORDER),$(foreach mode,func shift
   $(name):$(mode):$(corner))))
 HANDOFF_TIMING_TOLERANCE_PS := 1
 handoff_timing = $(PYTHON) scripts/handoff_timing.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/timing$(2) \
-  --block attn_engine=attn_part --block attn_engine-eco=attn_part-eco --tolerance-ps $(HANDOFF_TIMING_TOLERANCE_PS) \
-  $(foreach run,$(1),--run $(run))
+  --block attn_engine=attn_part --block attn_engine-eco=attn_part-eco --block attn_engine-metal=attn_part-eco \
+  --tolerance-ps $(HANDOFF_TIMING_TOLERANCE_PS) $(foreach run,$(1),--run $(run))
 
 handoff-timing:
 	@$(call handoff_timing,$(HANDOFF_TIMING_RUNS))

@@ -342,6 +342,8 @@ class Package:
         self.drop()
         if self.args.flat_check:
             self.flat()
+        if self.args.change_report:
+            self.change()
 
     # The project's SDC with this layout's clock arrival in place of the
     # sign-off helper, one file for each mode and corner.
@@ -478,12 +480,28 @@ class Package:
             self.fail(f"no report of {what}")
         return output
 
+    # NOTE OF THE CHANGE
+    # The report of a metal-only change, with its verdict in the manifest.
+    def change(self):
+        source = self.paths.show(self.args.change_report)
+        if not (os.path.isfile(self.args.change_report) and os.path.getsize(self.args.change_report)):
+            self.fail(f"no change report {source}")
+        with open(self.args.change_report) as handle:
+            report = handle.read().rstrip("\n").split("\n")
+        if not re.match(r"^metal report: (PASS|FAIL)", report[-1]):
+            self.fail(f"{source} ends without the report's verdict")
+        self.change_verdict = report[-1]
+        self.write_report("change.txt", "note of the change: layers changed, spares used and nets changed",
+                          [f"{self.name} change, from {source}", ""] + report)
+
     def later_notes(self, verdict):
         self.note("reports", f"timing, clocks and IR drop of {self.paths.show(self.args.run)} (verdict {verdict})")
         if self.args.flat_check:
             self.note("flat", f"{self.paths.show(os.path.dirname(self.args.flat_run[0]))}, {self.flat_verdict}")
         if self.args.ir_check:
             self.note("ir levels", self.ir_verdict)
+        if self.args.change_report:
+            self.note("change", f"{self.paths.show(self.args.change_report)}, {self.change_verdict}")
 
     # MANIFEST
     def made_by(self, path, commit):
@@ -518,9 +536,9 @@ class Package:
             handle.write("\n".join(lines) + "\n")
 
 
-ADDED_ORDER = (r"{design}_(?!budgets_)\w+\.sdc", r"{design}_budgets_\w+\.sdc", r"reports/signoff_report\.json",
-               r"reports/timing\.txt", r"reports/(setup|hold)_.*", r"reports/clocks\.txt", r"reports/ir\.txt",
-               r"reports/ir_.*", r"reports/flat\.txt", r"reports/flat_.*")
+ADDED_ORDER = (r"change\.txt", r"{design}_(?!budgets_)\w+\.sdc", r"{design}_budgets_\w+\.sdc",
+               r"reports/signoff_report\.json", r"reports/timing\.txt", r"reports/(setup|hold)_.*",
+               r"reports/clocks\.txt", r"reports/ir\.txt", r"reports/ir_.*", r"reports/flat\.txt", r"reports/flat_.*")
 
 
 def added_rank(file, design):
@@ -606,6 +624,7 @@ def main():
     package.add_argument("--flat-run", action="append", default=[], help="a flat timing run folder (CORNER_MODE)")
     package.add_argument("--flat-check", help="the command that judges the flat timing runs")
     package.add_argument("--ir-check", help="the command that adds the drop of both levels")
+    package.add_argument("--change-report", help="the report of a metal-only change, which becomes the folder's note")
 
     whole = commands.add_parser("manifest", help="the manifest of the whole hand-off")
     whole.add_argument("--handoff", required=True)

@@ -110,7 +110,8 @@ def main():
         print(f"handoff timing: FAIL: {error}")
         sys.exit(1)
 
-    print(f"{'configuration':<16} {'mode':<5} {'corner':<6} {'check':<12} {'sign-off ps':>11} {'timer ps':>10} "
+    width = max([16] + [len(row[0]) for row in rows])
+    print(f"{'configuration':<{width}} {'mode':<5} {'corner':<6} {'check':<12} {'sign-off ps':>11} {'timer ps':>10} "
           f"{'diff ps':>8}  verdict")
     failed = 0
     for name, mode, corner, check, expected, timer in rows:
@@ -121,7 +122,7 @@ def main():
             verdict = "PASS" if abs(timer - expected) <= args.tolerance_ps else "FAIL"
         failed += verdict != "PASS"
         shown = lambda value: "-" if value is None else f"{value:.3f}"
-        print(f"{name:<16} {mode:<5} {corner:<6} {check:<12} {shown(expected):>11} {shown(timer):>10} "
+        print(f"{name:<{width}} {mode:<5} {corner:<6} {check:<12} {shown(expected):>11} {shown(timer):>10} "
               f"{difference:>8}  {verdict}")
     if failed:
         print(f"handoff timing: FAIL ({failed} of {len(rows)} checks beyond {args.tolerance_ps:g} ps or missing)")
