@@ -69,6 +69,41 @@ $(eval $(call stage_inputs,$(METAL_STAGES)/stages/hints.lec,$(METAL_APPLIED) $(T
 $(METAL_NETLIST): $(METAL_STAGES)/stages/hints.lec
 	@test -s $@
 
+# CHANGED LOGIC
+# The frozen and the patched top are compared cone by cone on random words,
+# the partitions as boundaries, and every endpoint whose logic changes must
+# be met by a rewire of the table, as every new register by one of its
+# flops.
+METAL_CHANGES := $(METAL_BUILD)/changes
+METAL_KIT := $(FLOW_HOME)/platforms/asap7
+
+$(METAL_CHANGES)/table.txt:
+	@mkdir -p $(METAL_CHANGES)
+	$(call timed,$(METAL) metal changes,$(METAL_CHANGES)/compare.log,$(METAL_CHANGES)/seconds,\
+	  $(PYTHON) scripts/eco_patch.py --frozen $(TOP_NETLIST) --patched $(METAL_NETLIST) --layout $(TOP_ECO_BUILD)/final/$(TOP).v \
+	  --lef "$(METAL_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef" --lef $(METAL_KIT)/lef/fakeram_256x128.lef \
+	  --lef $(METAL_KIT)/lef/fakeregfile_64x64.lef --lef $(PART_ECO_VIEWS)/$(PART).lef \
+	  --liberty "$(METAL_KIT)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*" --bound $(PART) \
+	  --layout-only '*/SE' --layout-only '*/SI' --layout-only 'port/scan_out*' \
+	  --tcl $(METAL_CHANGES)/unused_edits.tcl --report $(METAL_CHANGES)/changes.txt > $(METAL_CHANGES)/compare.log 2>&1)
+	$(PYTHON) scripts/metal_changes.py --changes $(METAL_CHANGES)/changes.txt --table $(METAL_CELLS) \
+	  --def $(TOP_ECO_FINAL_DEF) --out $@
+$(eval $(call stage_inputs,$(METAL_CHANGES)/table.txt,scripts/eco_patch.py scripts/metal_changes.py scripts/netlist.py \
+  $(METAL_CELLS) $(TOP_NETLIST) $(METAL_NETLIST) $(TOP_ECO_BUILD)/final/$(TOP).v $(TOP_ECO_FINAL_DEF) $(PART_ECO_VIEWS)/$(PART).lef))
+
+# The bad case drops a rewire from a copy of the table, which must leave an
+# endpoint uncovered.
+.PHONY: metal-changes metal-changes-case
+metal-changes: $(METAL_CHANGES)/table.txt
+
+metal-changes-case: $(METAL_CHANGES)/table.txt tests/cases/metal_table_rewire_dropped.py
+	@mkdir -p $(METAL_BUILD)/cases
+	@$(PYTHON) tests/cases/metal_table_rewire_dropped.py $(METAL_CELLS) $(METAL_BUILD)/cases/rewire_dropped.cells
+	@$(PYTHON) scripts/check_case.py --name metal_table_rewire_dropped --folder $(METAL_BUILD)/cases \
+	  --expect '^metal changes: FAIL: 1 changed endpoints have no rewire' -- $(PYTHON) scripts/metal_changes.py \
+	  --changes $(METAL_CHANGES)/changes.txt --table $(METAL_BUILD)/cases/rewire_dropped.cells \
+	  --def $(TOP_ECO_FINAL_DEF) --out $(METAL_BUILD)/cases/rewire_dropped.txt
+
 # SPARE EDIT
 # The table's cells go onto the nearest free spares of their kinds, their
 # inputs leave the island's ties, and the nets whose pins change are listed
@@ -77,7 +112,8 @@ $(METAL_EDIT):
 	$(call layout_stage,METAL,edit,flow/metal/edit.tcl)
 	@cmp -s $(METAL_BUILD)/edit/used_spares.txt $(METAL_USED_SPARES) || \
 	  echo "note: the used spares differ from $(METAL_USED_SPARES); sign-off's rebuilt check will fail until it is renewed"
-$(eval $(call stage_inputs,$(METAL_EDIT),flow/metal/edit.tcl $(METAL_STAGE) $(METAL_CELLS) $(TOP_ECO_FINAL)))
+$(eval $(call stage_inputs,$(METAL_EDIT),flow/metal/edit.tcl $(METAL_STAGE) $(METAL_CELLS) $(TOP_ECO_FINAL) \
+  $(METAL_CHANGES)/table.txt))
 
 $(METAL_BUILD)/edit/edit.v $(METAL_BUILD)/edit/changed_nets.txt $(METAL_BUILD)/edit/used_spares.txt: $(METAL_EDIT)
 	@test -s $@

@@ -170,8 +170,11 @@ class Netlist:
         return net
 
 
+BOUND_MASTERS = set()
+
+
 def is_bound(master):
-    return bool(SEQUENTIAL.match(master)) or master.startswith("fake")
+    return bool(SEQUENTIAL.match(master)) or master.startswith("fake") or master in BOUND_MASTERS
 
 
 # SIMULATION
@@ -297,10 +300,13 @@ def main():
     parser.add_argument("--layout-only", action="append", default=[],
                         help="endpoint pins that the layout adds or rewires, as glob patterns on INSTANCE/PIN")
     parser.add_argument("--tcl", required=True, help="edit list for the layout")
+    parser.add_argument("--bound", action="append", default=[],
+                        help="masters of hardened blocks, whose pins bound the cones as a memory's do")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells and their ties")
     args = parser.parse_args()
+    BOUND_MASTERS.update(args.bound)
 
     def expand(patterns):
         files = []
