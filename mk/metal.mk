@@ -199,3 +199,16 @@ metal-equivalence-final-case: $(METAL_FINAL_PROOF)/seconds tests/cases/equivalen
 	$(call proof_case,final_cone_cell_changed,$(METAL_CASES),$(METAL_FINAL_NAMED),$(TOP_CASE_REGISTER),\
 	  $(call top_rtl_equivalence_tree,$(METAL_CASES)/final_cone_cell_changed.v,$(METAL_STAGES)/stages,\
 	  $(METAL_CASES)/final_cone_cell_changed,$(METAL_PART_LIB),$(METAL_TOP_RTL)))
+
+# PICTURE
+# The top with its islands, the used spares and the changed nets' wires, in
+# the project's own PNG writer (runs/metal_01.png is this picture).
+.PHONY: metal-picture
+METAL_PICTURE := $(METAL_BUILD)/report/metal.png
+
+metal-picture: $(METAL_FINAL_DEF)
+	@mkdir -p $(dir $(METAL_PICTURE))
+	$(PYTHON) scripts/draw_spares.py --def $(METAL_FINAL_DEF) $(foreach lef,$(CHECK_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PART_ECO_VIEWS)/$(PART).lef,--lef $(lef)) --used $(METAL_USED_SPARES) \
+	  --nets $(METAL_BUILD)/edit/changed_nets.txt --scale 2 --out $(METAL_PICTURE)
