@@ -38,13 +38,16 @@ model-test:
 # Every level from synthesis to GDS, the sign-off command at each level (the
 # partition first, since the top's levels check reads its run), then the
 # project's own scripts, the spare plan on the final layouts and the proofs of
-# the final netlists; then the same for the ECO'd engine. Each step runs even
-# when one before it failed.
+# the final netlists; then the same for the ECO'd engine and for the metal
+# engine, whose digests also hold the four earlier layouts to release_02's.
+# Each step runs even when one before it failed.
 SIGNOFF_STEPS := part-final part-signoff top-final top-signoff check-own check-cases \
   part-spares-final top-spares-final part-equivalence-final part-equivalence-final-case \
   top-equivalence-final top-equivalence-final-case \
   eco-part-final eco-part-signoff eco-top-final eco-top-signoff eco-check-own eco-cells-cases \
-  eco-part-equivalence-final eco-part-equivalence-final-case eco-top-equivalence-final eco-top-equivalence-final-case
+  eco-part-equivalence-final eco-part-equivalence-final-case eco-top-equivalence-final eco-top-equivalence-final-case \
+  metal-changes metal-changes-case metal-final metal-signoff metal-check-own metal-check-cases metal-spares-final \
+  metal-report metal-digests metal-equivalence-final metal-equivalence-final-case
 
 signoff:
 	@failed=0; \

@@ -5,8 +5,8 @@ The plan was reviewed by reading only, before any design work, by reviewers
 who had no part in it, working concrete cases through it. A second reading of
 the plan added the cases D1 to D4. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. A test named here as not yet run is listed in the
-README as open.
+test or run that covers it. A test named here as not yet run is listed as
+open in the Sign-off notes and open items.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +323,183 @@ D5.
      - Sign-off structure check of the ECO'd partition (not yet run). Every
        partition length case but ``length_bounds_p0`` fails when the limits
        ignore ``part_id``.
+
+Metal-only change
+-----------------
+
+We reviewed the plan of the metal-only change (release 1.2) by reading only
+the requirements and the plan, and worked its cases through cycle by cycle at
+the register port, in the resets and on the spine. Rows M1 to M5 come from a
+first reading, which also had the interface and the specification. Rows M6 to
+M11 come from a second reading of the requirements and the plan alone, which
+found none of M1 to M5 again. No layout, netlist or run was read for M6 to
+M11. Their capacitance and slew figures are hand estimates from the ASAP7
+platform's layer resistance and capacitance values and its RVT Liberty at SS
+(0.63 V, 100 C), with the spine distances of the floorplan.
+
+The ordering rule of M2 holds with room to spare. CONTROL changes on the
+``clk`` edge that sets the acknowledge flop, and ``reg_ack`` rises only after
+the second synchronizer stage, at least one ``reg_clk`` period (8 ``clk``
+cycles) later. A header beat accepted after that leaves as a header command
+one or more cycles later again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A bit 16 of SCALE had no safe path into ``clk``. The handshake holds
+       only ``reg_wdata[15:0]``, every spare flop is on ``clk``, and moving a
+       spare onto ``reg_clk`` changes the sinks of both trees. Taken straight
+       from ``reg_wdata[16]``, the bit starts from the 4,000 ps input delay
+       against a 1,250 ps bound into ``clk``, about -2.8 ns.
+     - high
+     - The bit is bit [0] of a new register CONTROL at 0x07, written from
+       the held ``wdata_port[0]`` and the held address when the request is
+       served, as SCALE is.
+     - Sign-off ``slack`` and ``crossings`` of ``attn_engine-metal`` (run
+       metal_01). Bench runs ``control`` and ``control_reset``.
+   * - M2
+     - A rule keyed to the first data beat after the acknowledge cannot
+       hold. A header with length 300 accepted at edge 100 leaves as a header
+       command at about edge 102, the write is acknowledged at edge 130 and
+       the first data beat arrives at edge 140. The partitions already hold
+       the limit from length 300, so that query cannot see the whole set.
+     - medium
+     - The bit acts when the header command is sent. A write affects every
+       query whose header beat is accepted after its acknowledge rises, and
+       for an earlier header beat either value may apply. The stored length
+       is not changed, so status bit [18] still reports the field as
+       received.
+     - Bench run ``control``: a write between a header beat and its first
+       data beat (either result, named), and headers after the
+       acknowledge (the new value).
+   * - M3
+     - The route stage of the variable-length change buffers a newly
+       connected port net and repairs hold to its margin, so on the metal
+       change it would add cells.
+     - medium
+     - The metal change is routed by a stage of its own with timing repair
+       and port buffering off.
+     - Sign-off ``frozen`` of ``attn_engine-metal`` with its base layers
+       (same cells in the same places), run metal_01.
+   * - M4
+     - With the bit taken from the live ``reg_wdata[16]`` and the other bits
+       from the held copy, a write abandoned by ``reg_rst_n`` could set bits
+       [15:0] and leave bit 16.
+     - low
+     - None beyond M1. CONTROL takes its data from the held copy, as every
+       other register does.
+     - Bench run ``control_reset`` (``reg_rst_n`` alone keeps the bit).
+   * - M5
+     - The spare check and the scan flush both require the inputs of every
+       spare on its island's ties, and a used spare is off them.
+     - low
+     - The configuration lists the spares taken into use, and both scripts
+       read the list.
+     - ``make metal-spares-final`` and the top's scan flush in ``make
+       metal-check-own``, with the bad cases ``metal_spare_unlisted`` and
+       ``metal_scan_unlisted`` (``make metal-check-cases``).
+   * - M6
+     - The CONTROL bit must travel from the register block (x of about
+       560 um) to the command register (x of 40 to 90 um), at least 470 um
+       along the spine. On M6, the best horizontal layer, that is 83 to
+       92 fF of wire and about 7 fF of pins for the 16 length gates. The
+       output of an x1 spare flop (``DFFHQNx1``) allows 46.08 fF and
+       reaches the 320 ps slew limit at about 22 fF, about 120 um of M6.
+       The wire alone has an RC of 0.46 to 0.57 ns, so its far-end slew
+       exceeds 320 ps whatever drives it. The net also spans more than
+       half the die width (434 um) between registers, against the
+       floorplan rule. The plan puts nothing on it, and the change's route
+       stage cannot buffer it (M3).
+     - high
+     - Repeaters from spare inverters or buffers in islands along the spine,
+       at most about 120 um apart for x1 drive (about 80 um for xp5 gates),
+       so four to six stages, with the islands named in the specification.
+       If the chain cannot meet one cycle, a multicycle path from the
+       CONTROL flop to the length gates, whose written reason is the
+       8-cycle margin above. Built: four BUFx4 repeaters at most 100 um apart,
+       one cycle, no exception.
+     - Sign-off ``electrical`` and ``slack`` of ``attn_engine-metal`` (run
+       metal_01). Bench run ``control`` (headers after the acknowledge).
+   * - M7
+     - The plan gives no count of free spares per island and no allocation,
+       yet the change needs about 17 two-input gates within reach of the
+       command register (one for each of the 16 length bits and one to form
+       their control) and about 15 at the register block. These are the
+       decode of 0x07 with the write and the serve strobe (about 5), the
+       hold select of a flop without enable (2 or 3, one more if it has only
+       an inverted output), the clear (1), the read path into bit [0] (2)
+       and the ID. The ID's constant bits were folded into the read logic by
+       synthesis, so each changed bit needs a gate and a decode of address
+       0x00 (about 3). With the three to five repeaters of M6 that is 35 to
+       37 gates and one flop. If the west islands hold fewer than 17 free
+       gates, the change cannot be made in metal.
+     - medium
+     - The change's table in ``eco/`` gives every cell a spare kind, and
+       the edit stage chooses its island by distance and lists the spares
+       used. 41 cells were needed, and the west end had room for all.
+     - ``make metal-changes`` (the table against the changed logic) and
+       ``make metal-report`` (spares by kind and island, 1,303 left).
+   * - M8
+     - The plan does not say where the 16 length gates sit, and two of the
+       obvious places fail. On row commands the same ``cmd_data`` bits carry
+       two FP8 elements of every query row, so a gate on the output of the
+       command data select without the header term clears those elements
+       while the bit is 1. With the header term it adds a gate and its
+       island detour to the conversion's multiply and rounding path into the
+       command register, with timing repair off. A gate ahead of the point
+       where status bit [18] is taken makes the status report the sent zero
+       and not the field as received.
+     - medium
+     - Gate the length field on its own branch into the command data
+       select, after the status bit [18] tap. Built otherwise: that branch
+       runs on M5 and M6 for every bit, and routing it again would change
+       those layers, so each gate stands in front of the command register's
+       D pin with the header term of the command decode. The conversion's
+       paths through it keep their slack (run metal_01).
+     - Bench runs with ``+case=NAME_ignored`` (query rows and status bit
+       [18] with the bit at 1). Sign-off ``slack``, ``equiv`` and ``rtl`` of
+       ``attn_engine-metal``.
+   * - M9
+     - The core reset is pipelined, and the plan only says that the bit is
+       cleared from the synchronized core reset. If the clear taps a later
+       stage than the one that holds off accesses (the nearest reset net in
+       another island, for example), a CONTROL write held off by ``rst_n``
+       is served in the first cycle after the hold-off ends while the clear
+       is still asserted. The write is lost, the acknowledge still rises and
+       CONTROL reads 0.
+     - medium
+     - The clear is taken from the same reset net that resets the registers
+       at 0x01 to 0x06 and holds off accesses in the register block. Built
+       from a branch of that net's buffer tree (``rebuffer8554``).
+     - Bench run ``control_reset`` (an access in the first cycle after each
+       reset, resets at their minimum lengths). Sign-off ``equiv`` and
+       ``rtl``.
+   * - M10
+     - The plan makes every flop but a synchronizer's first stage a scan
+       flop. The used spare is a functional flop on no chain, and neither
+       sign-off's scan check nor the project's scan scripts are given an
+       exception for it.
+     - medium
+     - The configuration lists the CONTROL flop among the used spares with
+       the register that it holds, and the scan flush lets it leave the
+       chains, whose lengths stay. Sign-off does not trace chains.
+     - The scan flush and the four-state reset simulation of the metal
+       netlist in ``make metal-check-own`` (M5).
+   * - M11
+     - The equivalence checker must pair the RTL's CONTROL register with a
+       spare instance whose name is unrelated and whose only output may be
+       inverted (``DFFHQNx1``). Unpaired, the proof is undecided and fails.
+       Renaming the instance would change what ``frozen`` compares.
+     - low
+     - The flop holds the bit itself, not its complement. Sign-off's
+       equivalence pairs it unaided; the project's proof names it after the
+       register in a copy of the netlist, from the list of used spares.
+     - Sign-off ``equiv`` and ``rtl`` of ``attn_engine-metal`` and ``make
+       metal-edit-equivalence metal-equivalence-final``.

@@ -405,9 +405,162 @@ The top with its 84 islands boxed in red (run spares_01).
      - 0 in the final layout (``make top-spares-final``)
 
 The placed top is held to the plan in CI (``make top-check``), and a layout
-with one island taken out fails it (``make top-check-cases``). A metal-only
-change at the top is made as in the partition, on M1 to M7 and their vias,
-with every cell and the fill kept in place.
+with one island taken out fails it (``make top-check-cases``). The islands
+serve the metal-only change of release 1.2 (see Metal-only change).
+
+Metal-only change
+-----------------
+
+Release 1.2 adds the register CONTROL and the release-2 ID to the engine
+with the variable-length change, on the routed top of ``attn_engine-eco``
+and with nothing but the top's spare cells and metal (Snohomish-ATTN
+interface specification, Registers, and Snohomish-ATTN specification,
+Ignore length). The partition and its views are those of the variable-length
+change. The configuration is ``attn_engine-metal``.
+
+Logic
+~~~~~
+
+The RTL change is the second patch in ``eco/``, applied after the
+variable-length patch to a copy of the frozen RTL, and the patched top is
+synthesized as the frozen one was. A comparison of the frozen and the
+patched netlists, cone by cone on random words with the partitions as
+boundaries (the cone comparison of the variable-length ECO), finds one new
+register (``u_regs.ignore_length``) and 18 endpoints whose logic changes:
+``cmd_data_arb_n[15:0]`` and ``u_regs.rdata_core[1:0]``. No tool turns
+that into spare cells, so the change is written as a table of spare-kind
+cells in ``eco/``, each input named by a pin of the routed top, and a check
+holds the table to the comparison: every changed endpoint must be met by a
+rewire of the table and the new register by one of its flops
+(``make metal-changes``; a table without one rewire fails it).
+
+.. list-table:: The change in spare cells (41 cells)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Work
+   * - Address decode
+     - 9
+     - address 0x07 from the routed top's decode nets, and address 0x00 anew
+       from the address flops, because the top's own decode of 0x00 runs on
+       M5
+   * - CONTROL
+     - 6 and a flop
+     - the write of 0x07 from the held write data bit 0 and the held address
+       when the request is served, a hold select into the spare flop, and
+       the clear from a branch of the synchronized core reset
+   * - Read data
+     - 2
+     - bit 0 takes CONTROL at 0x07 instead of the ID's bit at 0x00, and bit 1
+       gains the ID's bit on reads
+   * - Length field
+     - 4 buffers, 3 gates and 16 ORs
+     - the bit's complement runs down the spine to the command register, is
+       met there with the decode of a header from the query path, and forces
+       bits 15:0 of the stored (inverted) command word to 1, that is the
+       length to 0, in front of each register's D pin
+
+The spare flop has no reset pin, so the clear is synchronous: it takes the
+core's synchronized reset, which lasts at least 16 ``clk`` cycles with the
+clock running. The flop stays off the scan chains, whose lengths do not
+change, so CONTROL has no scan test. It holds the bit itself, not its
+complement, so that sign-off's equivalence and our proof pair it with the
+RTL's register (our proof names it after the register in a copy of the
+netlist, from the list of used spares).
+
+Every net of the routed top that the change joins or cuts is routed again,
+and with it all its wires. The table therefore taps only nets that lie on
+M1 to M4: the length gates sit in front of the D pins, whose nets are short,
+and not on the branch of each length bit, whose nets run on M5 and M6. That
+leaves every wire and via from V4 upwards, M8 and M9 among them, as it was.
+
+Islands
+~~~~~~~
+
+The edit stage puts each cell of the table on the free spare of its kind
+nearest to the mean of the pins that it connects, with the other new cells
+taken where their spares are. This is repeated until no choice changes; a
+cell keeps its spare unless another is more than 2 um nearer, and where the
+choices cycle, the cheapest state of the cycle stands (run metal_01 settled
+after 10 rounds). An OR can be an OR2 or an AO22 with its second inputs left
+on the high tie. One BUFx4 is left out of the choice, since the router could
+not reach its output beside the island's high tie without breaking the
+end-of-line rule.
+
+The register block takes 18 cells in islands 00, 01, 02, 57 and 73, the
+buffers of the spine islands 51, 43, 45 and 18, about 100 um apart, and the
+command register's gates islands 03 to 70 around it. The first version put
+the whole chain behind the register block's flop and the header decode in
+front of it, and missed setup by 105 ps: the flop's clock arrives 81 ps after
+the command register's. With the decode met in the last gate before the
+buffer, the path from the flop keeps +77.2 ps in the flow's timing.
+
+Ties and routing
+~~~~~~~~~~~~~~~~
+
+A used input leaves its island's tie net for the new net. The inputs that a
+cell does not use (A2 and B2 of an AO22 used as an OR, SE and SI of the
+flop) stay on their ties. Both tie nets of each used island are routed
+again, which gives the router room at the island's pins.
+
+The route stage starts a session from the edited DEF, makes every other net
+special with its wires and vias as special shapes, so that the router holds
+them, and routes the 111 changed nets on M2 to M4 without timing repair or
+port buffering (no cell may be added). It left no router violation. The
+splice then puts the wiring of those nets into the routed top's own DEF and
+keeps every other line as it was. The change report checks it: the
+components, every line outside the nets and the 66,317 nets that the
+change does not route equal the start DEF, and the changed wiring lies on V1 to M4 (``make metal-report``).
+The masks cut again are M1 (the via landings on the cells' pins), V1, M2,
+V2, M3, V3 and M4.
+
+.. image:: ../runs/metal_01.png
+   :width: 600
+
+The metal engine's top (run metal_01): spare islands in red, the used
+spares in green and the changed nets in yellow.
+
+Results
+~~~~~~~
+
+Sign-off passes the metal engine with every check (run metal_01, on the
+main build). Its ``frozen`` finds no change to the cells, their places and
+the fill, the clock tree, the ports and pins, or any wire or via from V4 to
+the pad layer; 108 nets are routed anew (three of the 111 came out as they
+were). The change costs the engine nothing that the sign-off figures show:
+
+.. list-table:: Metal engine against the variable-length engine
+   :header-rows: 1
+
+   * - Figure
+     - ``attn_engine-eco``
+     - ``attn_engine-metal``
+   * - Top setup at SS and hold at FF (sign-off)
+     - +18.8 ps, +6.8 ps
+     - +18.8 ps, +6.9 ps
+   * - Flat setup at SS and hold at FF, both modes
+     - +12.3 ps, +7.5 ps
+     - +12.3 ps, +7.5 ps
+   * - Flat insertion at SS, skew at SS and FF
+     - 483.3 to 575.7 ps, 92.4 and 91.8 ps
+     - 483.4 to 575.8 ps, 92.4 and 91.8 ps
+   * - Power at the workload
+     - 493.93 mW
+     - 493.93 mW
+   * - Static IR of the top, VDD and VSS
+     - 1.404%, 1.512%
+     - 1.404%, 1.512%
+   * - Spares in use
+     - none
+     - 41 of 1,344, in 19 islands
+
+The change's own worst path, from the CONTROL flop to
+``cmd_data_arb_n[11]``, keeps +77.2 ps at SS in the flow's timing, and the
+flat skew stays where the re-assembled top left it (see Clock arms of the
+re-assembled top). The figures of the variable-length engine are those of
+runs release_02 and spares_01, which have the same layouts; the run record
+gives both in full.
 
 Placement results
 -----------------

@@ -179,7 +179,7 @@ metal-signoff: $(METAL_GDS) $(METAL_FINAL_NETLIST)
 # their registers in a copy, and the bad case of mk/proofs.mk on that copy.
 .PHONY: metal-equivalence-final metal-equivalence-final-case
 METAL_FINAL_PROOF := $(METAL_BUILD)/rtl_equivalence_final
-METAL_CASES := $(METAL_BUILD)/cases
+METAL_PROOF_CASES := $(METAL_BUILD)/cases
 METAL_FINAL_NAMED := $(METAL_BUILD)/final/named/$(TOP).v
 
 metal-equivalence-final: $(METAL_FINAL_PROOF)/seconds
@@ -196,9 +196,9 @@ $(eval $(call stage_inputs,$(METAL_FINAL_PROOF)/seconds,$(METAL_APPLIED) $(EQUIV
   $(METAL_PART_LIB) $(METAL_STAGES)/stages/hints.lec,$(METAL_FINAL_PROOF).inputs))
 
 metal-equivalence-final-case: $(METAL_FINAL_PROOF)/seconds tests/cases/equivalence_cone_cell_changed.py
-	$(call proof_case,final_cone_cell_changed,$(METAL_CASES),$(METAL_FINAL_NAMED),$(TOP_CASE_REGISTER),\
-	  $(call top_rtl_equivalence_tree,$(METAL_CASES)/final_cone_cell_changed.v,$(METAL_STAGES)/stages,\
-	  $(METAL_CASES)/final_cone_cell_changed,$(METAL_PART_LIB),$(METAL_TOP_RTL)))
+	$(call proof_case,final_cone_cell_changed,$(METAL_PROOF_CASES),$(METAL_FINAL_NAMED),$(TOP_CASE_REGISTER),\
+	  $(call top_rtl_equivalence_tree,$(METAL_PROOF_CASES)/final_cone_cell_changed.v,$(METAL_STAGES)/stages,\
+	  $(METAL_PROOF_CASES)/final_cone_cell_changed,$(METAL_PART_LIB),$(METAL_TOP_RTL)))
 
 # PICTURE
 # The top with its islands, the used spares and the changed nets' wires, in

@@ -7,7 +7,6 @@
 .PHONY: metal-spares-final metal-flat metal-check-own metal-report metal-check-cases metal-digests
 
 METAL_CHECKS_BUILD := $(abspath $(BUILD))/checks-metal
-METAL_KIT := $(FLOW_HOME)/platforms/asap7
 METAL_CHANGED_NETS := $(METAL_BUILD)/edit/changed_nets.txt
 METAL_REPORT := $(METAL_BUILD)/report/change.txt
 RELEASE_DIGESTS := runs/release_02.digests

@@ -163,3 +163,14 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity
      - 0 beyond stock markers at all four
      - as spares_01, byte for byte
+   * - :doc:`metal_01`
+     - top, release 1.2, the metal engine on the main build
+     - the metal-only change on the routed ECO'd top (41 spares, 111 nets on
+       M2 to M4), sign-off with ``--record``: SIGNOFF PASS; own scripts,
+       bad cases, change report and digests of the 1.1 layouts pass
+     - +18.8 (top)
+     - 0
+     - +6.9 (FF)
+     - 0 router violations
+     - 0 beyond stock markers
+     - top 65,848 cells, no cell added, removed, moved or resized
