@@ -402,6 +402,15 @@ def main():
         for key in sorted(set(start_counts) | set(final_counts), key=lambda key: (layer_key(key[0]), key[1])):
             say(f"{key[0]:<6} {key[1]:<9} {start_counts[key]:>6} {final_counts[key]:>6}  "
                 f"{'yes' if key[0] in held else 'no'}")
+        # A via brings the shapes of both its metals, so a new via on V1
+        # changes the M1 mask too.
+        masks = set()
+        for net in changed:
+            before = Counter((element["text"], frozenset(element["layers"])) for element in start_wiring.get(net, []))
+            after = Counter((element["text"], frozenset(element["layers"])) for element in final_wiring.get(net, []))
+            for _, layers in (before - after) + (after - before):
+                masks |= layers
+        say(f"masks cut again: {' '.join(sorted(masks, key=layer_key)) or 'none'}")
         outside = []
         for net in changed:
             before_shapes = Counter((layer, element["text"]) for element in start_wiring.get(net, [])
