@@ -377,12 +377,12 @@ files of an engine folder, with the reports of the metal top's own sign-off
 run and flat timing, and a note of the change (``change.txt``). The note
 is the change report of ``make metal-report``, which the target makes again
 from the final DEF first. It gives the spares that the change takes into
-use, the wiring of the changed nets on each layer, which shows the masks to
-be cut again, and every changed net, new or routed again. The manifest
-gives the report's verdict. Like ``make handoff-eco``, the target stops
-while a file of the metal build or of its sign-off run is missing. The
-metal engine's folder has not been packaged yet, because the top's sign-off
-run has not finished.
+use, the wiring of the changed nets on each layer with the masks to be cut
+again (M1 for the via landings, V1, M2, V2, M3, V3 and M4), and every
+changed net, new or routed again. The manifest gives the report's verdict.
+Like ``make handoff-eco``, the target stops while a file of the metal build
+or of its sign-off run is missing. On the main build of run metal_01 the
+folder holds 63 files.
 
 We packaged the build of release 1.0 (commit dbf8e23, run release_01) again
 into a folder of its own. Against the hand-off of release 1.0, every manifest
