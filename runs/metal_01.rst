@@ -143,6 +143,10 @@ that its record does not give (shift-mode setup, the top's clock and port
 skew, power, flat insertion at FF) come from the main-build run spares_01
 with the same layouts. Nothing of the partition changed.
 
+The metal chain built again from empty folders (``make metal-changes
+metal-final``, 1 min 44 s) gave the same final DEF, netlist and list of used
+spares byte for byte.
+
 Not run or not checked
 ----------------------
 
