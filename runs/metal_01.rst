@@ -93,7 +93,8 @@ Hand-off: ``make handoff-eco handoff-metal`` packed the metal engine's folder
 (63 files, with ``change.txt``, the change report), and ``make
 handoff-timing`` on its four mode and corner runs, with the ECO'd
 partition's folder, gave ``handoff timing: PASS (24 checks within 1 ps)``,
-the metal engine's 16 within 0.043 ps of sign-off.
+the metal engine's 16 within 0.043 ps of sign-off; its two TT runs gave 8
+checks within 0.011 ps.
 
 Against the variable-length engine
 ----------------------------------
@@ -154,6 +155,5 @@ Not run or not checked
 * DRC windows beyond sign-off's sample of 609 of 3,045; whether the sample
   holds the changed wiring was not looked at. The router left no violation
   and sign-off's routing check covers every net.
-* The hand-off timing of the metal folder at TT, and the 1.1 folders'
-  timing again (their folders were packed again on the main build for the
-  ECO'd partition's Liberty, not compared).
+* The 1.1 folders' hand-off timing again (their folders were packed again on
+  the main build for the ECO'd partition's Liberty, not compared).
