@@ -491,8 +491,18 @@ class Package:
         if not re.match(r"^metal report: (PASS|FAIL)", report[-1]):
             self.fail(f"{source} ends without the report's verdict")
         self.change_verdict = report[-1]
+        # The note opens with the three answers that an integrator looks
+        # for, and the whole report follows.
+        summary = []
+        for label, pattern in (("masks cut again", r"^masks cut again: (.+)$"),
+                               ("spares placed, used and left", r"^all\s+(\d+)\s+(\d+)\s+(\d+)\s*$"),
+                               ("nets changed", r"^(\d+ nets: .+)$")):
+            found = [match for match in (re.match(pattern, line) for line in report) if match]
+            if len(found) != 1:
+                self.fail(f"{source} has {len(found)} lines for the {label}")
+            summary.append(f"{label}: {' '.join(found[0].groups())}")
         self.write_report("change.txt", "note of the change: layers changed, spares used and nets changed",
-                          [f"{self.name} change, from {source}", ""] + report)
+                          [f"{self.name} change, from {source}", ""] + summary + [""] + report)
 
     def later_notes(self, verdict):
         self.note("reports", f"timing, clocks and IR drop of {self.paths.show(self.args.run)} (verdict {verdict})")
