@@ -101,6 +101,16 @@ foreach rewire $rewires {
     dict lappend sinks $source [list pin [centre $inst]]
 }
 
+proc mean {points} {
+    set sx 0.0
+    set sy 0.0
+    foreach point $points {
+        set sx [expr {$sx + [lindex $point 0]}]
+        set sy [expr {$sy + [lindex $point 1]}]
+    }
+    list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
+}
+
 proc nearest_pin {net x y} {
     set best {}
     set best_distance inf
@@ -122,14 +132,7 @@ foreach cell $cells {
     dict for {pin source} $pins {
         if {$source ni $names} {
             set net [net_of_pin $source]
-            set xs {}
-            set ys {}
-            foreach iterm [$net getITerms] {
-                lassign [centre [$iterm getInst]] px py
-                lappend xs $px
-                lappend ys $py
-            }
-            lappend points [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            lappend points [mean [lmap iterm [$net getITerms] { centre [$iterm getInst] }]]
         }
     }
     if {[dict exists $sinks $name]} {
@@ -138,16 +141,6 @@ foreach cell $cells {
         }
     }
     dict set position $name $points
-}
-
-proc mean {points} {
-    set sx 0.0
-    set sy 0.0
-    foreach point $points {
-        set sx [expr {$sx + [lindex $point 0]}]
-        set sy [expr {$sy + [lindex $point 1]}]
-    }
-    list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]
 }
 
 set choice [dict create]
@@ -240,12 +233,11 @@ for {set round 1} {$round <= $metal_placement_rounds} {incr round} {
         lassign [dict get $choice $name] inst island function sx sy
         dict set spot $name [list $sx $sy]
     }
-    set same [expr {[dict size $previous] == [dict size $choice]}]
-    if {$same} {
-        foreach name $names {
-            if {[lindex [dict get $previous $name] 0] ne [lindex [dict get $choice $name] 0]} { set same 0 }
-        }
-    }
+    set moved [lmap name $names {
+        if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] eq [lindex [dict get $choice $name] 0]} continue
+        set name
+    }]
+    set same [expr {![llength $moved]}]
     if {$same} break
     # Where the choices come round again, the cheapest of the cycle stands.
     set signature [lmap name $names { [lindex [dict get $choice $name] 0] getName }]
@@ -269,10 +261,6 @@ for {set round 1} {$round <= $metal_placement_rounds} {incr round} {
         break
     }
     dict set seen $signature [list $cost $choice $round]
-    set moved [lmap name $names {
-        if {[dict exists $previous $name] && [lindex [dict get $previous $name] 0] eq [lindex [dict get $choice $name] 0]} continue
-        set name
-    }]
     puts "round $round: [llength $moved] cells changed spares ([join [lrange $moved 0 5] { }])"
 }
 if {!$same} {
