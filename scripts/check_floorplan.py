@@ -365,6 +365,30 @@ SUPPLY_USES = ("POWER", "GROUND")
 REACH_CHUNK = 1024
 
 
+def cell_centres(placed, sizes, names):
+    """Centres of placed cells, in microns, as an array of (x, y)."""
+    centres = []
+    for name in names:
+        master, location = placed.components[name]
+        box = box_of(location, sizes[master])
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return numpy.array(centres)
+
+
+def nearest_targets(points, targets):
+    """The distance from each point to its nearest target, and that target's
+    index, in chunks of points so that memory stays bounded."""
+    distance = numpy.empty(len(points))
+    nearest = numpy.empty(len(points), dtype=int)
+    for start in range(0, len(points), REACH_CHUNK):
+        chunk = points[start:start + REACH_CHUNK]
+        squares = ((chunk[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)
+        closest = squares.argmin(axis=1)
+        nearest[start:start + len(chunk)] = closest
+        distance[start:start + len(chunk)] = numpy.sqrt(squares[numpy.arange(len(chunk)), closest])
+    return distance, nearest
+
+
 def signal_pins(pins, master, direction):
     return [pin for pin, (pin_direction, use) in pins.get(master, {}).items()
             if pin_direction == direction and use not in SUPPLY_USES]
@@ -554,11 +578,6 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
         100 * share, len(spares), len(standard), 100 * plan["spare_share"]))
 
     # REACH
-    def centre(name):
-        master, location = placed.components[name]
-        box = box_of(location, sizes[master])
-        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-
     unknown = sorted({masters[name] for name in standard if masters[name] not in sizes})
     unplaced = [name for name in standard if placed.components[name][1] is None]
     members = [name for name in island_of if masters[name] in sizes and placed.components[name][1]]
@@ -576,16 +595,7 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
             reasons.append("no other standard cell")
         checker.check(False, "distance to the nearest island", "; ".join(reasons))
     else:
-        member_xy = numpy.array([centre(name) for name in members])
-        cell_xy = numpy.array([centre(name) for name in cells])
-        distance = numpy.empty(len(cells))
-        nearest = numpy.empty(len(cells), dtype=int)
-        for start in range(0, len(cells), REACH_CHUNK):
-            chunk = cell_xy[start:start + REACH_CHUNK]
-            squares = ((chunk[:, None, :] - member_xy[None, :, :]) ** 2).sum(axis=2)
-            closest = squares.argmin(axis=1)
-            nearest[start:start + len(chunk)] = closest
-            distance[start:start + len(chunk)] = numpy.sqrt(squares[numpy.arange(len(chunk)), closest])
+        distance, nearest = nearest_targets(cell_centres(placed, sizes, cells), cell_centres(placed, sizes, members))
         worst = int(distance.argmax())
         beyond = int((distance > plan["spare_reach"]).sum())
         checker.check(beyond == 0, "largest distance to an island %.2f um at %s, island %02d (reach %.1f um, %d cells)"
@@ -852,20 +862,11 @@ def report_logic_reach(checker, placed, settings, sizes, blocks, classes, pins):
         print("left out: %d %s" % (count, label))
 
     # DISTANCES
-    def centre(name):
-        master, location = placed.components[name]
-        box = box_of(location, sizes[master])
-        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-
     islands = sorted(members)
-    logic_xy = numpy.array([centre(name) for name in logic])
+    logic_xy = cell_centres(placed, sizes, logic)
     island_distance = numpy.empty((len(islands), len(logic)))
     for index, island in enumerate(islands):
-        member_xy = numpy.array([centre(name) for name in members[island]])
-        for start in range(0, len(logic), REACH_CHUNK):
-            chunk = logic_xy[start:start + REACH_CHUNK]
-            squares = ((chunk[:, None, :] - member_xy[None, :, :]) ** 2).sum(axis=2)
-            island_distance[index, start:start + len(chunk)] = numpy.sqrt(squares.min(axis=1))
+        island_distance[index], _ = nearest_targets(logic_xy, cell_centres(placed, sizes, members[island]))
     nearest = island_distance.argmin(axis=0)
     distance = island_distance.min(axis=0)
     worst = int(distance.argmax())
