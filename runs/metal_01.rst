@@ -6,8 +6,10 @@ the main build folder, on the routed top of ``attn_engine-eco`` of release
 1.1: the patched top's synthesis, the comparison that finds the changed
 logic, the spare edit, its proof, the route with every other net held, the
 splice, the final database and GDS, then the sign-off command with
-``--record`` (whole) and the project's own scripts. The layouts are those
-of the commits of this session up to the record; the four configurations of
+``--record`` (whole) and the project's own scripts. The metal engine's layout
+inputs are those of commit ``210eb55``; later commits change only a picture
+target, documents and a rewrite of the edit stage that gives the same DEF
+byte for byte. The four configurations of
 release 1.1 were not built again (their final DEF and GDS digests equal
 those of run release_02, ``make metal-digests``).
 
