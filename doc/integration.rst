@@ -141,9 +141,10 @@ each 64x64 register file.
 Timing and drop at sign-off
 ---------------------------
 
-Both levels of both engines, the first release and the one with the
-variable-length change, were signed off whole with the release bars from a
-clean checkout (run release_02, release 1.1): the partition by itself with
+Both levels of the three engines, the first release, the one with the
+variable-length change and the metal engine, were signed off whole with the
+release bars from a clean checkout (run release_03, release 1.2; the first
+two also in run release_02, release 1.1): the partition by itself with
 its port budgets, the engine with the partitions by their views, and both
 levels together by the project's flat timing script. Excerpts of the first
 release:
@@ -381,7 +382,7 @@ use, the wiring of the changed nets on each layer with the masks to be cut
 again (M1 for the via landings, V1, M2, V2, M3, V3 and M4), and every
 changed net, new or routed again. The manifest gives the report's verdict.
 Like ``make handoff-eco``, the target stops while a file of the metal build
-or of its sign-off run is missing. On the main build of run metal_01 the
+or of its sign-off run is missing. In runs metal_01 and release_03 the
 folder holds 63 files.
 
 We packaged the build of release 1.0 (commit dbf8e23, run release_01) again
@@ -438,11 +439,12 @@ and the arrivals written to 0.1 fs. ``make handoff-timing-cases`` moves the
 late ``clk`` arrival of the partition's func SDC at FF by 20 ps, and the
 comparison fails on it by 20.0 ps.
 
-On the hand-off of release 1.1 (run release_02) all 64 comparisons passed,
-setup and hold to 0.001 ps and the output checks to 0.049 ps at most. On a
+On the hand-off of release 1.2 (run release_03) all 80 comparisons of the
+five folders passed, setup and hold to 0.001 ps and the output checks to
+0.049 ps at most, as the 64 of release 1.1 had (run release_02). On a
 scratch hand-off of release 1.0 they had passed as well, to 0.035 ps.
 
-.. list-table:: Worst slack in the func mode, sign-off / plain timer (ps, run release_02)
+.. list-table:: Worst slack in the func mode, sign-off / plain timer (ps, run release_03, whose first four rows equal run release_02)
    :header-rows: 1
 
    * - Configuration
@@ -475,6 +477,12 @@ scratch hand-off of release 1.0 they had passed as well, to 0.035 ps.
      - 349.675 / 349.675
      - 6.805 / 6.806
      - 0.029
+   * - ``attn_engine-metal``
+     - 18.768 / 18.768
+     - 28.344 / 28.344
+     - 349.749 / 349.749
+     - 6.902 / 6.902
+     - 0.043
 
 The largest difference is over all 16 comparisons of a configuration, both
 modes and the output checks included. The TT corner is packaged but not

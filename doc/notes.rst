@@ -1,13 +1,28 @@
 Sign-off notes and open items
 =============================
 
-Release 1.1 of Snohomish-ATTN is commit ``2576194``. The first release and
-the engine with the variable-length change are signed off at both levels
-with the release bars (run release_02). Release 1.0 is commit ``dbf8e23``,
-signed off at every level in run release_01. Release 1.2, the metal engine
-``attn_engine-metal``, is in progress on main: its sign-off and the
-project's own scripts ran on the main build (run metal_01), and its release
-run from a clean checkout has not been made.
+Release 1.2 of Snohomish-ATTN is commit ``c38ac4a``. The first release, the
+engine with the variable-length change and the metal engine
+``attn_engine-metal`` are signed off at every level with the release bars
+(run release_03). Release 1.1 is commit ``2576194`` (run release_02) and
+release 1.0 is commit ``dbf8e23`` (run release_01).
+
+Release run of 1.2
+------------------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+``c38ac4a`` with an empty build folder rebuilt both levels to GDS, made the
+ECO on the routed partition, re-assembled the top on it and made the
+metal-only change on that top. It gave SIGNOFF PASS for all five
+configurations: ``attn_part`` (29 checks), ``attn_engine`` (31),
+``attn_part-eco`` (30), ``attn_engine-eco`` (32) and ``attn_engine-metal``
+(32). Flat timing of the three engines at SS and FF in both modes, the
+project's own scripts and their bad cases, the spare checks on the final
+layouts, the proofs of the final netlists, the change report and the
+digests of the 1.1 layouts passed, and ``make handoff handoff-eco
+handoff-metal`` and ``make handoff-timing`` followed. The checkout stayed
+on the one commit while it ran. Every final DEF equals that of the main
+build's runs byte for byte, and no recorded figure moved.
 
 Release run of 1.1
 ------------------
@@ -263,8 +278,11 @@ why it does not matter.
   and 66 of 330 in the partition, and the report gives ``--seed`` as the way
   to draw others. For release 1.0 four more draws of the partition's windows
   and two more of the top's found no marker either (run release_01, not
-  sign-off runs); for 1.1 no other draw was made. The rest of each die was
-  not checked by the deck. Markers of the rules that stock blocks break too
+  sign-off runs); for 1.1 and 1.2 no other draw was made. The rest of each
+  die was not checked by the deck. In the metal engine's sample, 98 of the
+  111 changed nets have wiring inside a window (3,057 of their 4,129 wire
+  segments, run release_03, counted from the windows' GDS by a short
+  KLayout script that is not part of the project). Markers of the rules that stock blocks break too
   are not judged (622,203 in 16 rules at the top and 38,040 in 12 in the
   partition, 619,863 and 38,661 after the ECO; release 1.0 had
   618,507 in 15 rules at the top).
@@ -327,7 +345,10 @@ programs moved out of make into scripts, one netlist reader for the ECO and
 scan scripts, proofs of the final netlists of all four configurations, and
 notes on the flat timing gap and on the top's buffers. Both engines of
 release 1.1 are signed off with the release bars from a clean checkout and
-handed off (run release_02).
+handed off (run release_02). Release 1.2 adds the metal engine, made with
+the top's spare cells and metal alone, with its own sign-off
+configuration, checks and hand-off folder, and the three engines are signed
+off and handed off from a clean checkout (run release_03).
 
 Noticed and not done
 --------------------

@@ -153,7 +153,8 @@ spares byte for byte.
 Not run or not checked
 ----------------------
 
-* The release run of 1.2 from a clean checkout.
+* The release run of 1.2 from a clean checkout (made afterwards as run
+  release_03).
 * DRC windows beyond sign-off's sample of 609 of 3,045; whether the sample
   holds the changed wiring was not looked at. The router left no violation
   and sign-off's routing check covers every net.

@@ -174,3 +174,16 @@ in ps; hold before the clock tree is indicative only.
      - 0 router violations
      - 0 beyond stock markers
      - top 65,848 cells, no cell added, removed, moved or resized
+   * - :doc:`release_03`
+     - both, release 1.2, the three engines
+     - ``make signoff`` with the release bars from a clean checkout of one
+       commit: SIGNOFF PASS for all five configurations, flat timing of the
+       three engines, own scripts, bad cases, spare checks, change report,
+       digests and final proofs pass, five hand-off folders built and timed
+       against sign-off
+     - +35.1 / +24.8; +35.1 / +18.8 (ECO); +18.8 (metal)
+     - 0
+     - +10.0 / +0.9; +8.3 / +6.8 (FF); +6.9 (metal)
+     - 0 over real capacity; 0 router violations (metal)
+     - 0 beyond stock markers at all five
+     - as spares_01 and metal_01, byte for byte
