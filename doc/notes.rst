@@ -282,8 +282,8 @@ why it does not matter.
   die was not checked by the deck. In the metal engine's sample, 98 of the
   111 changed nets have wiring inside a window (3,057 of their 4,129 wire
   segments, run release_03, counted from the windows' GDS by a short
-  KLayout script that is not part of the project). Markers of the rules that stock blocks break too
-  are not judged (622,203 in 16 rules at the top and 38,040 in 12 in the
+  KLayout script that is not part of the project). Markers of the rules
+  that stock blocks break too are not judged (622,203 in 16 rules at the top and 38,040 in 12 in the
   partition, 619,863 and 38,661 after the ECO; release 1.0 had
   618,507 in 15 rules at the top).
 * The kit has no LVS deck, so LVS traced the GDS's metal and vias to the

@@ -106,11 +106,11 @@ hold, within 0.049 ps at every one of the 80 checks (the largest at the
 first engine's output setup in shift mode at FF, which sign-off rounds to
 five digits; the metal engine's 16 within 0.043 ps).
 
-Every sign-off run was a release run: ``lock`` compared the locked limits,
-``record`` compared the figures with runs/signoff.csv (within 2%), and the
-partition bench did not count for mutants and coverage. No recorded figure
-moved: the five configurations' figures in runs/signoff.csv equal this run's
-to their rounding, so the file is left as it was.
+Every sign-off run was a release run: ``lock`` compared the locked limits
+and ``record`` compared the figures with runs/signoff.csv (within 2%). No
+recorded figure moved: the five configurations' figures in
+runs/signoff.csv equal this run's to their rounding, so the file is left as
+it was.
 
 Release 1.1 against 1.2
 -----------------------
