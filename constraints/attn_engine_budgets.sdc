@@ -41,3 +41,15 @@ if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency$} $view_latency -> part_
     error "no latency line in $::env(VIEW_DIR)/latency_slow.txt"
 }
 set_max_delay [expr {1025 + ($part_early + $part_late) / 2}] -from [get_ports {scan_in[*]}] -to [get_pins {u_part*/scan_in*}]
+
+# HOLD MARGIN OF THE CLK INPUTS
+# Sign-off's extraction gave the KV fill input 17.9 ps less hold than the
+# layout tool's on the same layout (Engine top floorplan, Hold at the KV fill
+# ports). The flow therefore lets the inputs timed against clk arrive 18 ps
+# early for hold, from the same reference register as the functional
+# constraints.
+set clk_inputs [get_ports {q_valid q_data[*] res_ready kv_valid kv_data[*]}]
+for {set chain 0} {$chain < 67} {incr chain} {
+    lappend clk_inputs [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk] -min -18 $clk_inputs

@@ -15,12 +15,12 @@ CHECK_TOP_BUILD := $(abspath $(BUILD))/attn_engine
 
 # INPUTS
 CHECK_PART_NETLIST ?= $(CHECK_PART_BUILD)/final/attn_part.v
-CHECK_PART_CHAINS ?= $(CHECK_PART_BUILD)/scan_stitch/chains.txt
+CHECK_PART_CHAINS ?= $(CHECK_PART_BUILD)/cts/chains.txt
 CHECK_PART_DEF ?= $(CHECK_PART_BUILD)/final/attn_part.def
 CHECK_PART_FLOORPLAN_DEF ?= $(CHECK_PART_BUILD)/floorplan/floorplan.def
 CHECK_PART_SPEF ?= $(CHECK_PART_BUILD)/final/attn_part.spef
 CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/final/attn_engine.v
-CHECK_TOP_CHAINS ?= $(CHECK_TOP_BUILD)/scan_stitch/chains.txt
+CHECK_TOP_CHAINS ?= $(CHECK_TOP_BUILD)/cts/chains.txt
 CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final/attn_engine.def
 CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/final/attn_engine.spef
 CHECK_PART_LEF ?= $(CHECK_TOP_BUILD)/views/attn_part.lef

@@ -190,7 +190,7 @@ eco-top-signoff: $(TOP_ECO_GDS)
 # netlist and chains are those of its frozen placement.
 ECO_CHECKS = -f mk/checks.mk CHECKS_BUILD=$(abspath $(BUILD))/checks-eco CHECK_PART_BUILD=$(PART_ECO_BUILD) \
   CHECK_TOP_BUILD=$(TOP_ECO_BUILD) CHECK_PART_CHAINS=$(PART_ECO_CHAINS) \
-  CHECK_PART_FLOORPLAN_DEF=$(PART_BUILD)/floorplan/floorplan.def CHECK_TOP_CHAINS=$(TOP_BUILD)/scan_stitch/chains.txt \
+  CHECK_PART_FLOORPLAN_DEF=$(PART_BUILD)/floorplan/floorplan.def CHECK_TOP_CHAINS=$(TOP_BUILD)/cts/chains.txt \
   CHECK_PART_LEF=$(PART_ECO_VIEWS)/$(PART).lef CHECK_PART_SIGNOFF=$(abspath $(PART_ECO_SIGNOFF)) \
   CHECK_TOP_SIGNOFF=$(abspath $(TOP_ECO_SIGNOFF))
 

@@ -32,7 +32,7 @@ $(eval $(call stage_inputs,$(PART_CTS),flow/part/cts.tcl $(PART_BACK_END) $(call
 
 $(PART_ROUTE):
 	$(call layout_stage,PART,route,$(STAGE_SCRIPTS)/route.tcl)
-$(eval $(call stage_inputs,$(PART_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(PART_BACK_END) $(call stage_hook,route) $(PART_CTS) $(PART_SDC)))
+$(eval $(call stage_inputs,$(PART_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(PART_BACK_END) $(call stage_hook,route) $(call stage_hook,global_route) $(PART_CTS) $(PART_SDC)))
 
 $(PART_FINAL):
 	$(call layout_stage,PART,fill,$(STAGE_SCRIPTS)/fill.tcl)

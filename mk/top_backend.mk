@@ -42,7 +42,7 @@ $(eval $(call stage_inputs,$(TOP_CTS),flow/top/cts.tcl $(TOP_BACK_END) $(TOP_PLA
 
 $(TOP_ROUTE):
 	$(call layout_stage,TOP,route,$(STAGE_SCRIPTS)/route.tcl,$(TOP_BACKEND_ENV))
-$(eval $(call stage_inputs,$(TOP_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(TOP_BACK_END) $(TOP_CTS) $(TOP_SDC)))
+$(eval $(call stage_inputs,$(TOP_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(TOP_BACK_END) $(call stage_hook,global_route) $(TOP_CTS) $(TOP_SDC)))
 
 $(TOP_FINAL):
 	$(call layout_stage,TOP,fill,$(STAGE_SCRIPTS)/fill.tcl,$(TOP_BACKEND_ENV))

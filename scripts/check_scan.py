@@ -74,9 +74,9 @@ def read_used_spares(path):
 
 
 # SCAN FLOPS
-# A spare flop stays off the chains by design, with D, SI and SE on the tie
-# nets of its island. Every other scan flop must be on a chain. A spare flop
-# taken into use keeps SI and SE on the ties and may have D elsewhere.
+# A spare flop sits on a chain of its clock like every scan flop, with D on
+# a tie net of its island, and SI and SE off the ties. A spare flop taken
+# into use may have D elsewhere.
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(?:R|L|SL)$")
 TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_(?:R|L|SL)$")
 
@@ -97,16 +97,19 @@ def netlist_flops(path, spare_prefix, used=None):
         for instance in module.instances.values():
             if not SCAN_FLOP.match(instance.master):
                 continue
+            flops.add(instance.name)
             if not spare(instance.name):
-                flops.add(instance.name)
                 continue
             for pin in ("D", "SI", "SE"):
-                if pin == "D" and used and instance.name in used:
-                    continue
                 nets = instance.pins.get(pin, [])
-                if len(nets) != 1 or nets[0] not in ties:
-                    net = nets[0] if nets else "no net"
-                    fail(f"spare flop {instance.name} has {pin} on {net}, not on a spare tie")
+                net = nets[0] if nets else "no net"
+                if pin == "D":
+                    if used and instance.name in used:
+                        continue
+                    if len(nets) != 1 or net not in ties:
+                        fail(f"spare flop {instance.name} has D on {net}, not on a spare tie")
+                elif len(nets) != 1 or net in ties:
+                    fail(f"spare flop {instance.name} has {pin} on {net}, not on the scan path")
             spares.add(instance.name)
     if used:
         absent = sorted(set(used) - names)
@@ -144,8 +147,8 @@ def prepare(args):
     if others:
         fail(f"{args.chains} also lists chains {others}, which this level does not own")
 
-    # Every scan flop of the netlist but the spares must sit in exactly one
-    # listed chain.
+    # Every scan flop of the netlist, the spares among them, must sit in
+    # exactly one listed chain.
     used = read_used_spares(args.used_spares) if args.used_spares else None
     try:
         flops, spares = netlist_flops(args.netlist, args.spare_prefix, used)
@@ -154,9 +157,6 @@ def prepare(args):
     listed = [name for index in selected for name in chains[index]["flops"]]
     if len(set(listed)) != len(listed):
         fail("a flop is listed in two chains")
-    chained_spares = sorted(spares & set(listed))
-    if chained_spares:
-        fail(f"{len(chained_spares)} spare flops are listed in chains, first {chained_spares[0]}")
     absent = [name for name in listed if name not in flops]
     if absent:
         fail(f"{len(absent)} listed flops are not scan flops of {args.netlist}, first {absent[0]}")
@@ -189,7 +189,7 @@ def prepare(args):
     with open(os.path.join(args.work, "plusargs"), "w") as out:
         out.write(f"+stimulus={os.path.abspath(os.path.join(args.work, 'stimulus.hex'))} +cycles={cycles}\n")
     print(f"scan flush: {len(selected)} chains, {len(listed)} flops, {cycles} shift cycles")
-    print(f"scan flush: {len(spares)} spare flops off the chains")
+    print(f"scan flush: {len(spares)} spare flops on the chains")
     if used is not None:
         held = sorted(spares & set(used))
         print(f"scan flush: {len(held)} of them in use, D free: "

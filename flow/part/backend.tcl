@@ -29,6 +29,8 @@ set detail_top_layer M6
 # cell narrower than the M1 over it (V0.M1.AUX.3 at sign-off).
 set detail_bottom_layer M2
 set routed_hook route
+# Hold is repaired on the global routes as well as after the tree.
+set global_route_hold_repair 1
 
 # FILL
 # The final database, its constraints and its reports hold scan_en at 0, as

@@ -23,6 +23,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 run_hook cts
 clock_tree_synthesis {*}$cts_options
+source $::env(FLOW_DIR)/stages/scan_order.tcl
 
 # PROPAGATED CONSTRAINTS
 # The port budgets count from the mean arrival at the registers, which the

@@ -60,6 +60,10 @@ write_spef $final_dir/$design.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $final_dir/$design.spef
 }
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read, so they are read again on
+# the extracted wires.
+read_built_constraints $final_scan_en_free
 
 write_clock_report $stage_dir/clock.txt
 report_clock_latency -digits 1 > $stage_dir/latency.txt

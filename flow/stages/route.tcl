@@ -7,6 +7,7 @@ set_wires $clock_routing_layers
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+run_hook global_route
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -15,17 +16,25 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_buffer_pattern]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_buffer_pattern]
+if {$global_route_hold_repair} {
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use [get_lib_cells $hold_buffer_pattern]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_buffer_pattern]
 
-# SLOW EDGES OF HOLD CELLS
-# A delay cell on a long net can break the slew limit. Slew repair may size
-# it into a plain buffer, so hold is repaired once more with the delay cells
-# barred.
-repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+    # SLOW EDGES OF HOLD CELLS
+    # A delay cell on a long net can break the slew limit. Slew repair may
+    # size it into a plain buffer, so hold is repaired once more with the
+    # delay cells barred.
+    repair_design -slew_margin $slew_margin
+    repair_timing -hold -hold_margin $hold_margin
+} else {
+    # The layout tool's setup repair pads hold as it ends. On the global
+    # routes the clock comes some 200 ps later than routed, so it is given
+    # no hold cells here.
+    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 0
+    repair_design -slew_margin $slew_margin
+}
 
 # PORT BUFFERS
 # Every switching port of the listed directions needs a buffer of its own,

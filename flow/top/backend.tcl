@@ -51,6 +51,9 @@ set detail_top_layer M7
 # fast corner, so the tree and the hold paths are repaired once more on the
 # extracted routes.
 set routed_hook top_backend
+# The global routes put the trunk on M4 (Engine top floorplan, Hold cells),
+# so hold waits for the extracted routes.
+set global_route_hold_repair 0
 
 # FILL
 set final_scan_en_free 1

@@ -217,6 +217,7 @@ foreach net [$block getNets] {
 }
 puts "clock nets under $clock_ndr: $ruled"
 
+source $::env(FLOW_DIR)/stages/scan_order.tcl
 global_connect
 detailed_placement
 
@@ -275,14 +276,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # HOLD
-# The platform bars the delay cells, so they are freed for hold repair only.
-# Slew repair afterwards may size one into a plain buffer, which is why hold
-# is repaired a second time with them barred again.
-unset_dont_use [get_lib_cells $hold_buffer_pattern]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_buffer_pattern]
+# Hold is left to the extracted routes of the final tree. On the placement
+# and global-route estimates the trunk and arms came out up to 250 ps slower
+# than routed, and their repair took most of the top's hold cells.
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
