@@ -28,7 +28,10 @@ set part_clock_pin clk
 
 # TIMING REPAIR
 set setup_margin 5
-set hold_margin 10
+# Sign-off's extraction reads the top's own paths up to 21 ps short of the
+# flow's at FF (Engine top floorplan, Hold cells), so the one hold repair on
+# the extracted routes aims at 20 ps.
+set hold_margin 20
 set hold_buffer_pattern {HB*xp67_ASAP7_75t_*}
 set slew_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
