@@ -23,6 +23,7 @@ include mk/metal_bench.mk
 include mk/eco_layout.mk
 include mk/metal.mk
 include mk/metal_checks.mk
+include mk/spare_trial.mk
 include mk/proofs.mk
 include mk/ci.mk
 include mk/handoff.mk

@@ -345,23 +345,34 @@ pass through the top by wiring in the RTL.
 Spare cells
 -----------
 
-From release 1.1 the top carries islands of spare cells for later
-metal-only changes, of the same mix as the partition's (Partition
-implementation notes, Spare cells): two INVx1 and an INVx3, BUFx2 and
-BUFx4, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, XNOR2, an AO22 for a
-two-to-one selection, two SDFHx1 and a tie cell of each polarity. All but
-14 of the top's 9,835 registers are SDFHx1 too. The others are nine larger
-sizes that repair chose and the five synchronizer first stages, plain
-DFFHQNx1, which a fix would not add to, so the mix needs no plain flop.
+The top carries 84 islands of spare cells for later metal-only changes, of
+the same mix and drawing as the partition's (Partition implementation notes,
+Spare cells): two INVx1 and an INVx3, BUFx2 and BUFx4, NAND2, NOR2, AND2,
+OR2, AOI21, OAI21, XOR2, XNOR2, an AO22 for a two-to-one selection, two
+SDFHx1 and a tie cell of each polarity, two sites apart in a row, with an M2
+keep-out over each gate's output stem. All but 14 of the top's 9,835
+registers are SDFHx1 too. The others are nine larger sizes that repair chose
+and the five synchronizer first stages, plain DFFHQNx1, which a fix would
+not add to, so the mix needs no plain flop.
 
 The spares stage runs after scan stitching, as in the partition. It sets
 islands first where a change is most likely: three along the register
 block, three along the query conversion, four along the merge and three
 along the normalize, each at the middle of a share of the unit's cells. It
 then covers the spine until every placed cell is within 32 um of an island
-(80% of the 40 um that the plan allows), and goes on to the planned 84
-islands. The spine is narrow, so the cover itself needs only about half of
-them, and the rest bring the share over the plan's 1.5%.
+(80% of the 40 um reach), and goes on to the planned 84 islands. The spine
+is narrow, so the cover needs about half of them, and the rest bring the
+share over the plan's 1.5%.
+
+Unlike the partition, the top places against every placed cell, taps
+included (``spare_demand placed``), as in release 1.2. A build of this
+change that placed the top against the logic cells alone left 18 logic
+cells of the final layout beyond 40 um, the farthest (``load_slew12856``, a
+buffer that repair adds after the spares stage) 82.5 um from an island.
+Placed against every cell, the final top keeps every logic cell within
+30.6 um. The check holds the top to the reach over the logic cells, against
+40 um, and reports the logic cells around each island without a bar
+(``spare_island_cells`` is 0).
 
 Islands keep out of the partition halos and of four corridors of the
 spine, each found from the layout:
@@ -375,38 +386,58 @@ spine, each found from the layout:
 * the spine half where the KV fill bus (pins ``kv_*``, north) and the
   register bus (``reg_*``, south) enter, 3 um beyond their outer pins.
 
-Ties, open outputs, dont_touch, the clock of the spare flops and their place
-off the scan chains are as in the partition. The spare flops hang on the
-``clk`` net before the tree is built, so the tree builder moves them to the
-register tap with the other registers. The top's chains keep their lengths,
-since the spares come after stitching.
+Ties, open outputs, dont_touch and the clock of the spare flops are as in
+the partition. The spare flops hang on the ``clk`` net before the tree is
+built, so the tree builder moves them to the register tap with the other
+registers.
 
-.. image:: ../runs/spares_01_top.png
-   :width: 600
+The figures of run spares_02 come from the rebuild of this change on the
+partition of the same run, from ``make top-spares-final``, ``make
+top-spare-trial`` and ``build/attn_engine/fill/summary.txt``. Those of
+release 1.2 come from the same check and trial on the final layout of run
+release_03.
 
-The top with its 84 islands boxed in red (run spares_01).
-
-.. list-table:: Spare cells of the top (run spares_01)
+.. list-table:: Spare cells of the top
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Islands
-     - 84, 13 of them at the register block, the query conversion, the merge
-       and the normalize
-   * - Spare cells
-     - 1,344 (16 an island) and 168 tie cells, 186.2 um2 with the ties
-   * - Share of the placed standard cells
-     - 2.65% at placement (1,344 of 50,675), 1.93% in the final layout
-       (1,344 of 69,606, taps and ties counted), against at least 1.5%
-   * - Largest distance from a cell to an island
-     - 28.6 um at placement and in the final layout, against 40 um
-   * - Faults of the spare plan
-     - 0 in the final layout (``make top-spares-final``)
+     - Release 1.2 (run release_03)
+     - Run spares_02
+   * - Share of the standard cells at placement and in the final layout
+     - 2.73% (1,344 of 49,321), 1.93% (1,344 of 69,606)
+     - 2.73% (1,344 of 49,285), 1.89% (1,344 of 71,114)
+   * - Largest distance from a logic cell to an island
+     - 28.6 um (63,778 logic cells)
+     - 30.6 um at ``load_slew27732``, island 36 (65,094 logic cells)
+   * - Islands with fewer than 100 logic cells within 40 um
+     - 7
+     - 3 (13, 24 and 36, with 1, 16 and 22)
+   * - Spare-plan faults
+     - 0
+     - 0
+   * - Trial route of every spare
+     - failed, 13 outputs without an access point and 8 nets with
+       end-of-line violations
+     - passed (1,344 nets, 10.5 s for the make target)
 
-The placed top is held to the plan in CI (``make top-check``), and a layout
-with one island taken out fails it (``make top-check-cases``). The islands
-serve the metal-only change of release 1.2 (see Metal-only change).
+.. list-table:: Flow timing of the final top (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run release_03)
+     - Run spares_02
+   * - Setup WNS at SS and FF
+     - +15.9, +270.9
+     - +13.3, +289.6
+   * - Hold WNS at SS and FF
+     - +28.8, +10.1
+     - +24.2, +4.2
+
+The top's timing moves with the partition's new views as much as with its
+own islands, and sign-off was not run on this layout. The placed top is
+held to the plan in CI (``make top-check``), and a layout with one island
+taken out fails it (``make top-check-cases``). The islands of release 1.2
+serve the metal-only change of that release (see Metal-only change).
 
 Metal-only change
 -----------------
@@ -1400,61 +1431,101 @@ reads its constraints after its parasitics.
 Clock arms of the re-assembled top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO'd top keeps the frozen clock tree, but every net is routed again,
-the trunk and arms among them. The layer range of the clock nets only
-steers the global route, and the detailed route may drop to M4, where the
-wide rule keeps the minimum width of 0.024 um. In the frozen top the west
-arm of ``clknet_trunk_hub_2`` already ends in 110 um of M4 before
-``clkbuf_trunk_west_1``. In the ECO'd top ``clknet_trunk_hub_1`` took the
-arm's M6 track, and the arm leaves the hub buffer on 95 um of M4 instead.
-The M4 length and resistance stay about the same, but the resistance now
-sits in front of the arm's wide M6, so the arm's wire delay goes from 24 to
-62 ps and its buffer sees a 174 ps edge.
+The re-assembled top starts from the frozen top's clock tree and routes
+every net again on the ECO'd partition's views, except the trunk and arm
+nets: the port net ``clk`` and the ``clknet_trunk_*`` nets, among them the
+two arm nets into the partition clock pins, seven nets in all. These keep
+the wires of the frozen top's final database. The ``held`` stage reads
+their wires path by path, and the route stage writes them back into the
+frozen tree before global routing and marks the nets dont_touch, so that no
+repair buffers or resizes them.
 
-The four west partitions therefore take the clock 33.7 ps later than in the
-frozen top, and the flat skew at SS rose from 48.4 to 92.4 ps (run
-release_02). Neither level's sign-off sees this, because the top's clock
-figures cover its own registers and the partition's its inside. We
-measured the arrivals in flat sessions of our own on the release 1.1
-layouts, and estimated the reroute by reading the frozen top's extracted
-arm nets over the ECO'd top.
+While the detailed router runs, the held nets are special nets, which it
+takes as fixed shapes and routes around, as the metal stage does. A special
+shape carries no non-default rule, so the shapes are widened by the spacing
+to keep: 0.128 um on M6 and M7, which gives the wide rule's 0.16 um, and one
+track on M4 and M5. Without the widening, one run gave
+``clknet_trunk_hub_2`` 3 fF more than in the frozen top, from neighbours
+beside the west arm's M4, and the west partitions took the clock 5 ps later
+than in the frozen top. The repairs on extracted wires route with the held
+nets as plain wires. A held net that they shift gets its frozen wires back,
+and a last detailed route, with the held nets special again, moves what is
+in their way; in run arms_01 no held net moved. The router counts the
+widened shapes as violations among themselves and against the supply wires
+(53 in the first detailed route, which it reports as not closing), so a
+check-only pass reads the finished wiring as it is, and found no violation.
 
-.. list-table:: Flat timing at SS, release 1.1 layouts
+``make eco-top-final`` compares the DEF entry of every held net, pins and
+wires, in the final re-assembled top with the frozen top's, and fails on a
+copy with one segment moved by 36 nm (case ``eco_top_held_moved``).
+
+.. list-table:: Partition clock pins (fill stage clock report, late) and
+   flat timing (``make check-flat`` and ``make eco-flat``), release 1.2
+   layouts
    :header-rows: 1
 
    * - Figure
-     - Frozen top
-     - ECO'd top
-     - ECO'd top, frozen arm wires (estimate)
-   * - West partition pins, late
-     - 330.9 ps
-     - 364.8 ps
-     - 331.1 ps
-   * - Latest ``u_dot`` register of ``u_part5``
-     - 532.8 ps
-     - 575.7 ps
-     - 541.6 ps
-   * - Skew at SS and FF
+     - First top
+     - Re-assembled, release 1.2
+     - Re-assembled, held arms
+   * - Partition pins at SS
+     - 319.2 to 326.9 ps (7.6)
+     - 316.8 to 360.7 ps (43.9)
+     - 316.3 to 320.8 ps (4.4)
+   * - Partition pins at FF
+     - 222.5 to 230.4 ps (7.9)
+     - 222.2 to 263.3 ps (41.1)
+     - 220.3 to 225.4 ps (5.0)
+   * - Flat insertion at SS
+     - 489.6 to 538.0 ps
+     - 483.3 to 575.7 ps
+     - 494.8 to 541.6 ps
+   * - Flat skew at SS and FF
      - 48.4 and 54.0 ps
      - 92.4 and 91.8 ps
-     - 63.4 and 59.3 ps
+     - 46.8 and 55.2 ps
+   * - Flat setup at SS, hold at FF
+     - +16.0 and +9.3 ps
+     - +12.3 and +7.5 ps
+     - +8.1 and +9.8 ps
 
-Of the 44.0 ps that the skew grew, 33.7 ps come from the arm, 8.9 ps from
-the ECO'd partition's tree above ``u_dot`` (four new leaf buffers of the
-ECO hang on the level-3 net that feeds the ``u_dot`` leaves and add 12 fF
-to it), and 6.3 ps from the top's own register tree, which the route
-stage's clock repair sized differently (its earliest sink moved from 489.6
-to 483.3 ps); the frozen gap between the top's latest sink and the
-partitions' takes back 5.2 ps. The check pairs two late arrivals, so
-reconvergence credit plays no part.
+The first two columns are the release 1.2 build (run release_03), the last
+is run arms_01, on the ECO'd partition with its new clock buffers (Partition
+implementation notes, ECO clock buffers). The pins of the held arms come 2
+to 6 ps before the first top's, the west ones most, most likely because the
+widened shapes keep the next track beside the arms free. Both ends of the
+flat spread are now registers of the top, and the partitions' registers lie
+within 500.7 to 535.5 ps at SS and 341.0 to 361.1 ps at FF. The worst flat
+setup path lies inside the top, from ``u_lsemerge.read_pointer`` to an adder
+of the merge tree; the route stage's clock repair kept one of its two rounds
+(skew 81.9 to 62.2 ps in its own view), and the top's registers reach 465.1
+to 506.9 ps at SS against 457.2 to 503.6 ps in the first top. Sign-off's
+slack and electrical checks alone pass on the re-assembled top (setup +20.0
+ps at SS, hold +12.8 ps at FF; 1.2 had +18.8 and +6.8 ps); its other checks
+were not run. The top's register tree comes out of the clock repair
+differently with small changes of the routing: a try that left pieces of the
+held wires under 1 um at their width gave the same arms, but the flat skew
+at FF came out at 60.6 ps.
 
-The metal-only change of release 1.2 leaves the arm as it is: the engine
-meets the skew limit, and the arm's own M6 track is taken by another trunk
-net, so a reroute would move the signal nets beside it as well. The next
-time the top is routed again, its trunk and arm wires are held from the
-frozen top, and the clock report must show the eight partition pins within
-8 ps of each other. The ECO's new leaf buffers go on a level-3 net nearer
-their registers.
+Release 1.2 routed every net of the re-assembled top again, the trunk and
+arms among them. The layer range of the clock nets only steers the global
+route, and the detailed route may drop to M4, where the wide rule keeps the
+minimum width of 0.024 um. In the frozen top the west arm of
+``clknet_trunk_hub_2`` already ends in 110 um of M4 before
+``clkbuf_trunk_west_1``. In the ECO'd top ``clknet_trunk_hub_1`` took the
+arm's M6 track, and the arm left the hub buffer on 95 um of M4 instead,
+with the resistance in front of the arm's wide M6, so the four west
+partitions took the clock 33.7 ps later. Neither level's sign-off sees
+this, because the top's clock figures cover its own registers and the
+partition's its inside. The rest of the rise came from the ECO'd
+partition's tree and from the top's own register tree, which the route
+stage's clock repair sized differently.
+
+We also tried to hold the frozen top's whole clock tree, its buffer masters
+and sinks as its clock repair left them, with the other clock nets routed
+again. The top's registers then spread over 64.7 ps in flat timing at SS on
+their own, most likely because those sizes fit the frozen top's wires only,
+so the tree is built from the clock tree stage as before.
 
 Open points
 ~~~~~~~~~~~

@@ -292,10 +292,9 @@ Scan
 Spare cells
 -----------
 
-From release 1.1 the partition carries islands of spare cells, so that a
-functional fix found late can be made in metal and vias alone. Every island
-holds the same mix, chosen for the fixes that a datapath and its control
-usually need.
+The partition carries 48 islands of spare cells, so that a functional fix
+found late can be made in metal and vias alone. Every island holds the same
+mix, chosen for the fixes that a datapath and its control usually need.
 
 .. list-table::
    :header-rows: 1
@@ -330,149 +329,260 @@ usually need.
      - the ties of the island's inputs
 
 All cells are of the regular threshold, as most of the partition's logic is.
-All but 22 of the partition's 5,777 registers are SDFHx1 (the others are
-larger sizes that repair chose), so the spare flops are SDFHx1 too. The design resets synchronously (no scan flop of the
-kit has a reset pin), so a spare register with a reset is an SDFHx1 with the
+All but 22 of the partition's 5,777 registers are SDFHx1, so the spare flops
+are SDFHx1 too. The design resets synchronously (no scan flop of the kit has
+a reset pin), so a spare register with a reset is an SDFHx1 with the
 island's AND2 or NOR2 in front of its D, as the design's own registers are
 built.
 
-The spares stage runs after scan stitching and before detailed placement.
-It first sets islands at the units where a change is most likely: four
-along the softmax registers (the running maximum and sum, and the masking
-that the variable-length change added beside them) and three along the
-scheduler's, each at the middle of a share of the unit's registers. It then
-puts an island at the cell farthest from any island until every placed cell,
-taps included, is within 20 um of one (80% of the 25 um that the plan
-allows, so that the clock tree's and repair's later cells stay within
-reach), and on to the planned count of 48. An island is four rows of about
-2.6 um, set on legal sites with its cells fixed, so legalization moves the
-logic around it. Islands keep out of the macro halos and of a band of 3 um
-along the pin edge, whose rows hold the port buffers, and along the
-opposite edge.
+Placement
+~~~~~~~~~
 
-Inputs are tied to the island's own tie cells (the inputs of AND, NAND, AOI,
-OAI and AO cells high, the others low) and outputs are left open. Gates,
-ties and the two tie nets are dont_touch, so repair, resizing and an ECO
-leave them. The flops are not dont_touch, because the tree builder cannot
-reach the clock pin of such a cell: their clock pin hangs on the functional
-clock before the tree is built, so the tree reaches them as it reaches every
-register, and using one needs no new clock wiring. Their D, SI and SE are
-tied low.
+The spares stage runs after scan stitching and before detailed placement,
+on the global placement. It measures everything over the logic cells alone:
+the placed cells of the plain CORE class that no plan fixed in place, so
+taps, endcaps, ties, fill and fixed buffers are left out. We count them on
+bins of 2 um.
 
-The spare flops stay off the scan chains. A chained spare would drive the
-next flop's scan input, so its output would not be free for a fix, and
-taking it into a fix would mean cutting the chain in metal. Off the chains,
-a spare flop that a fix takes into use has no scan test until a later change
-stitches it in. The scan flush and the chain lengths count the chained flops
-only, and the flush lists the spare flops apart, with their D, SI and SE
-required on their island's tie nets.
+* Seven islands go first to the units where a change is most likely: four
+  along the softmax registers and three along the scheduler's, each at the
+  middle of a share of the unit's cells.
+* The stage then takes the logic bin farthest from any island and puts an
+  island within the cover of it, until every logic bin is within 20 um of an
+  island (80% of the 25 um reach, since legalization, the clock tree and
+  repair move and add cells later). Of the bins within 23 um of the far
+  one, the nearest with at least 200 logic cells within 25 um is taken
+  (twice the 100 that the plan asks of an island), or else the one with
+  the most.
+* The rest of the 48 islands go to the bins farthest from any island among
+  those with 200 logic cells within 25 um.
 
-.. image:: ../runs/spares_01_part.png
-   :width: 600
+Repair and the clock tree put buffers at the memories' pins after this
+stage, and some of those stand high up in the channels between the
+memories, 50 um and more from the other logic. The stage therefore also
+covers every bin that holds a connected memory pin, without counting it as a
+logic cell. The islands that this puts into the channels cannot have 100
+logic cells within the reach, because the channels hold too few.
 
-The partition with its 48 islands boxed in red (run spares_01).
+An island is four rows of 0.27 um, set on legal sites with its cells fixed,
+so legalization moves the logic around it. Islands keep out of the macro
+halos, of a band of 3 um along the pin edge and the opposite edge, and of
+the taps, so that no row of an island is pushed past its width.
 
-.. list-table:: Spare cells of the partition (run spares_01)
+Drawing
+~~~~~~~
+
+The metal-only change of release 1.2 could not reach the output of
+``spare_50_bufx4_0`` on the top: after 20 rounds the router still left
+end-of-line violations against the island's high tie net. In release 1.2 the
+cells of an island row abutted. Every cell of the kit has its output stem on
+M1 about 20 nm inside its right edge and its first input about 20 nm inside
+its left edge, so each output stood 39 nm from the next cell's input. In
+island 50 the BUFx4 abutted the AND2, whose inputs are on the high tie, so
+the tie's wiring had to land one M1 track from the BUFx4's output.
+
+The trial route below showed that this was one case of a wider fault. On the
+final layouts of release 1.2 it passed the partition but failed the top on
+24 nets: 13 outputs (XOR2, XNOR2 and INVx1) had no access point at all, and
+eight nets had end-of-line violations, among them ``spare_50_xor2x1_0``'s
+output in island 50. The base route runs other nets' M2 wires over the open
+outputs, since nothing connects to them. At ``spare_11_xor2x1_0``, for one,
+two other nets' M2 wires crossed the output's stem and a third ended 18 nm
+short of it, and with those held, no legal via was left.
+
+The island drawing now has two changes:
+
+* The cells of a row stand two sites (108 nm) apart, so every output is at
+  least 147 nm from the next cell's pins. The widest row grows by about
+  0.4 um.
+* Each gate's output stem carries an M2 routing keep-out of the stem's own
+  size, which keeps the base route's wires from crossing over it. A
+  metal-only change, and the trial route, removes these keep-outs before it
+  routes. The flops and the ties get none, since their outputs are routed
+  in the base layers (the ties now, the flops once they are in the scan
+  chains). The keep-outs are DEF routing blockages and do not reach the
+  GDS.
+
+A first version with keep-outs one track wider than the stem left 53
+spacing violations in the partition's route, all between a high tie net and
+the keep-out of the NAND2, whose input B stands 36 nm from its output stem.
+Keep-outs of the stem's own width leave the route clean.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Inputs are tied to the island's own tie cells (the inputs of AND, NAND,
+AOI, OAI and AO cells high, the others low) and outputs are left open.
+Gates, ties and the two tie nets are dont_touch, so repair, resizing and an
+ECO leave them. The flops are not dont_touch, because the tree builder
+cannot reach the clock pin of such a cell: their clock pin hangs on the
+functional clock before the tree is built, so the tree reaches them as it
+reaches every register.
+
+The spare flops leave the stage with D, SI and SE on the low tie. Once they
+are stitched into the scan chains of their clock domain, SI comes from the
+chain and SE from the scan-enable tree, while D stays on the tie and CLK on
+the clock. The spare check requires D on the island's tie and CLK on the level's clock, and
+accepts SI and SE on other nets and a QN that drives only scan inputs (also
+through the chain's buffers) or a scan-out port. The scan flush checks those
+links. The chain check counts a spare flop as a scan flop once its SI has
+left the tie.
+
+Plan check
+~~~~~~~~~~
+
+The floorplan check (``make part-check``, and in CI on the scan-stitched
+global placement) and ``make part-spares-final`` on the final layout judge
+the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Islands and mix
+     - 48, each with the mix above and two ties
+   * - Share
+     - at least 1.5% of the standard cells other than fill
+   * - Reach
+     - every logic cell within 25 um of a spare cell (the placed cells of
+       LEF class CORE, less the spares and the clock tree's buffers and
+       inverters, traced back from the clock pins)
+   * - Logic near an island
+     - at least 100 logic cells within 25 um, except an island between two
+       memories (a memory on each side at the island's height)
+   * - Keep-outs
+     - no spare in a halo or pin band
+   * - Ties and outputs
+     - as above
+   * - Spare flop clocks
+     - from the clock port of the level's own flops
+
+A layout with one island taken out fails it (``make part-check-cases``), and
+so does a final layout whose first spare flop has D on the scan enable,
+which fails on D alone while its SI and SE there pass
+(``make part-spare-flop-case``).
+
+Results
+~~~~~~~
+
+The figures of run spares_02 are those of the rebuild of this change from
+the spares stage on, from ``make part-spares-final``, ``make
+part-spare-trial`` and ``build/attn_part/fill/summary.txt``. Those of
+release 1.2 come from the same check and trial on the final layout of run
+release_03, which equals that of run release_02 byte for byte.
+
+.. list-table:: Spare cells of the partition
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Islands
-     - 48, 7 of them at the softmax and the scheduler
-   * - Spare cells
-     - 768 (16 an island) and 96 tie cells, 106.4 um2 with the ties
-   * - Share of the placed standard cells
-     - 2.41% at placement (768 of 31,923), 2.30% in the final layout (768 of
-       33,434, taps and ties counted), against at least 1.5%
-   * - Largest distance from a cell to an island
-     - 18.9 um at placement and in the final layout, against 25 um
-   * - Faults of the spare plan
-     - 0 in the final layout: mix, keep-outs, ties, open outputs and the
-       spare flops' clock (``make part-spares-final``)
+     - Release 1.2 (run release_03)
+     - Run spares_02
+   * - Share of the standard cells at placement and in the final layout
+     - 2.43% (768 of 31,586), 2.30% (768 of 33,434)
+     - 2.43% (768 of 31,586), 2.29% (768 of 33,545)
+   * - Largest distance from a logic cell to an island
+     - 18.5 um (26,732 logic cells)
+     - 23.8 um at ``_27131_``, island 15 (26,845 logic cells)
+   * - Logic cells within 25 um of an island, median
+     - 416
+     - 1,597
+   * - Islands with fewer than 100 logic cells within 25 um
+     - 16
+     - 6, all between memories (07, 08, 09, 22, 31 and 32)
+   * - Islands with no logic cell within 25 um
+     - 5
+     - 0
+   * - Spare-plan faults
+     - 0 under the rules of release 1.2, 1 under the new ones
+     - 0
+   * - Trial route of every spare
+     - passed (768 nets)
+     - passed (768 nets, 3.5 s for the make target)
 
-The farthest cells are taps at the row ends between the memories, where no
-logic stands. The floorplan check (``make part-check``, and in CI on the
-scan-stitched global placement) holds the placed partition to the same
-plan, and it fails a layout with one island taken out
-(``make part-check-cases``).
+.. list-table:: Timing of the final partition (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run release_03)
+     - Run spares_02
+   * - Setup WNS at SS and FF
+     - +28.4, +98.3
+     - +32.8, +108.2
+   * - Hold WNS at SS and FF
+     - +26.3, +9.3
+     - +21.5, +11.1
+   * - Sign-off setup at SS and hold at FF
+     - +35.1, +10.0
+     - +40.9, +11.0
+
+The six islands under 100 logic cells stand in the channels between the
+memories and in the gap between the key and value halves, for the memory
+pins. Islands 07 and 08 have 19 and 5. The island count stays at 48: 43
+islands cover the logic and the memory pins, and the other five go to the
+logic bins farthest from an island among those with 200 logic cells within
+the reach. The sign-off figures of run spares_02 come from ``signoff run
+signoff/attn_part.toml --only slack,electrical``, which passed both checks,
+and those of release 1.2 from the record of run release_03.
+
+Trial route
+~~~~~~~~~~~
+
+``make part-spare-trial`` (and ``make top-spare-trial`` at the top) opens
+the final layout in a scratch session and writes nothing back into the
+build's layouts. In every island it joins the spares in a ring that steps
+five cells at a time through the island in row order, so that most nets
+run between rows: each spare's output drives every input of the next spare
+that was on a tie, and the two tie outputs join the first two nets. Inputs
+on other nets (the flops' clocks, and their scan pins once stitched) stay.
+The M2 keep-outs over the outputs are removed. Every other net is made
+special with its wires and vias as special shapes, so that the router holds
+them, and the new nets are routed on M2 to M4 as the metal-only change
+routes.
+
+The trial fails on a pin that the router finds no access point for, on a
+new net whose wires and pins do not form one body of metal, and on a router
+violation of a new net. A pin without an access point stops the router, so
+the trial takes it off its net, records it and routes again. The verdict is in ``spare_trial/verdict.txt``. The
+nets run within their island, so the trial shows that every pin can be
+reached and left with all other wiring in place, not that a long route
+through the logic would fit.
+
+``make part-spare-trial-case`` puts routing blockages on V1, M2 and M3 over
+``spare_00_invx1_0`` and must fail on the two nets of that cell and on no
+other.
 
 A metal-only change with these spares keeps every cell where it is, fill
-included, and changes only the routing layers M1 to M6 and their vias. It
-runs on the routed database as the variable-length ECO does, without the
-placement step: a spare's input is taken off its tie net and connected to
-the new net (the tie cell stays, with the island's other inputs), its output
-is connected to its loads, and the wires of every net that gained or lost a
-pin are taken up and routed again incrementally. The island's tie cells
-drive nothing outside the island, so cutting one input never disturbs
-another island. Sign-off of such a change keeps the base layers under
-``[frozen]``, which holds that the same cells stand in the same places.
+included, and changes only M1 to M6 and their vias. It first removes the
+M2 keep-outs over the spare outputs. A spare's input is
+taken off its tie net and connected to the new net (the tie cell stays, with
+the island's other inputs), its output is connected to its loads, and the
+wires of every net that gained or lost a pin are routed again. The island's
+tie cells drive nothing outside the island, so cutting one input never
+disturbs another island. Sign-off of such a change keeps the base layers
+under ``[frozen]``, which holds that the same cells stand in the same places.
 
-Reach over the logic
-~~~~~~~~~~~~~~~~~~~~
+Reach in release 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares stage and the plan's check measure the reach over every placed
-cell, taps and endcaps among them. In the 1.1 base layers this drew islands
-into the empty channels between the memories, where they stand near taps
-alone, and the farthest cell of the final layout is an endcap
-(``PHY_EDGE_ROW_105_2_Left_3689``). A change to the logic finds fewer
-spares near it than the 48 islands suggest. This is a weakness of the 1.1
-base layers, and a metal-only change cannot move an island.
-
-We measured the reach over the logic cells alone on the final partition
-layout of release 1.1 (run release_02, whose layout is byte for byte that
-of run spares_01 on the main build) with this command:
+Until release 1.2 the stage and the check measured the reach over every
+placed cell, taps and endcaps among them. That drew islands into the empty
+channels between the memories and into the band between the key and value
+halves, where they stood near taps alone. On the final layout of release
+1.1 (run release_02, which release 1.2 kept) every logic cell was within
+18.5 um of an island, but 16 islands had fewer than 100 logic cells within
+25 um and 5 had none, as this command reported:
 
 .. code-block:: text
 
    python3 scripts/check_floorplan.py --settings flow/part/settings.tcl --parts spares \
        --def build/attn_part/final/attn_part.def --spare-reach-over logic
 
-The option reports and does not judge, and the plan's check and its output
-are unchanged. It counts 26,732 logic cells, which are the placed cells of
-LEF class CORE less the spares and the clock tree. Of the layout's 33,434
-standard cells besides fill it leaves out these:
+The option still reports the distances by unit. A synthesized gate or a
+repair buffer is counted with the unit of the named cells fewest nets away,
+over nets of at most 16 pins.
 
-* taps and endcaps (LEF class CORE WELLTAP, 5,336 cells)
-* ties outside the islands (CORE TIEHIGH and TIELOW, 320 cells)
-* the spare cells and their ties, by the ``spare_`` prefix (864 cells)
-* the buffers and inverters of the clock tree, found by tracing every clock
-  pin back through buffers, inverters and clock gates (182 cells)
-
-The fill (CORE SPACER, with no decaps in this layout) and the macros are
-left out as well. The three clock gates are the design's own cells and stay
-with the logic. The figures come from the DEF alone, the largest distance
-was recomputed from its coordinates outside the script, and the layout
-tool was not used.
-
-.. list-table:: Reach over the logic cells (release 1.1, run release_02)
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Largest distance to an island
-     - 18.5 um at a scheduler gate (``_33480_``, island 06), against 25 um
-   * - 95th percentile of the distance
-     - 14.4 um
-   * - Islands within 25 um of a logic cell
-     - 3 for the median cell, 1 at the fewest and 7 at the most
-   * - Islands with no logic cell within 25 um
-     - 5 (08, 15, 23, 37 and 40)
-   * - Islands with fewer than 100 logic cells within 25 um
-     - 16 (07, 08, 10, 15, 19, 20, 22, 23, 31, 34, 37, 38, 40, 43, 45 and 47)
-
-Every logic cell is within the reach, so the weakness lies in how the
-islands are spread rather than in the largest distance. The other 32
-islands have 107 to 8,235 logic cells within 25 um (2,346 at the median),
-and the 16 islands with fewer than 100 hold a third of the spares.
-
-Only the registers keep their hierarchy in the instance names. A
-synthesized gate or a repair buffer is counted with the unit of the named
-cells that are fewest nets away, over nets of at most 16 pins so that the
-scan enable and reset trees do not join the units. The partition's own
-registers are counted as the top level. 156 cells reach no named cell
-this way, 132 of them repair buffers.
-
-.. list-table:: Reach over the logic cells by unit (release 1.1, run release_02)
+.. list-table:: Reach over the logic cells by unit (run spares_02)
    :header-rows: 1
 
    * - Unit
@@ -481,67 +591,59 @@ this way, 132 of them repair buffers.
      - Islands within 25 um of a cell of the unit
      - Islands within 25 um of the median cell
    * - ``u_merge``
-     - 1,560, 7,886
-     - 18.3 um
-     - 22
-     - 3
+     - 1,560, 7,903
+     - 17.0 um
+     - 24
+     - 4
    * - ``u_softmax``
-     - 1,362, 5,519
-     - 16.4 um
-     - 18
+     - 1,362, 5,538
+     - 16.0 um
+     - 23
      - 5
    * - ``u_sched``
-     - 681, 2,010
-     - 18.5 um
-     - 33
-     - 5
+     - 681, 2,002
+     - 23.5 um
+     - 36
+     - 6
    * - ``u_dot``
      - 314, 1,918
-     - 15.7 um
-     - 14
-     - 3
+     - 13.0 um
+     - 15
+     - 5
    * - top level
-     - 609, 1,441
-     - 18.2 um
-     - 35
-     - 3
+     - 609, 1,539
+     - 23.8 um
+     - 36
+     - 4
    * - ``u_kvmem``
-     - 1,028, 685
-     - 16.1 um
-     - 28
-     - 3
+     - 1,028, 683
+     - 12.7 um
+     - 37
+     - 4
    * - ``u_vacc``
      - 148, 668
      - 14.6 um
-     - 16
-     - 3
+     - 17
+     - 4
    * - ``u_link``
-     - 77, 667
-     - 16.7 um
-     - 11
+     - 77, 656
+     - 16.3 um
+     - 17
      - 4
    * - no named cell reached
      - 0, 156
-     - 16.7 um
-     - 26
-     - 4
+     - 15.6 um
+     - 32
+     - 5
    * - ``u_pipe_gate``
      - 1, 2
-     - 8.4 um
-     - 8
-     - 5
+     - 9.3 um
+     - 11
+     - 6
 
-The next base-layer release will fix this as follows:
-
-* The spares stage and the plan's check measure the reach over the logic
-  cells only, with the classes left out as above.
-* The islands are moved into the logic, so that each one has logic cells
-  within the reach and none stands in a channel with taps alone.
-* The islands of the softmax and the scheduler are placed first, and the
-  rest then fill the logic.
-
-Until then a change in 1.1 finds its spares among the 32 islands that have
-100 logic cells or more within the reach.
+In release 1.2 the median logic cell had 3 islands within 25 um, and now it
+has 4. The softmax and the scheduler, which got their islands first, have 5
+and 6 for their median cell (5 and 5 in release 1.2).
 
 Results at placement
 --------------------
@@ -798,10 +900,10 @@ is synthesized as the frozen RTL is (``make eco-synth``).
    * - ``patch``
      - Takes out the fill, applies the edit list, places each new cell at
        the middle of the placed cells on its nets and legalizes the new cells
-       with every start cell locked. New registers hang below the leaf of the
-       nearest register of the same clock and join the scan chain of their
-       nearest scan flop. The wires of every net that gained or lost a pin
-       are taken up.
+       with every start cell locked. New registers take their clock from the
+       level-3 net above the leaf of the nearest register of the same clock
+       (see ECO clock buffers) and join the scan chain of their nearest scan
+       flop. The wires of every net that gained or lost a pin are taken up.
    * - ``equivalence``
      - Proves the patched database's netlist equal to the patched netlist,
        with ``scan_en`` at 0, before anything is routed.
@@ -843,11 +945,65 @@ matches a patched net to a spare's net, never takes a constant from an
 island's ties, never reuses a spare as a partner and never removes one as
 dead, and it keeps the clock buffers that reach only spare flops. It fails
 if another cell of the routed netlist reads a net that a spare drives. A
-new register takes its clock leaf, scan enable and chain from the nearest
-scan flop that is not a spare. ``make eco-cells`` leaves the 864 spare
+new register takes its clock, scan enable and chain from the nearest scan
+flop that is not a spare. ``make eco-cells`` leaves the 864 spare
 instances out of the share and fails if any of them moved, changed its
 master or orientation or has a pin on another net, or if another cell
 reaches an island's tie nets. It found 0 spares changed (run spares_01).
+
+ECO clock buffers
+^^^^^^^^^^^^^^^^^
+
+The partition's clock tree has leaf buffers that drive the registers and,
+one level above them, level-3 nets that drive the leaf buffers. The patch
+groups the new registers by the level-3 net above the leaf of their nearest
+register under the same clock root (port or clock gate), and cuts each group
+into runs along the longer side of its box, of at most 16 registers within
+20 um of the run's first. Each run gets a copy of that leaf's buffer in its
+middle, fed from the level-3 net, so that the leaf's slew and delay stay as
+the tree builder left them. A run of one or two registers within 20 um of
+the leaf's buffer joins the leaf instead, because a copy that drives so few
+comes out about 10 ps early. Where a level-3 net would take three copies or
+more for more than 16 registers, the copies hang on a new level-3 net, driven
+by a copy of the level-3 buffer placed beside it and fed from the level
+above.
+
+In release 1.2 every new leaf buffer hung on the level-3 net of its leaf.
+Seven of the fifteen, for 72 new ``u_sched`` registers, went on
+``clknet_3_1__f_clk``, which made every register below it about 12 ps late
+at FF, and seven drove a single register each and came out early. Now the
+72 registers hang on five leaf copies below ``eco_clkbuf_level3_1``,
+three leaf copies take 9 registers on ``clknet_3_0__f__07122_``, and five
+registers join existing leaves: 9 clock buffers instead of 15. The ECO adds
+604 cells and resizes none (2.22% of 27,247, ``make eco-cells``), and the
+route stage's hold repair adds 129 buffers instead of 217.
+
+.. list-table:: Register clock arrivals of the partition, fill stage clock
+   report, release 1.2 layouts
+   :header-rows: 1
+
+   * - Corner
+     - Frozen partition
+     - ECO, release 1.2
+     - ECO, level-3 copies
+   * - SS
+     - 183.9 to 205.4 ps (21.5)
+     - 179.1 to 210.4 ps (31.3)
+     - 184.4 to 208.6 ps (24.2)
+   * - FF
+     - 115.7 to 126.3 ps (10.6)
+     - 110.3 to 138.2 ps (27.9)
+     - 116.0 to 128.7 ps (12.7)
+
+The frozen and release 1.2 columns are those of the release 1.2 build (run
+release_03), the last column is run arms_01. The latest registers at SS are
+now those of the frozen leaves below ``clknet_3_0__f__07122_``, 3.2 ps later
+than in the frozen partition. We take this to come from two of the three
+copies on that net, which stand 44 and 86 um from its buffer; no register of
+the same clock gate stands nearer to their registers. Sign-off's clocks,
+slack and electrical checks alone pass on the ECO'd partition (largest clock
+slew 46.6 ps at TT against 60 ps, setup +35.1 ps at SS, hold +9.2 ps at FF);
+its other checks were not run.
 
 Open points
 ~~~~~~~~~~~

@@ -6,8 +6,8 @@
 # tree with those views.
 
 .PHONY: eco-edits eco-patch eco-equivalence eco-route eco-fill eco-gds eco-views eco-part-final \
-  eco-cells eco-cells-cases eco-part-signoff eco-top-route eco-top-fill eco-top-gds eco-top-final \
-  eco-top-signoff eco-flat eco-check-own eco-final
+  eco-cells eco-cells-cases eco-part-signoff eco-top-held eco-top-route eco-top-fill eco-top-gds eco-top-final \
+  eco-top-held-same eco-top-held-case eco-top-signoff eco-flat eco-check-own eco-final
 
 PART_ECO := $(PART)
 PART_ECO_BUILD := $(abspath $(BUILD))/$(PART)-eco
@@ -136,10 +136,13 @@ eco-part-signoff: $(PART_ECO_GDS) $(PART_ECO_VIEW_LIBS)
 # The partition keeps its outline and pins, so its abstract must be the one
 # that the top was placed with. The top goes on from its frozen clock tree,
 # which was balanced to the partitions' register middle; the ECO moves that
-# middle by a few ps only. Routing and its repairs run again on the new views.
+# middle by a few ps only. Routing and its repairs run again on the new views,
+# except on the trunk and arm nets, which keep the frozen top's wires.
 TOP_ECO := $(TOP)
 TOP_ECO_BUILD := $(abspath $(BUILD))/$(TOP)-eco
 TOP_ECO_CTS := $(TOP_ECO_BUILD)/cts/cts.odb
+TOP_ECO_HELD := $(TOP_ECO_BUILD)/held/wires.txt
+TOP_ECO_HELD_NETS := $(TOP_ECO_BUILD)/held/nets.txt
 TOP_ECO_ROUTE := $(TOP_ECO_BUILD)/route/route.odb
 TOP_ECO_FINAL := $(TOP_ECO_BUILD)/final/$(TOP).odb
 TOP_ECO_FINAL_DEF := $(TOP_ECO_BUILD)/final/$(TOP).def
@@ -152,10 +155,11 @@ TOP_ECO_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=top BUILD_DIR=$(TOP_ECO_BUILD)
 TOP_ECO_BACK_END := $(BACK_END_COMMON) flow/top/settings.tcl flow/top/backend.tcl $(call stage_hook,top_backend) \
   $(PART_ECO_VIEW_LIBS) $(TOP_BUDGET_SDC)
 
+eco-top-held: $(TOP_ECO_HELD)
 eco-top-route: $(TOP_ECO_ROUTE)
 eco-top-fill: $(TOP_ECO_FINAL)
 eco-top-gds: $(TOP_ECO_GDS)
-eco-top-final: $(TOP_ECO_GDS)
+eco-top-final: $(TOP_ECO_GDS) eco-top-held-same eco-top-held-case
 
 # The frozen tree is the start, copied in where the route stage reads it.
 $(TOP_ECO_CTS):
@@ -165,9 +169,19 @@ $(TOP_ECO_CTS):
 	cp $(TOP_CTS) $@
 $(eval $(call stage_inputs,$(TOP_ECO_CTS),$(TOP_CTS) $(TOP_PART_LEF) $(PART_ECO_VIEWS)/$(PART).lef))
 
+# The wires of the trunk and arm nets, as the frozen top was signed off.
+$(TOP_ECO_HELD):
+	$(call layout_stage,TOP_ECO,held,flow/eco/held_wires.tcl,HELD_START_DB=$(TOP_FINAL))
+$(eval $(call stage_inputs,$(TOP_ECO_HELD),flow/eco/held_wires.tcl flow/eco/procs.tcl $(STAGE_COMMON) \
+  flow/top/settings.tcl flow/top/backend.tcl $(TOP_FINAL)))
+
+$(TOP_ECO_HELD_NETS): $(TOP_ECO_HELD)
+	@test -s $@
+
 $(TOP_ECO_ROUTE):
-	$(call layout_stage,TOP_ECO,route,$(STAGE_SCRIPTS)/route.tcl)
-$(eval $(call stage_inputs,$(TOP_ECO_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(TOP_ECO_BACK_END) $(TOP_ECO_CTS) $(TOP_SDC)))
+	$(call layout_stage,TOP_ECO,route,$(STAGE_SCRIPTS)/route.tcl,HELD_WIRES=$(TOP_ECO_HELD))
+$(eval $(call stage_inputs,$(TOP_ECO_ROUTE),$(STAGE_SCRIPTS)/route.tcl flow/eco/procs.tcl $(TOP_ECO_BACK_END) \
+  $(call stage_hook,global_route) $(TOP_ECO_CTS) $(TOP_ECO_HELD) $(TOP_SDC)))
 
 $(TOP_ECO_FINAL):
 	$(call layout_stage,TOP_ECO,fill,$(STAGE_SCRIPTS)/fill.tcl)
@@ -180,6 +194,22 @@ $(TOP_ECO_GDS):
 	$(call merge_gds,TOP_ECO,$(TOP_ECO_FINAL_DEF),$@,$(PART_ECO_VIEWS)/$(PART).lef:$(PART_ECO_GDS))
 $(eval $(call stage_inputs,$(TOP_ECO_GDS),$(STAGE_SCRIPTS)/gds.py $(TOP_ECO_FINAL_DEF) $(PART_ECO_VIEWS)/$(PART).lef \
   $(PART_ECO_GDS)))
+
+# HELD NETS
+# Every trunk and arm net of the final re-assembled top must be the frozen
+# top's entry, pins and wires alike. The bad case moves one segment of a held
+# net by 36 nm.
+eco_held_same = $(PYTHON) scripts/def_splice.py --same --start $(TOP_FINAL_DEF) --nets $(TOP_ECO_HELD_NETS) --routed
+ECO_HELD_CASE := $(CHECK_CASES)/eco_top_held_moved.def
+
+eco-top-held-same: $(TOP_ECO_FINAL_DEF) $(TOP_FINAL_DEF) $(TOP_ECO_HELD_NETS)
+	@$(eco_held_same) $(TOP_ECO_FINAL_DEF)
+
+eco-top-held-case: $(TOP_ECO_FINAL_DEF) $(TOP_ECO_HELD_NETS) tests/cases/eco_top_held_moved.py
+	@mkdir -p $(CHECK_CASES)
+	$(PYTHON) tests/cases/eco_top_held_moved.py $(TOP_ECO_FINAL_DEF) $(TOP_ECO_HELD_NETS) $(ECO_HELD_CASE)
+	$(call check_case,eco_top_held_moved,$(eco_held_same) $(ECO_HELD_CASE),^def splice: FAIL: 1 held nets of .* differ from )
+	@rm -f $(ECO_HELD_CASE)
 
 # The partition's run comes first, since the top's levels check reads it.
 eco-top-signoff: $(TOP_ECO_GDS)

@@ -300,8 +300,14 @@ def check_chains(checker, placed, settings):
                 loads[net].append((inst, pin))
     masters = {name: master for name, (master, _) in placed.components.items()}
     spare_prefix = settings.get("spare_prefix")
+    tie_masters = (settings.get("spare_tie_low"), settings.get("spare_tie_high"))
+    tie_driven = {net for net, terms in placed.nets.items()
+                  if any(masters.get(inst) in tie_masters for inst, _ in terms)}
+    # A spare flop is a scan flop once its scan input has left the island's
+    # tie for a chain.
     scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")
-                  and not (spare_prefix and name.startswith(spare_prefix))}
+                  and not (spare_prefix and name.startswith(spare_prefix)
+                           and pin_net.get((name, "SI")) in tie_driven)}
 
     def next_flops(net, chain_end):
         found = []
@@ -360,7 +366,9 @@ def check_chains(checker, placed, settings):
 
 
 SPARE_SETTINGS = ("spare_prefix", "spare_mix", "spare_tie_low", "spare_tie_high", "spare_islands", "spare_share",
-                  "spare_reach", "spare_pin_band", "spare_clock_band", "spare_west_clearance", "spare_corridors")
+                  "spare_reach", "spare_island_cells", "spare_pin_band", "spare_clock_band", "spare_west_clearance",
+                  "spare_corridors")
+SCAN_PINS = ("SI", "SE")
 SUPPLY_USES = ("POWER", "GROUND")
 REACH_CHUNK = 1024
 
@@ -409,6 +417,7 @@ def read_spare_plan(checker, settings):
         for name in ("spare_share", "spare_reach", "spare_pin_band", "spare_clock_band", "spare_west_clearance") + halo:
             plan[name] = float(settings[name])
         plan["spare_islands"] = int(settings["spare_islands"])
+        plan["spare_island_cells"] = int(settings["spare_island_cells"])
         plan["halo"] = (plan[halo[0]], plan[halo[1]])
     except (ValueError, IndexError) as error:
         checker.check(False, "spare plan in the settings", "unreadable value (%s)" % error)
@@ -521,7 +530,7 @@ def read_used_spares(path):
     return used, problems
 
 
-def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, used=None):
+def check_spares(checker, placed, settings, sizes, blocks, classes, pins, row_height, used=None):
     plan = read_spare_plan(checker, settings)
     if plan is None:
         return
@@ -578,29 +587,59 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
         100 * share, len(spares), len(standard), 100 * plan["spare_share"]))
 
     # REACH
-    unknown = sorted({masters[name] for name in standard if masters[name] not in sizes})
-    unplaced = [name for name in standard if placed.components[name][1] is None]
-    members = [name for name in island_of if masters[name] in sizes and placed.components[name][1]]
-    cells = [name for name in standard if not name.startswith(prefix) and masters[name] in sizes
-             and placed.components[name][1]]
-    if unknown or unplaced or not members or not cells:
-        reasons = []
-        if unknown:
-            reasons.append("%d masters without a LEF size, such as %s" % (len(unknown), unknown[0]))
-        if unplaced:
-            reasons.append("%d unplaced cells, such as %s" % (len(unplaced), unplaced[0]))
-        if not members:
-            reasons.append("no placed spare cell")
-        if not cells:
-            reasons.append("no other standard cell")
-        checker.check(False, "distance to the nearest island", "; ".join(reasons))
+    # Judged over the logic cells alone, the distance from each to the
+    # nearest spare cell and the logic cells within the reach of each island.
+    reach = plan["spare_reach"]
+    logic, _, problems = logic_cells(placed, masters, sizes, blocks, classes, pins, prefix)
+    members = defaultdict(list)
+    for name, number in island_of.items():
+        if placed.components[name][1] and masters[name] in sizes:
+            members[number].append(name)
+        else:
+            problems.append("spare %s is not placed or of an unknown master" % name)
+    if not members:
+        problems.append("no placed spare cell")
+    if problems:
+        checker.check(False, "distance from the logic cells to the nearest island", "; ".join(problems[:5]))
+        checker.check(False, "logic cells within the reach of each island", "the reach was not measured")
     else:
-        distance, nearest = nearest_targets(cell_centres(placed, sizes, cells), cell_centres(placed, sizes, members))
+        numbers = sorted(members)
+        logic_xy = cell_centres(placed, sizes, logic)
+        island_distance = numpy.empty((len(numbers), len(logic)))
+        for index, number in enumerate(numbers):
+            island_distance[index], _ = nearest_targets(logic_xy, cell_centres(placed, sizes, members[number]))
+        distance = island_distance.min(axis=0)
         worst = int(distance.argmax())
-        beyond = int((distance > plan["spare_reach"]).sum())
-        checker.check(beyond == 0, "largest distance to an island %.2f um at %s, island %02d (reach %.1f um, %d cells)"
-                      % (distance[worst], cells[worst].replace("\\", ""), island_of[members[nearest[worst]]],
-                         plan["spare_reach"], len(cells)), "%d cells out of reach" % beyond)
+        beyond = int((distance > reach).sum())
+        checker.check(beyond == 0, "largest distance from a logic cell to an island %.2f um at %s, island %02d "
+                      "(reach %.1f um, %d logic cells)" % (distance[worst], logic[worst].replace("\\", ""),
+                                                            numbers[int(island_distance[:, worst].argmin())], reach,
+                                                            len(logic)), "%d logic cells out of reach" % beyond)
+
+        # An island with fewer logic cells around it than the plan asks for
+        # is accepted only between two memories, where the buffers at their
+        # pins stand too far from the other logic to share its islands.
+        within = island_distance <= reach
+        around = within.sum(axis=1)
+        macro_boxes = [box_of(location, sizes[master]) for master, location in placed.components.values()
+                       if master in blocks and location]
+
+        def between_memories(number):
+            xy = cell_centres(placed, sizes, members[number]).mean(axis=0)
+            beside = [box for box in macro_boxes if box[1] <= xy[1] <= box[3]]
+            return any(box[2] <= xy[0] for box in beside) and any(box[0] >= xy[0] for box in beside)
+
+        few = [index for index in range(len(numbers)) if around[index] < plan["spare_island_cells"]]
+        channel = [index for index in few if between_memories(numbers[index])]
+        faults = ["island %02d has %d" % (numbers[index], around[index]) for index in few if index not in channel]
+        checker.check(not faults, "islands with fewer than %d logic cells within %.1f um: %d, %d of them between "
+                      "memories (%s)" % (plan["spare_island_cells"], reach, len(few), len(channel),
+                                         ", ".join("%02d with %d" % (numbers[index], around[index])
+                                                   for index in few) or "none"),
+                      "; ".join(faults[:8]))
+        print("islands with no logic cell within %.1f um: %d" % (reach, int((around == 0).sum())))
+        print("logic cells within %.1f um of an island: fewest %d, median %g, most %d" % (
+            reach, around.min(), numpy.median(around), around.max()))
 
     # KEEP-OUTS
     keepouts, labels, intruders = spare_keepouts(checker, placed, plan, sizes, blocks, row_height)
@@ -621,7 +660,38 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
             pin_net[term] = net
     tie_faults = []
     open_faults = []
-    inputs = outputs = 0
+    inputs = outputs = scan_links = 0
+
+    def tied_in_island(name, pin):
+        return any(masters.get(inst) in ties and island_of.get(inst) == island_of[name]
+                   for inst, _ in placed.nets.get(pin_net.get((name, pin)), []))
+
+    # A stitched spare flop drives the next scan input, through the chain's
+    # buffers and inverters, or a scan-out port.
+    def drives_chain_only(net):
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in placed.nets.get(current, []):
+                if inst == "PIN":
+                    if not pin.startswith("scan_out"):
+                        return False
+                    continue
+                if pins.get(masters.get(inst), {}).get(pin, ("", ""))[0] == "OUTPUT":
+                    continue
+                if pin == "SI" and masters.get(inst, "").startswith("SDFH"):
+                    continue
+                output = pin_net.get((inst, "Y"))
+                if masters.get(inst, "").startswith(PASS_THROUGH) and pin == "A" and output:
+                    frontier.append(output)
+                    continue
+                return False
+        return True
+
     clocked = []
     listed = {}
     for name in sorted(island_of):
@@ -633,9 +703,13 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
             if "CLK" in signal_pins(pins, master, "INPUT"):
                 clocked.append(name)
             continue
+        flop = "CLK" in signal_pins(pins, master, "INPUT")
         for pin in signal_pins(pins, master, "INPUT"):
             if pin == "CLK":
                 clocked.append(name)
+                continue
+            if flop and pin in SCAN_PINS and not tied_in_island(name, pin):
+                scan_links += 1
                 continue
             inputs += 1
             net = pin_net.get((name, pin))
@@ -650,7 +724,11 @@ def check_spares(checker, placed, settings, sizes, blocks, pins, row_height, use
             outputs += 1
             net = pin_net.get((name, pin))
             if net is not None and len(placed.nets[net]) > 1:
+                if flop and drives_chain_only(net):
+                    scan_links += 1
+                    continue
                 open_faults.append("%s/%s drives %s" % (name, pin, net))
+    print("spare flop scan pins and outputs on a scan chain, not held to the ties or open: %d" % scan_links)
     if used is None:
         checker.check(inputs and not tie_faults, "tie faults %d (%d spare inputs)" % (len(tie_faults), inputs),
                       "; ".join(tie_faults[:5]))
@@ -766,6 +844,49 @@ def clock_tree_cells(placed, masters, pins):
     return found
 
 
+def logic_cells(placed, masters, sizes, blocks, classes, pins, prefix):
+    """The placed cells of LEF CLASS CORE less the spares and the clock tree,
+    what was left out by kind, and what could not be sorted."""
+    clock_tree = clock_tree_cells(placed, masters, pins)
+    left_out = defaultdict(int)
+    logic = []
+    unknown = set()
+    unsorted = defaultdict(int)
+    unplaced = []
+    for name, (master, location) in sorted(placed.components.items()):
+        if master not in classes:
+            unknown.add(master)
+            continue
+        if master in blocks:
+            continue
+        if name.startswith(prefix):
+            left_out["spare cells and their ties (prefix %s)" % prefix] += 1
+            continue
+        if classes[master] in NON_LOGIC_CLASSES:
+            left_out["%s (LEF CLASS %s)" % (NON_LOGIC_CLASSES[classes[master]], classes[master])] += 1
+            continue
+        if name in clock_tree:
+            left_out["clock-tree buffers and inverters (traced back from the clock pins)"] += 1
+            continue
+        if classes[master] != "CORE":
+            unsorted[classes[master]] += 1
+        elif location is None or master not in sizes:
+            unplaced.append(name)
+        else:
+            logic.append(name)
+    problems = []
+    if unknown:
+        problems.append("%d masters without a LEF class, such as %s" % (len(unknown), sorted(unknown)[0]))
+    if unsorted:
+        problems.append("cells of LEF CLASS %s, neither logic nor left out" % ", ".join(
+            "%s (%d)" % item for item in sorted(unsorted.items())))
+    if unplaced:
+        problems.append("%d unplaced or unsized cells, such as %s" % (len(unplaced), unplaced[0]))
+    if not logic:
+        problems.append("no logic cell")
+    return logic, left_out, problems
+
+
 def unit_of_name(name):
     name = name.replace("\\", "")
     if "." in name:
@@ -810,52 +931,16 @@ def report_logic_reach(checker, placed, settings, sizes, blocks, classes, pins):
     numbered = re.compile(re.escape(prefix) + r"(\d{2,3})_")
     print("spare reach over logic cells, reported and not judged (reach %.1f um)" % reach)
 
-    # CELL CLASSES
-    clock_tree = clock_tree_cells(placed, masters, pins)
-    left_out = defaultdict(int)
-    logic = []
+    logic, left_out, problems = logic_cells(placed, masters, sizes, blocks, classes, pins, prefix)
     members = defaultdict(list)
-    unknown = set()
-    unsorted = defaultdict(int)
-    unplaced = []
-    for name, (master, location) in sorted(placed.components.items()):
-        if master not in classes:
-            unknown.add(master)
-            continue
-        if master in blocks:
-            continue
-        if name.startswith(prefix):
-            left_out["spare cells and their ties (prefix %s)" % prefix] += 1
-            match = numbered.match(name)
-            if match and location and master in sizes:
-                members[match.group(1)].append(name)
-            continue
-        if classes[master] in NON_LOGIC_CLASSES:
-            left_out["%s (LEF CLASS %s)" % (NON_LOGIC_CLASSES[classes[master]], classes[master])] += 1
-            continue
-        if name in clock_tree:
-            left_out["clock-tree buffers and inverters (traced back from the clock pins)"] += 1
-            continue
-        if classes[master] != "CORE":
-            unsorted[classes[master]] += 1
-        elif location is None or master not in sizes:
-            unplaced.append(name)
-        else:
-            logic.append(name)
-    if unknown or unsorted or unplaced or not members or not logic:
-        reasons = []
-        if unknown:
-            reasons.append("%d masters without a LEF class, such as %s" % (len(unknown), sorted(unknown)[0]))
-        if unsorted:
-            reasons.append("cells of LEF CLASS %s, neither logic nor left out" % ", ".join(
-                "%s (%d)" % item for item in sorted(unsorted.items())))
-        if unplaced:
-            reasons.append("%d unplaced or unsized cells, such as %s" % (len(unplaced), unplaced[0]))
-        if not members:
-            reasons.append("no placed spare cell")
-        if not logic:
-            reasons.append("no logic cell")
-        checker.check(False, "distance from the logic cells to the nearest island", "; ".join(reasons))
+    for name, (master, location) in placed.components.items():
+        match = numbered.match(name)
+        if match and location and master in sizes:
+            members[match.group(1)].append(name)
+    if not members:
+        problems.append("no placed spare cell")
+    if problems:
+        checker.check(False, "distance from the logic cells to the nearest island", "; ".join(problems))
         return
     print("logic cells: %d (LEF CLASS CORE less the spares and the clock tree)" % len(logic))
     for label, count in sorted(left_out.items()):
@@ -984,7 +1069,7 @@ def main():
         high = sorted(layer for layer in placed.special_layers | placed.net_layers if layer_number(layer) > 6)
         checker.check(not high, "wires within M1-M6", " ".join(high))
     if "spares" in parts:
-        check_spares(checker, placed, settings, sizes, blocks, pins, row_height, used)
+        check_spares(checker, placed, settings, sizes, blocks, classes, pins, row_height, used)
     if args.spare_reach_over:
         report_logic_reach(checker, placed, settings, sizes, blocks, classes, pins)
 

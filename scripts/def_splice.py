@@ -38,22 +38,45 @@ def net_blocks(lines, path):
     return start, end, blocks, order
 
 
+def check_same(names, start_blocks, routed_blocks, start, routed):
+    """The listed nets must have the same entry, pins and wires, in both DEFs."""
+    missing = [name for name in names if name not in start_blocks or name not in routed_blocks]
+    if missing:
+        sys.exit(f"def splice: FAIL: {len(missing)} held nets are not in both DEFs: {' '.join(missing[:5])}")
+    unrouted = [name for name in names if not any("ROUTED" in line for line in start_blocks[name])]
+    if unrouted:
+        sys.exit(f"def splice: FAIL: {len(unrouted)} held nets have no wires in {start}: {' '.join(unrouted[:5])}")
+    differ = [name for name in names if start_blocks[name] != routed_blocks[name]]
+    if differ:
+        sys.exit(f"def splice: FAIL: {len(differ)} held nets of {routed} differ from {start}: {' '.join(differ[:5])}")
+    print(f"def splice: {len(names)} held nets of {routed} as in {start}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Puts the wiring of the changed nets into the routed top's DEF.")
     parser.add_argument("--start", required=True, help="the routed top's DEF, whose other nets stay as they are")
     parser.add_argument("--routed", required=True, help="the DEF of the session that routed the changed nets")
     parser.add_argument("--nets", required=True, help="the changed nets, one a line")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the spliced DEF")
+    parser.add_argument("--same", action="store_true",
+                        help="writes nothing and checks that the nets of --nets are the same in both DEFs")
     args = parser.parse_args()
+    if not args.same and not args.out:
+        parser.error("--out is needed unless --same is given")
 
     with open(args.nets) as handle:
         changed = [line.strip() for line in handle if line.strip()]
+    if args.same and not changed:
+        sys.exit(f"def splice: FAIL: no nets in {args.nets}")
     with open(args.start) as handle:
         start_lines = handle.readlines()
     with open(args.routed) as handle:
         routed_lines = handle.readlines()
     begin, end, start_blocks, start_order = net_blocks(start_lines, args.start)
     _, _, routed_blocks, _ = net_blocks(routed_lines, args.routed)
+    if args.same:
+        check_same(changed, start_blocks, routed_blocks, args.start, args.routed)
+        return
 
     missing = [name for name in changed if name not in routed_blocks]
     if missing:

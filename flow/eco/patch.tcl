@@ -126,13 +126,80 @@ proc nearest {x y entries {root {}}} {
     return $best
 }
 
-# The new registers under one leaf get copies of the leaf's buffer, fed from
-# the same net and placed in their middle, so that the leaf's slew and delay
-# stay as the tree builder left them. Four of them hung on the leaf itself
-# came out at 65 ps of clock slew at the typical corner, over the 60 ps that
-# sign-off allows, since they sit away from the leaf's own registers.
+proc clock_buffer_on {net} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "eco: the clock net [$net getName] has no buffer to copy"
+    }
+    return $driver
+}
+
+# Places a copy of a clock buffer, fed from the net given, at the middle of
+# the cells and returns the new net that it drives.
+proc clock_copy {name master input cells} {
+    set copy [odb::dbInst_create $::block $master eco_clkbuf_$name]
+    set net [odb::dbNet_create $::block eco_clknet_$name]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    set xs [lmap inst $cells { lindex [centre $inst] 0 }]
+    set ys [lmap inst $cells { lindex [centre $inst] 1 }]
+    $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setPlacementStatus PLACED
+    eco_touch $input
+    eco_touch $net
+    lappend ::eco_new_cells $copy
+    dict set ::new_names [$copy getName] 1
+    return $net
+}
+
+# Runs of registers along the longer side of their box, each of at most size
+# registers and within reach of its first.
+proc register_runs {members size reach} {
+    set xs [lmap inst $members { lindex [centre $inst] 0 }]
+    set ys [lmap inst $members { lindex [centre $inst] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -command [list apply {{axis a b} {
+        expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+    }} $axis] $members]
+    set runs {}
+    set run {}
+    foreach inst $ordered {
+        lassign [centre $inst] x y
+        if {[llength $run]} {
+            lassign [centre [lindex $run 0]] first_x first_y
+            if {[llength $run] >= $size || abs($x - $first_x) + abs($y - $first_y) > $reach} {
+                lappend runs $run
+                set run {}
+            }
+        }
+        lappend run $inst
+    }
+    lappend runs $run
+}
+
+# New registers are grouped by the level-3 net, the net above the leaves,
+# that feeds the leaf of their nearest register. Each run of them gets a copy
+# of that leaf's buffer placed in its middle, so that the leaf's slew and
+# delay stay as the tree builder left them. Four registers hung on the leaf
+# itself came out at 65 ps of clock slew at the typical corner, over the
+# 60 ps that sign-off allows, since they sat away from the leaf's own
+# registers. A run of one or two registers within reach of the leaf's buffer
+# still joins the leaf, because a copy that drives so few comes out about
+# 10 ps early.
+#
+# Where a level-3 net would take three copies or more for more registers than
+# one leaf takes, they hang on a copy of the level-3 buffer, placed beside it
+# and fed from the level above. Seven copies on clknet_3_1__f_clk made every
+# register below it 12 ps late at FF, and a level-3 copy placed among the new
+# registers brought them 20 ps early at SS.
 set leaf_sinks 16
+set run_reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set run_least 3
+set level3_share 3
 set groups [dict create]
+set leaves [dict create]
 foreach inst $eco_new_registers {
     lassign [centre $inst] x y
     set clock_pin [$inst findITerm CLK]
@@ -143,46 +210,63 @@ foreach inst $eco_new_registers {
     }
     eco_touch [$clock_pin getNet]
     $clock_pin disconnect
-    dict lappend groups [[$neighbour findITerm CLK] getNet] $inst
+    set leaf [[$neighbour findITerm CLK] getNet]
+    set level3 [[[clock_buffer_on $leaf] findITerm A] getNet]
+    dict lappend groups [$level3 getName] $inst
+    dict set leaves [$inst getName] $leaf
     set enable [[[nearest $x $y $sinks] findITerm SE] getNet]
     [$inst findITerm SE] connect $enable
     eco_touch $enable
 }
 
 set leaf_copies 0
-dict for {leaf members} $groups {
-    set ordered [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $members]
-    set driver {}
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+set level3_copies 0
+set on_leaves 0
+dict for {level3_name members} $groups {
+    set level3 [$block findNet $level3_name]
+    set runs {}
+    foreach run [register_runs $members $leaf_sinks $run_reach] {
+        set near 1
+        foreach inst $run {
+            lassign [centre $inst] x y
+            lassign [centre [clock_buffer_on [dict get $leaves [$inst getName]]]] leaf_x leaf_y
+            if {abs($x - $leaf_x) + abs($y - $leaf_y) > $run_reach} {
+                set near 0
+            }
+        }
+        if {[llength $run] >= $run_least || !$near} {
+            lappend runs $run
+            continue
+        }
+        foreach inst $run {
+            set leaf [dict get $leaves [$inst getName]]
+            [$inst findITerm CLK] connect $leaf
+            eco_touch $leaf
+            incr on_leaves
         }
     }
-    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
-        error "eco: the leaf [$leaf getName] has no clock buffer to copy"
+    if {![llength $runs]} continue
+
+    set parent $level3
+    set level3_driver [net_driver $level3]
+    if {[llength $runs] >= $level3_share && [llength [concat {*}$runs]] > $leaf_sinks &&
+        [string match BUF* [[$level3_driver getMaster] getName]]} {
+        set parent [clock_copy level3_[incr level3_copies] [$level3_driver getMaster] \
+            [[$level3_driver findITerm A] getNet] [list $level3_driver]]
+        puts "eco: [$parent getName] copies the buffer of $level3_name for [llength $runs] new leaves"
     }
-    for {set first 0} {$first < [llength $ordered]} {incr first $leaf_sinks} {
-        set chunk [lrange $ordered $first [expr {$first + $leaf_sinks - 1}]]
-        set copy [odb::dbInst_create $block [$driver getMaster] "eco_clkbuf_[incr leaf_copies]"]
-        set net [odb::dbNet_create $block "eco_clknet_$leaf_copies"]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect [[$driver findITerm A] getNet]
-        [$copy findITerm Y] connect $net
-        set xs [lmap inst $chunk { lindex [centre $inst] 0 }]
-        set ys [lmap inst $chunk { lindex [centre $inst] 1 }]
-        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $copy setPlacementStatus PLACED
-        foreach inst $chunk {
+    foreach run $runs {
+        set leaf_master [[clock_buffer_on [dict get $leaves [[lindex $run 0] getName]]] getMaster]
+        set net [clock_copy [incr leaf_copies] $leaf_master $parent $run]
+        foreach inst $run {
             [$inst findITerm CLK] connect $net
         }
-        eco_touch [[$driver findITerm A] getNet]
-        eco_touch $net
-        lappend eco_new_cells $copy
-        dict set new_names [$copy getName] 1
+        puts "eco: [$net getName] takes [llength $run] registers from [$parent getName]"
     }
 }
 global_connect
-puts "eco: [dict size $groups] clock leaves take new registers, $leaf_copies leaf buffers copied"
+puts "eco: [dict size $groups] level-3 clock nets take new registers, $leaf_copies leaf buffers and\
+  $level3_copies level-3 buffers copied, $on_leaves registers on leaves"
 eco_check_nets
 
 # SCAN CHAINS

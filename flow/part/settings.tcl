@@ -69,9 +69,11 @@ set place_repair_legalized 1
 
 # SPARE CELLS
 # Islands of one mix each for metal-only changes (Partition implementation
-# notes, Spare cells). Every standard cell lies within spare_reach of an
-# island, and the units named in spare_units get that many islands more.
-# The rows along the pin edge are left to the port buffers.
+# notes, Spare cells). Every logic cell lies within spare_reach of an
+# island, and every island outside the channels between the memories has
+# spare_island_cells logic cells within that reach. The units named in
+# spare_units get their islands first. The rows along the pin edge are left
+# to the port buffers.
 set spare_prefix spare_
 set spare_mix {INVx1_ASAP7_75t_R 2 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
 set spare_tie_low TIELOx1_ASAP7_75t_R
@@ -84,6 +86,11 @@ set spare_pin_band 3.0
 set spare_clock_band 0
 set spare_west_clearance 0
 set spare_corridors {}
+set spare_demand logic
+set spare_island_cells 100
+set spare_cell_gap 2
+set spare_trial_bottom_layer M2
+set spare_trial_top_layer M4
 
 # PICTURE
 set image_resolution 0.1

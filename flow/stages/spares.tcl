@@ -82,12 +82,23 @@ foreach {pattern margin} $spare_corridors {
         lappend corridors [list $left $row_bottom $right $spine_middle]
     }
 }
-set blocked $keepouts
+set halos $keepouts
 set keepouts [concat $keepouts $corridors]
+
+# Fixed cells (the taps) by row, as site spans in database units.
+array set occupied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
+}
 
 # ISLAND CELLS
 # The island's cells are spread over four rows of about equal width, the
-# widest first.
+# widest first. Neighbours in a row stand spare_cell_gap sites apart. Every
+# cell has its output stem just inside its right edge and an input just
+# inside its left edge, so abutted cells put an output one M1 track from the
+# next cell's tie wiring, where a metal-only change could not reach it.
 set island_cells {}
 foreach {name count} $spare_mix {
     set master [$db findMaster $name]
@@ -105,14 +116,14 @@ proc row_plan {masters} {
     set plan [lrepeat $::island_rows {}]
     foreach master [lsort -command {apply {{a b} { expr {[$b getWidth] - [$a getWidth]}}}} $masters] {
         set row [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
-        lset widths $row [expr {[lindex $widths $row] + [$master getWidth]}]
+        lset widths $row [expr {[lindex $widths $row] + [$master getWidth] + $::gap}]
         lset plan $row [concat [lindex $plan $row] [list $master]]
     }
     list $plan [tcl::mathfunc::max {*}$widths]
 }
+set gap [expr {round($spare_cell_gap * $site_width * $micron)}]
 lassign [row_plan [concat $island_cells [list $tie_low $tie_high]]] island_plan widest
-# Room for a tap cell or two that a row has to step over.
-set island_width [expr {$widest / double($micron) + 0.5}]
+set island_width [expr {$widest / double($micron)}]
 set island_height [expr {$island_rows * $row_height_um}]
 
 proc in_rows {x y} {
@@ -132,6 +143,17 @@ proc free_at {x y} {
     foreach box [concat $::keepouts $::island_boxes] {
         lassign $box left bottom box_right box_top
         if {$x < $box_right && $right > $left && $y < $box_top && $top > $bottom} { return 0 }
+    }
+    # An island stands clear of the taps, so that no row of it is pushed
+    # past its width.
+    set from [expr {round($x * $::micron)}]
+    set to [expr {round(($right + $::site_width) * $::micron)}]
+    for {set row 0} {$row < $::island_rows} {incr row} {
+        set row_y [expr {round(($y + $row * $::row_height_um) * $::micron)}]
+        if {![info exists ::occupied($row_y)]} continue
+        foreach span $::occupied($row_y) {
+            if {$from < [lindex $span 1] && $to > [lindex $span 0]} { return 0 }
+        }
     }
     return 1
 }
@@ -161,9 +183,14 @@ proc free_corner {x y} {
 }
 
 # DEMAND
-# Every standard cell placed so far, taps included, on bins of two microns.
-# Global placement leaves a few cells over a macro's halo, which
-# legalization moves out, so those are left to their neighbours.
+# With spare_demand logic, the logic cells alone: the standard cells of the
+# plain CORE class that no plan fixed in place, so taps, endcaps, ties, fill
+# and fixed buffers are left out. A cell that global placement left over a
+# macro's halo counts where it stands, since legalization moves it only to
+# the nearest free row, and in a channel between the memories it may have no
+# other logic near it. With spare_demand placed, every placed standard cell,
+# taps included, less those over a halo, which legalization moves out. The
+# cells are counted on bins of two microns.
 proc inside {boxes x y} {
     foreach box $boxes {
         lassign $box left bottom right top
@@ -172,20 +199,70 @@ proc inside {boxes x y} {
     return 0
 }
 
+if {$spare_demand ni {logic placed}} { error "spare_demand is $spare_demand, not logic or placed" }
 set bin 2.0
 set bins [dict create]
+set demand_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
-    if {![$inst isPlaced]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]] || ![$inst isPlaced]} continue
+    if {$spare_demand eq "logic" && ([$master getType] ne "CORE" || [$inst isFixed])} continue
     set box [$inst getBBox]
     set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-    if {[inside $blocked $cx $cy]} continue
-    dict set bins [expr {int($cx / $bin)}],[expr {int($cy / $bin)}] [list $cx $cy]
+    if {$spare_demand eq "placed" && [inside $halos $cx $cy]} continue
+    set key [expr {int($cx / $bin)}],[expr {int($cy / $bin)}]
+    if {[dict exists $bins $key]} {
+        lassign [dict get $bins $key] sx sy count
+        dict set bins $key [list [expr {$sx + $cx}] [expr {$sy + $cy}] [expr {$count + 1}]]
+    } else {
+        dict set bins $key [list $cx $cy 1]
+    }
+    incr demand_cells
 }
-set demand [dict values $bins]
-puts "spare demand: [llength $demand] bins of ${bin} um"
+set demand {}
+set weights {}
+foreach value [dict values $bins] {
+    lassign $value sx sy count
+    lappend demand [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    lappend weights $count
+}
+
+# The clock tree and repair put buffers at the memories' signal pins later,
+# some of them along the channels between the memories, far from the other
+# logic. So every bin with a connected memory pin is to be covered too,
+# though it adds no logic cell to the counts. A hardened partition is no
+# memory: its pins face the top's pin bands, which hold logic of their own.
+set pin_bins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $hard_blocks} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        set key [expr {int($cx / $bin)}],[expr {int($cy / $bin)}]
+        if {![dict exists $bins $key]} { dict set pin_bins $key [list $cx $cy] }
+    }
+}
+foreach point [dict values $pin_bins] {
+    lappend demand $point
+    lappend weights 0
+}
+puts [format "spare demand (%s): %d cells on %d bins of %.1f um, and %d bins with memory pins alone" \
+    $spare_demand $demand_cells [dict size $bins] $bin [dict size $pin_bins]]
+
+# Logic cells within the reach of a point, from the bins.
+proc logic_around {x y} {
+    if {[info exists ::around_cache($x,$y)]} { return $::around_cache($x,$y) }
+    set total 0
+    foreach point $::demand count $::weights {
+        lassign $point px py
+        if {hypot($px - $x, $py - $y) <= $::spare_reach} { incr total $count }
+    }
+    set ::around_cache($x,$y) $total
+}
 
 set islands {}
 set island_boxes {}
@@ -195,7 +272,7 @@ proc add_island {x y why} {
     lassign [free_corner $x $y] left bottom
     set cx [expr {$left + $::island_width / 2}]
     set cy [expr {$bottom + $::island_height / 2}]
-    lappend ::islands [list $left $bottom $why]
+    lappend ::islands [list $left $bottom $why [logic_around $cx $cy]]
     lappend ::island_boxes [list [expr {$left - 0.5}] $bottom [expr {$left + $::island_width + 0.5}] \
         [expr {$bottom + $::island_height}]]
     set updated {}
@@ -230,11 +307,38 @@ foreach {unit count} $spare_units {
     }
 }
 
-# Then the farthest cell gets an island until every cell is within the
-# cover distance, which leaves room for legalization to spread an island,
-# and on until the plan's count is reached.
+# The place for an island that is to bring a far bin within reach: of the
+# bins within the reach less 2 um of it, the nearest with twice the plan's
+# logic cells within the reach, or else the one with the most. The margins
+# are for the cells that legalization and the clock tree move. A bin in a
+# channel between the memories may have no such neighbour.
+proc cover_place {far cover} {
+    lassign [lindex $::demand $far] fx fy
+    set candidates {}
+    foreach point $::demand {
+        lassign $point px py
+        set distance [expr {hypot($px - $fx, $py - $fy)}]
+        if {$distance <= $::spare_reach - 2.0} { lappend candidates [list $distance $px $py] }
+    }
+    set best {}
+    set best_count -1
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance px py
+        set count [logic_around $px $py]
+        if {$count >= 2 * $::spare_island_cells} { return [list $px $py] }
+        if {$count > $best_count} {
+            set best [list $px $py]
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+# Then the farthest bin gets an island until every bin is within the cover
+# distance, which leaves room for legalization to spread an island. The
+# rest of the plan's count goes to the bins farthest from any island among
+# those with twice the plan's logic cells within the reach.
 set cover [expr {0.8 * $spare_reach}]
-set covered_at 0
 array set settled {}
 while 1 {
     set farthest 0
@@ -247,25 +351,48 @@ while 1 {
         }
         incr index
     }
-    if {$farthest_distance <= $cover && !$covered_at} {
-        set covered_at [llength $islands]
-        puts "spare cover of [format %.1f $cover] um reached with $covered_at islands"
-    }
-    if {$farthest_distance <= $cover && [llength $islands] >= $spare_islands} break
+    if {$farthest_distance <= $cover} break
     if {[llength $islands] >= $spare_islands} {
         error [format "the spare plan has %d islands, and a cell is still %.1f um from the nearest (%s)" \
             [llength $islands] $farthest_distance [lindex $demand $farthest]]
     }
-    # A cell that no free place can bring closer, such as one in a
-    # corridor, is settled where it stands.
+    # A bin that no free place can bring closer, such as one in a corridor,
+    # is settled where it stands.
     lassign [lindex $demand $farthest] x y
-    lassign [free_corner $x $y] left bottom
+    lassign [cover_place $farthest $cover] px py
+    if {[catch {free_corner $px $py} corner]} {
+        set settled($farthest) 1
+        continue
+    }
+    lassign $corner left bottom
     set gain [expr {$farthest_distance - hypot($left + $island_width / 2 - $x, $bottom + $island_height / 2 - $y)}]
     if {$gain < 1.0} {
         set settled($farthest) 1
         continue
     }
-    add_island $x $y cover
+    add_island $px $py cover
+    # A bin that its island brings within the reach but not the cover stays.
+    if {[lindex $nearest $farthest] > $cover} {
+        set settled($farthest) 1
+    }
+}
+set covered_at [llength $islands]
+puts "spare cover of [format %.1f $cover] um reached with $covered_at islands"
+
+while {[llength $islands] < $spare_islands} {
+    set order [lsort -real -decreasing -index 0 [lmap distance $nearest point $demand { list $distance {*}$point }]]
+    set placed 0
+    foreach entry $order {
+        lassign $entry distance x y
+        if {[logic_around $x $y] < 2 * $spare_island_cells || [catch {free_corner $x $y}]} continue
+        add_island $x $y logic
+        set placed 1
+        break
+    }
+    if {!$placed} {
+        error [format "no free bin has %d logic cells within %.1f um for spare island %d" \
+            [expr {2 * $spare_island_cells}] $spare_reach [llength $islands]]
+    }
 }
 
 # INSERTION
@@ -274,14 +401,6 @@ while 1 {
 # them. The flops are not, since the tree builder must reach their clocks,
 # and they take the functional clock like every register.
 set clock_net [[$block findBTerm clk] getNet]
-
-# Fixed cells (the taps) by row, as site spans in database units.
-array set occupied {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
-    set box [$inst getBBox]
-    lappend occupied([$box yMin]) [list [$box xMin] [$box xMax]]
-}
 
 proc free_site {row_y x width} {
     set moved 1
@@ -308,12 +427,54 @@ proc inside_box {boxes x0 y0 x1 y1} {
     }
     return 0
 }
+# An M2 keep-out of the size of each gate's output stem keeps the other
+# nets' wires from crossing over it, so that a metal-only change finds a way
+# into the output with all other wiring held. Such a change removes the
+# keep-outs first. A wider keep-out broke the spacing to the tie wiring of
+# the NAND2's input beside its stem. The flops and ties get none, since
+# their outputs are routed in the base layers.
+set keep_layer [[$db getTech] findLayer M2]
+proc keep_output_free {inst} {
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]] || $master eq $::tie_low || $master eq $::tie_high} return
+    set stem {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "OUTPUT"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+                set height [expr {[$box yMax] - [$box yMin]}]
+                if {$stem eq {} || $height > [lindex $stem 0]} {
+                    set stem [list $height [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    if {$stem eq {}} { error "spare [$inst getName] has no M1 output" }
+    lassign $stem height x0 y0 x1 y1
+    set width [$master getWidth]
+    set cell_height [$master getHeight]
+    switch [$inst getOrient] {
+        R0 {}
+        MX { lassign [list [expr {$cell_height - $y1}] [expr {$cell_height - $y0}]] y0 y1 }
+        MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+        R180 {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+            lassign [list [expr {$cell_height - $y1}] [expr {$cell_height - $y0}]] y0 y1
+        }
+        default { error "spare [$inst getName] has orientation [$inst getOrient]" }
+    }
+    lassign [$inst getLocation] x y
+    odb::dbObstruction_create $::block $::keep_layer [expr {$x + $x0}] [expr {$y + $y0}] \
+        [expr {$x + $x1}] [expr {$y + $y1}]
+}
+
 set high_functions {AND NAND AOI OAI AO}
 set spare_count 0
 set record [open $stage_dir/spares.txt w]
 set number 0
 foreach island $islands {
-    lassign $island left bottom why
+    lassign $island left bottom why around
     set label [format %02d $number]
     incr number
     set low_net [odb::dbNet_create $block ${spare_prefix}${label}_lo]
@@ -379,8 +540,9 @@ foreach island $islands {
             $inst setOrient $orient
             $inst setLocation $x $row_y
             $inst setPlacementStatus FIRM
+            keep_output_free $inst
             lappend occupied($row_y) [list $x [expr {$x + $width}]]
-            set cursor [expr {$x + $width}]
+            set cursor [expr {$x + $width + $gap}]
             set box [$inst getBBox]
             if {[inside_box $keepouts [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
                 error [format "spare cell %s at %.3f %.3f um lies in a keep-out (island corner %.3f %.3f, width %.3f)" \
@@ -389,7 +551,7 @@ foreach island $islands {
             }
         }
     }
-    puts $record [format "island %s %.2f %.2f %s" $label $left $bottom $why]
+    puts $record [format "island %s %.2f %.2f %s %d" $label $left $bottom $why $around]
 }
 close $record
 global_connect
@@ -401,7 +563,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "spare islands: %d, spare cells: %d of %d standard cells (%.2f%%), tie cells: %d" \
     [llength $islands] $spare_count $placed [expr {100.0 * $spare_count / $placed}] [expr {2 * [llength $islands]}]]
-puts [format "spare cover: every placed cell within %.1f um of an island centre" \
-    [tcl::mathfunc::max {*}$nearest]]
+puts [format "spare cover: every cell of the demand within %.1f um of an island centre, %d to %d of its cells\
+ within %.1f um of an island" \
+    [tcl::mathfunc::max {*}$nearest] [tcl::mathfunc::min {*}[lmap island $islands { lindex $island 3 }]] \
+    [tcl::mathfunc::max {*}[lmap island $islands { lindex $island 3 }]] $spare_reach]
 
 save_stage spares

@@ -68,7 +68,9 @@ set place_repair_legalized 0
 # Islands of one mix each for metal-only changes (Engine top floorplan,
 # Spare cells). They keep out of the clock trunk's band along the spine's
 # centre line, the port strip at the west end, and the spine half where the
-# KV fill and register buses enter.
+# KV fill and register buses enter. The top places against every placed
+# cell, taps included: against the logic cells alone, the buffers that
+# repair adds later ended up to 82 um from an island.
 set spare_prefix spare_
 set spare_mix {INVx1_ASAP7_75t_R 2 INVx3_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
 set spare_tie_low TIELOx1_ASAP7_75t_R
@@ -81,6 +83,11 @@ set spare_pin_band 3.0
 set spare_clock_band 2.7
 set spare_west_clearance 10.0
 set spare_corridors {kv_* 3.0 reg_* 3.0}
+set spare_demand placed
+set spare_island_cells 0
+set spare_cell_gap 2
+set spare_trial_bottom_layer M2
+set spare_trial_top_layer M4
 
 # PICTURE
 set image_resolution 0.25
