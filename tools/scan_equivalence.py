@@ -21,6 +21,14 @@ candidate = open(candidate_path).read()
 candidate = candidate.replace("output [7:0] scan_out;", "wire [7:0] scan_out;")
 candidate = re.sub(r",\s*scan_out\);", ");", candidate, count=1)
 candidate = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+ \S+ \(\);", "", candidate)
+# A spare flop holds a tie on D and feeds only the next flop's scan input, so
+# with scan_en at 0 it carries nothing. It has no partner in the golden, so it
+# leaves the copy and its output is held at 0.
+spare_flop = re.compile(r"\n\s*SDFH\w+\s+spare_\w+\s*\((.*?)\);", re.S)
+spare_outputs = [re.search(r"\.QN\(\s*([^()\s]*)\s*\)", body).group(1) for body in spare_flop.findall(candidate)]
+candidate = spare_flop.sub("", candidate)
+for net in filter(None, spare_outputs):
+    candidate = re.sub(r"\.(\w+)\(\s*%s\s*\)" % re.escape(net), r".\1(1'b0)", candidate)
 open(os.path.join(inputs, "candidate.v"), "w").write(candidate)
 
 lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
