@@ -46,13 +46,19 @@ def spare_changes(original, eco, prefix):
 
     original_pins = pins_of(original, spares)
     eco_pins = pins_of(eco, spares)
-    for component, pin in sorted(set(original_pins) | set(eco_pins)):
+    # A spare flop sits on its scan chain, whose links the patch and the
+    # repairs may extend, so its SI, SE and QN are left to the scan flush.
+    chained = {(c, p) for c, p in set(original_pins) | set(eco_pins)
+               if p in ("SI", "SE", "QN") and original.components.get(c, eco.components.get(c, ("",)))[0].startswith("SDFH")}
+    for component, pin in sorted((set(original_pins) | set(eco_pins)) - chained):
         before = original_pins.get((component, pin), "no net")
         after = eco_pins.get((component, pin), "no net")
         if before != after:
             changes.append(f"spare pin {component}/{pin} is on {after}, was on {before}")
     for net, connections in sorted(original.nets.items()):
         if not connections or not all(component in spares for component, _ in connections):
+            continue
+        if not any(pin in ("H", "L") for _, pin in connections):
             continue
         strangers = sorted(f"{c}/{p}" for c, p in set(eco.nets.get(net, [])) - set(connections))
         if strangers:

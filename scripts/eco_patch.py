@@ -144,7 +144,8 @@ class Netlist:
             if spare_prefix and name.startswith(spare_prefix):
                 self.spares.add(name)
                 for pin, net in connections.items():
-                    if pins[master].get(pin) == "OUTPUT":
+                    # A spare flop's output is a link of its scan chain.
+                    if pins[master].get(pin) == "OUTPUT" and not master.startswith("SDFH"):
                         spare_nets[net].append(name)
                     else:
                         self.spare_reads.add(net)

@@ -57,11 +57,17 @@ repair_design
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
     repair_timing {*}$setup_options
 }
+# Hold is repaired where it fails, not to the margin. On the global-route
+# estimates the frozen partition's scan links read a few ps shorter of hold
+# than on its extracted wires, and padding them to the margin took 343 cells
+# on the base layers of release 1.3. A margin just under zero also leaves
+# out the layout tool's padding of paths that meet hold narrowly.
+set eco_hold_margin -0.1
 unset_dont_use [get_lib_cells $hold_buffer_pattern]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use [get_lib_cells $hold_buffer_pattern]
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # PORT BUFFERS
 # The patch can hang logic straight on an input (part_id), which needs a

@@ -58,18 +58,20 @@ proc centre {inst} {
 
 # SPARES
 # A spare is free while each of its inputs but the clock sits on a tie net of
-# its island and its output is open.
+# its island and its output is open. A spare flop sits on its scan chain, so
+# its SI, SE and QN are on the chain and only its D tells whether it is free.
 set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp "^${spare_prefix}(\\d+)_(\[a-z0-9\]+)_\\d+\$" $name -> island function]} continue
     if {[string match *tie* $function] || $name in $metal_avoid} continue
+    set flop [string match sdfh* $function]
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
-        if {$pin eq "CLK"} continue
+        if {$pin eq "CLK" || ($flop && $pin in {SI SE QN})} continue
         if {[$iterm isOutputSignal] || ![string match ${spare_prefix}${island}_* [$net getName]]} {
             set used 1
         }
@@ -276,7 +278,24 @@ set changed [dict create]
 proc mark {net} {
     dict set ::changed [$net getName] 1
 }
+# A used spare flop keeps its scan link: the net on its QN, which feeds the
+# next flop's SI, takes the new cell's loads as well.
+set output_nets [dict create]
+foreach cell $cells {
+    lassign $cell name kind
+    lassign [dict get $choice $name] inst
+    set pin_map [dict get $spare_kinds $kind [lindex [dict get $choice $name] 2]]
+    set net [[$inst findITerm [dict get $pin_map output]] getNet]
+    if {$net ne "NULL"} {
+        dict set output_nets $name $net
+    }
+}
 proc new_net {name} {
+    if {[dict exists $::output_nets $name]} {
+        set net [dict get $::output_nets $name]
+        mark $net
+        return $net
+    }
     set net [$::block findNet $::metal_net_prefix$name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block $::metal_net_prefix$name]
@@ -309,7 +328,9 @@ foreach cell $cells {
         $iterm connect $net
     }
     set output [$inst findITerm [dict get $pin_map output]]
-    $output connect [new_net $name]
+    if {![dict exists $output_nets $name]} {
+        $output connect [new_net $name]
+    }
     # Both ties of the island are routed again, which gives the router room
     # at the island's pins.
     foreach side {lo hi} {

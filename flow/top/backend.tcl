@@ -28,10 +28,11 @@ set part_clock_pin clk
 
 # TIMING REPAIR
 set setup_margin 5
-# Sign-off's extraction reads the top's own paths up to 21 ps short of the
-# flow's at FF (Engine top floorplan, Hold cells), so the one hold repair on
-# the extracted routes aims at 20 ps.
-set hold_margin 20
+# Sign-off's extraction reads some links of the scan chains between two
+# leaves up to 16 ps shorter of hold than the flow's (Engine top floorplan,
+# Hold cells). The one hold repair on the extracted routes aims at 16 ps,
+# which the links within a leaf (some 20 ps) meet as they are.
+set hold_margin 16
 set hold_buffer_pattern {HB*xp67_ASAP7_75t_*}
 set slew_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
