@@ -1039,8 +1039,359 @@ bus). Its log reports no slew or load violation at that point, but 854 long
 wires and 9,375 nets that run into or over the partitions, which the layout
 tool buffers to sharper edges than the 320 ps slew limit asks.
 
+Repeater plan
+^^^^^^^^^^^^^
+
+From release 1.3 on, the repeaters of the four broadcast buses are planned
+from the data flow and built by ``flow/top/repeaters.tcl``, and design repair
+no longer chooses them. Each bus runs along the spine from a driver to loads
+at the partitions' pin edges or the west ports.
+
+.. list-table:: Broadcast buses (nets as the script finds them in run repeaters_01)
+   :header-rows: 1
+
+   * - Bus
+     - Driver
+     - Loads
+     - Nets
+     - Reach
+     - Bound on the path
+   * - KV fill
+     - copy registers of ``u_kvsteer``, one set a row, near the middle
+     - ``fill_*`` of the four partitions of the row
+     - 540
+     - about 330 um to each side
+     - 950 ps from the launching register
+   * - Command
+     - copy registers ``cmd_*_half``, one set a row
+     - ``cmd_*`` of the four partitions of the row
+     - 146
+     - up to 460 um to the far side
+     - 925 ps
+   * - Links
+     - the partitions' ``link_data`` and ``link_valid``, the merge's credit
+       registers
+     - the merge's input registers, each partition's ``link_credit``
+     - 528
+     - up to about 300 um
+     - the cycle, and 425 ps for the credit
+   * - Result
+     - output registers of the normalize unit
+     - the ``res_*`` ports at the west edge
+     - 258
+     - under 100 um
+     - 700 ps (550 ps output delay)
+
+The horizontal runs of the spine lie on M2, M4 and M6. The kit's RC table
+gives these values, and the platform's default for estimates before
+routing lies between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance (ohm/um)
+     - Capacitance (fF/um)
+   * - M2
+     - 46.2
+     - 0.185
+   * - M4
+     - 20.3
+     - 0.189
+   * - M6
+     - 11.9
+     - 0.176
+   * - Estimate before routing
+     - 32.3
+     - 0.173
+
+We planned for M4 and M6 at first. The global routes of run repeaters_01
+put the KV fill chains elsewhere: of 319 sampled nets, 38% of the
+horizontal length runs on M2, 40% on M4 and 22% on M6, about 28 ohm/um on
+average. The estimate's value is therefore the fair one for the plan.
+
+The repeater is BUFx4 (RVT). At SS its input takes 0.51 fF, its output
+slew grows by 3.5 ps and its delay by 1.6 ps per fF of load, and it covers
+0.102 um2. The wire sets most of the slew over a step, so a larger buffer
+buys little: BUFx6f and BUFx8 cut the slope of the output slew by a third
+and by half, for 43% and 71% more area. A step ends at the next repeater
+and up to two partition pins. Most fill and command pins take 0.6 fF, but
+the fill address and beat pins take 6.5 fF each, which the worst steps
+carry.
+
+We take the slew at the end of a step as the root sum square of the
+driver's table slew at the whole load and 2.2 times the wire's Elmore
+delay, and the delay as the table delay plus 0.69 times the Elmore delay,
+with the input slew of each step that of the one before:
+
+.. list-table:: BUFx4 step at SS, slew and delay (ps)
+   :header-rows: 1
+
+   * - Step
+     - M4
+     - M6
+     - Estimate before routing
+   * - 100 um
+     - 98, 112
+     - 84, 99
+     - 108, 119
+   * - 150 um
+     - 160, 160
+     - 125, 133
+     - 193, 177
+   * - 200 um
+     - 240, 213
+     - 175, 172
+     - 308, 247
+
+On the global routes of run repeaters_01 the routed length of a step gave
+these slews (sample of 319 KV fill steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed length
+     - Steps
+     - Mean slew
+     - Worst slew
+   * - 75 to 100 um
+     - 46
+     - 118 ps
+     - 171 ps
+   * - 100 to 125 um
+     - 104
+     - 170 ps
+     - 257 ps
+   * - 125 to 150 um
+     - 98
+     - 206 ps
+     - 332 ps
+   * - 150 to 175 um
+     - 46
+     - 268 ps
+     - 377 ps
+
+We space the repeaters no more than 150 um apart. Four steps of 150 um and
+the copy register take about 800 ps at SS on the estimate, inside the
+bounds of the command and fill paths, and a step stays under the limit on
+the estimate with margin. The routed steps come out longer than planned,
+by detours and by legalization, and design repair on the extracted routes
+mends the few that pass the limit (see below). Closer spacing cost more
+than it saved:
+
+.. list-table:: Trials of spacing and size
+   :header-rows: 1
+
+   * - Run
+     - Repeater, spacing
+     - Planned repeaters
+     - Design repair of the route stage
+     - Cell area of the top
+   * - repeaters_01
+     - BUFx4, 150 um
+     - 4,653
+     - 12 on global routes, 173 on extracted routes
+     - 8,173.9 um2
+   * - repeaters_02
+     - BUFx4, 150 um, chains freed at the start of the route stage
+     - 4,653
+     - 1,579 on global routes
+     - 8,045.0 um2
+   * - repeaters_03
+     - BUFx4, 100 um, as repeaters_02
+     - 6,207
+     - 877 on global routes
+     - 8,443.9 um2
+   * - repeaters_04
+     - BUFx3, 100 um, as repeaters_02
+     - 6,317
+     - 1,216 on global routes
+     - not counted
+   * - repeaters_05
+     - BUFx4, 200 um, not kept from the clock tree stage
+     - 3,449 left of 3,487
+     - 2,698 on global routes
+     - 8,162.0 um2
+
+The cell areas include the hold cells, which moved between 8,177 and
+12,196 with the clock on the global routes.
+
+Chains
+......
+
+The script finds each bus by the partition pins or top ports that its
+pattern names (``repeater_buses`` in the top's settings), follows every
+such net up through buffers to the first driver that is no buffer, and
+takes the buffers of that tree out. Loads within 20 um of the driver stay
+on it. The others fall into a west and an east side. A side gets as many
+repeaters as its farthest load needs at the spacing, evenly spaced on the
+line from the driver to that load, the first beside the driver, and each
+load hangs on the repeater of the step that holds it. A top port keeps a
+net of its own name.
+
+The chains are built at the end of the repairs of detailed placement and
+are legalized with the rest. Until detailed routing, every repeater and the
+net that it drives are kept from the repairs, and until the route stage
+the bus nets are estimated on M4 to M7. The route stage gives the nets
+back to the router, and frees the chains once the detailed route stands,
+before the repair on extracted routes. Each of these rules comes from a
+trial that failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trial
+     - Result
+   * - repeaters_06
+     - chains built after global placement
+     - setup repair of detailed placement took out 5,037 buffers, most of
+       them repeaters, and put in 8,175 cells, inverter pairs for the most
+       part
+   * - repeaters_07
+     - chains free at the clock tree stage
+     - its setup repair took out 3,053 buffers and put in 5,475 cells, and
+       2,665 of the 4,653 repeaters were left
+   * - repeaters_08
+     - chains kept through the repair on extracted routes
+     - legalization stretched some steps to about 200 um, which the repairs
+       could not mend, and sign-off found 96 pins over the slew limit at SS
+       (worst 471.8 ps)
+   * - repeaters_09
+     - bus nets held to M4 to M7 through routing
+     - the first global routes overflowed sevenfold and detailed routing
+       ended with 66,839 violations
+
+Design repair of the route stage
+................................
+
+The layout tool's repair also cuts long wires and sharpens the edges of
+nets into and over hardened blocks against crosstalk, which no limit of the
+constraints asks for. The tool layer turns that off for the top (Tool
+layer, Files). Replayed on the clock tree database of release_03, the
+repair on the global routes then put in 10 buffers instead of 10,078.
+
+On global routes the repair also buffers nets that the tool holds too
+close to the limit for what detailed routing may add, and we found no
+setting for that margin. With the chains freed at the start of the route
+stage (run repeaters_02), it found 274 pins over the 320 ps limit and
+1,307 such nets, and put in 1,579 buffers. With the chains kept until the
+detailed route stands (run repeaters_01), it put in 12 buffers on the
+global routes, and the repair on extracted routes 173, where 175 pins were
+over the limit. Sign-off found no bus pin over the limit in either run, and the
+flow's own extraction gives 314.0 ps as the worst slew on a bus in
+repeaters_01, at a KV fill step.
+
+Results
+.......
+
+.. list-table:: Buffers a net by bus (final layouts, ``scripts/top_buffers.py``)
+   :header-rows: 1
+
+   * - Bus
+     - Nets
+     - Repeaters a net, release_03
+     - Repeaters a net, repeaters_01
+     - Hold cells, release_03
+     - Hold cells, repeaters_01
+   * - KV fill (``fill_*``)
+     - 540
+     - 16.9
+     - 6.2 (5.9 planned)
+     - 1,931
+     - 326
+   * - Command (``cmd_*``)
+     - 146, and 169 in repeaters_01
+     - 15.5
+     - 4.9 (4.7 planned)
+     - 957
+     - 599
+   * - Links (``link_data``, ``link_valid``)
+     - 520
+     - 1.1
+     - 0.8
+     - 0
+     - 0
+   * - Result (``res_*``)
+     - 258
+     - 3.6
+     - 1.0
+     - 70
+     - 943
+
+Repeaters here count design and setup repair cells and port buffers with
+the planned ones. The script counts the command nets from the root of each
+tree, and in repeaters_01 some roots lie behind an inverter that setup
+repair put in, so it finds 169 of them.
+
+.. list-table:: The top before and after
+   :header-rows: 1
+
+   * - Figure
+     - release_03
+     - repeaters_01
+     - repeaters_02
+   * - Cells without fill and taps
+     - 65,848
+     - 58,025
+     - 55,925
+   * - Cell area
+     - 8,693.5 um2
+     - 8,173.9 um2
+     - 8,045.0 um2
+   * - Buffers without the clock tree and spare cells
+     - 28,049
+     - 19,232
+     - 17,303
+   * - Of them hold cells
+     - 8,814
+     - 11,406
+     - 8,177
+   * - Design repair of the route stage, cells in the final layout
+     - 9,870
+     - 184
+     - 1,587
+   * - Setup WNS at SS on the global routes, after repair
+     - 17.1 ps
+     - 10.1 ps
+     - 36.4 ps
+   * - Setup WNS at SS on the final layout (flow)
+     - 15.9 ps
+     - 6.9 ps
+     - 9.4 ps
+   * - Sign-off setup slack at SS
+     - 24.8 ps
+     - 22.0 ps
+     - 34.0 ps
+   * - Sign-off hold slack at FF
+     - 0.9 ps
+     - 0.3 ps
+     - -1.7 ps
+   * - Flat timing, setup WNS at SS (functional mode)
+     - 16.0 ps
+     - 13.8 ps
+     - 19.3 ps
+
+The worst setup paths of repeaters_01 and repeaters_02 run inside the
+merge, and every bus path of repeaters_01 keeps 150 ps or more at SS in
+the flow (KV fill 225 ps, command 154 ps, links 438 ps, result 222 ps).
+Sign-off of repeaters_01 found one pin over the slew limit, the input of
+the ``reg_clk`` root buffer at 320.5 ps, which came to 317.2 ps in
+repeaters_02 and is no bus pin. In repeaters_02 hold at FF missed by up to
+1.7 ps at five port registers of the query input (``q_data[155]`` to
+``u_qconv.port_data[155]`` the worst), the class of path that thinned the
+hold of release_03 too. The sign-off runs checked slack and limits alone,
+and the flat runs the slow corner in the functional mode alone.
+
+The hold cells moved with the clock on the global routes, and by class
+too. In repeaters_01 the ``fill_*`` and ``cmd_*`` pins of the partitions
+took 707 against 2,641 in release_03, but the shift links took 7,428
+against 4,137 and the ``res_*`` ports 905 against none, which the faster
+result paths need.
+
 Hold cells
 ^^^^^^^^^^
+
 
 Hold repair put in 10,498 cells, 7,094 delay cells (4,920 HB1xp67, 1,882
 HB2xp67, 236 HB3xp67 and 56 HB4xp67) and 3,404 plain buffers (2,723 BUFx2 and
@@ -1257,10 +1608,9 @@ What could change
 * Clock the port registers from nearer the root, or give the port inputs a
   minimum input delay that the sending side guarantees.
 * Make one copy of the fill and command buses for each half (see Spine
-  height), which shortens their nets and so cuts their repeaters, and find
-  out in the tool layer whether the edge sharpening on nets into and over
-  the partitions is needed (most of the 9,642 design repair cells on the
-  global routes).
+  height), which shortens their nets and so cuts their repeaters. The edge
+  sharpening on nets into and over the partitions is off since release 1.3
+  (see Repeater plan).
 
 Not settled
 ^^^^^^^^^^^

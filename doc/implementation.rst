@@ -74,3 +74,172 @@ Static drop is 3% per rail in total: 1.0% in a partition and 2.0% in the top.
 Partitions have M1/M2 rails and M5/M6 straps, with their supply pins on the
 M6 straps. The top adds M7 straps that land on the partition pins and an
 M8/M9 mesh fed from the cluster's bumps every 40 um in each direction.
+
+Leakage recovery
+----------------
+
+Once a level is routed, a stage of its own moves cells that have slack to
+spare one threshold up, SLVT to LVT and LVT to RVT. The kit's flavours of a
+cell share footprint and pins, so the stage only writes a list of swaps, and
+the fill stage applies it to the routed database before it fills. No wire is
+changed.
+
+The stage times the routed database on its own extraction, with the
+constraints read after the parasitics, in the functional and the shift mode
+at both corners in one session. These cells keep their threshold:
+
+* cells with a pin on a clock net, flops and clock gates included, so that
+  the tree and its loads stay as built (the top's SLVT trunk among them),
+* spare cells, dont_touch cells and the cells named in the settings,
+* in the partition, the cells on paths from its inputs or to its outputs and
+  those within four stages of them, so that the timing views stay those that
+  the top was closed against,
+* at the top, the cells on paths to and from the partition pins and those
+  within four stages of them, so that the top's side of each pin stays within
+  its budget. The flow's budget constraints bound only the paths from the
+  top's own registers.
+
+A cell is swapped where the worst setup and hold slack through it are at
+least the level's margins. Each swap is timed at once and goes back if its
+paths fall under the setup margin. A swap also changes the load and the
+input slew that nearby paths see, because slews are merged over the inputs
+of a cell. So after all swaps every endpoint that ends under a margin, and
+under its own slack before the swaps, gets back the swapped cells that share
+a net with its worst path. Where none does, the round reaches one stage
+further back, four at most, or the stage stops. The stage also stops if the
+slew, capacitance or fanout violations rise.
+
+The margins are the release 1.3 targets (setup +15 ps at SS and hold +5 ps
+at FF at sign-off) plus the largest amount by which sign-off read an
+endpoint below the flow's own timing on the release 1.2 layouts. We timed
+both routed databases as the stage does and compared each endpoint with
+sign-off's report of a ``--only slack,electrical`` run on the same layout.
+
+.. list-table:: Recovery margins in the flow's timing (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup margin
+     - Sign-off below the flow, setup
+     - Hold margin
+     - Sign-off below the flow, hold
+   * - Partition
+     - 25
+     - 9.4 (SRAM data inputs)
+     - 15
+     - 9.2 (register file data inputs)
+   * - Top
+     - 50
+     - 35.2 (KV port and register paths)
+     - 30
+     - 21.1 (endpoints under 100 ps)
+
+At the top the largest gaps are on paths whose clock runs on the trunk, to
+which sign-off's extraction gives about three times the resistance (Engine
+top floorplan, Hold at the KV fill ports). We did not trace each of them.
+Flat timing read both levels' own paths as the flow does, so the margins
+also cover its +10 ps and +5 ps.
+
+We rebuilt both levels with the recovery (``make part-final top-final``) and
+ran sign-off's ``--only slack,electrical`` and ``--only power`` checks on
+them and on the release 1.2 layouts (commit ``c38ac4a``). With the boundary
+paths kept, the top's clock tree and routes come out byte for byte as in
+release 1.2, so every change at the top is its own recovery's.
+
+.. list-table:: Recovery results, release 1.2 layouts against the recovered ones
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1.2
+     - Partition, recovered
+     - Top, 1.2
+     - Top, recovered
+   * - Cells moved, SLVT to LVT and LVT to RVT
+     - none
+     - 931 and 1,188
+     - none
+     - 2,413 and 3,105
+   * - SLVT share of standard cells (limit 7.14% and 10.16%)
+     - 7.14% (2,007 of 28,098)
+     - 3.83% (1,076)
+     - 10.16% (6,688 of 65,848)
+     - 6.49% (4,275)
+   * - Sign-off setup at SS, functional mode
+     - +35.1 ps
+     - +30.5 ps
+     - +24.8 ps
+     - +24.9 ps
+   * - Sign-off hold at FF, functional mode
+     - +10.0 ps
+     - +10.0 ps
+     - +0.9 ps
+     - +0.9 ps
+   * - Flow after fill, setup at SS and hold at FF
+     - +28.4, +9.3 ps
+     - +25.1, +9.3 ps
+     - +15.9, +10.1 ps
+     - +16.0, +10.1 ps
+
+Flat timing (``make check-flat``) reads setup +16.0 ps at SS and hold +9.3 ps
+at FF before and +16.2 ps and +9.3 ps after, with insertion 489.6 to
+538.0 ps at SS and every partition pin's top side as before (least margin
+48.3 ps, at ``scan_in``). The top's hold of +0.9 ps at sign-off, from
+``kv_data[118]``, is below the +5 ps target before and after: the recovery
+does not touch that path (Engine top floorplan, Hold at the KV fill ports).
+
+The power at the workload comes from sign-off's figures, by group. The
+groups internal, switching and leakage add up to the total less the
+memories' stated top-up. The clock group is the share of the total that the
+clock network takes. The top's run counts only the top's own cells, since
+the partitions' runs were partial and sign-off then takes the partitions at
+their Liberty power, which is none. The engine's power is the top's own plus
+eight times the partition's.
+
+.. list-table:: Power at the workload from sign-off (mW)
+   :header-rows: 1
+
+   * - Group
+     - Partition, 1.2
+     - Partition, recovered
+     - Top's own, 1.2
+     - Top's own, recovered
+   * - Internal
+     - 45.322
+     - 45.299
+     - 5.747
+     - 5.746
+   * - Switching
+     - 3.950
+     - 3.944
+     - 2.413
+     - 2.413
+   * - Leakage
+     - 1.707
+     - 1.699
+     - 0.110
+     - 0.085
+   * - Clock
+     - 2.075
+     - 2.075
+     - 2.681
+     - 2.681
+   * - Total
+     - 60.579
+     - 60.542
+     - 8.270
+     - 8.244
+   * - Level less its macros
+     - 10.379
+     - 10.342
+     - 8.270
+     - 8.244
+
+The engine takes 492.90 mW before, as in release 1.1, and 492.58 mW after.
+The recovery saves little because the partition's leakage is almost all in
+its memories (1.676 mW of 1.707 mW by their Liberty). The partition's
+standard cells leak 31.4 uW before and 22.8 uW after, and the top's
+109.8 uW and 85.1 uW.
+
+The variable-length ECO starts from the recovered partition. The ECO'd top
+is routed again from the first top's clock tree and has no recovery stage,
+so its figures were not run here.

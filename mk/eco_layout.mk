@@ -153,7 +153,7 @@ TOP_ECO_ENV = FLOW_DIR=$(abspath flow) FLOW_LEVEL=top BUILD_DIR=$(TOP_ECO_BUILD)
   NETLIST=$(TOP_NETLIST) TOOL_HOOKS=$(abspath $(TOOL_HOOKS)) RTL_FILES="$(abspath $(TOP_RTL))" \
   SDC_FILE=$(abspath $(TOP_SDC)) SHIFT_SDC_FILE=$(abspath $(TOP_SHIFT_SDC)) BUDGET_SDC_FILE=$(abspath $(TOP_BUDGET_SDC))
 TOP_ECO_BACK_END := $(BACK_END_COMMON) flow/top/settings.tcl flow/top/backend.tcl $(call stage_hook,top_backend) \
-  $(PART_ECO_VIEW_LIBS) $(TOP_BUDGET_SDC)
+  $(call stage_hook,top_repeaters) $(PART_ECO_VIEW_LIBS) $(TOP_BUDGET_SDC)
 
 eco-top-held: $(TOP_ECO_HELD)
 eco-top-route: $(TOP_ECO_ROUTE)

@@ -3,6 +3,7 @@
 PART_BACK_END := $(BACK_END_COMMON) flow/part/settings.tcl flow/part/backend.tcl
 PART_CTS := $(PART_BUILD)/cts/cts.odb
 PART_ROUTE := $(PART_BUILD)/route/route.odb
+PART_LEAKAGE := $(PART_BUILD)/leakage/swaps.txt
 PART_FINAL := $(PART_BUILD)/final/$(PART).odb
 PART_FINAL_DEF := $(PART_BUILD)/final/$(PART).def
 PART_FINAL_SPEF := $(PART_BUILD)/final/$(PART).spef
@@ -14,10 +15,11 @@ SIGNOFF_JOBS ?= 8
 # For example --record, which writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: part-cts part-route part-fill part-gds part-views part-final part-signoff part-signoff-quick
+.PHONY: part-cts part-route part-leakage part-fill part-gds part-views part-final part-signoff part-signoff-quick
 
 part-cts: $(PART_CTS)
 part-route: $(PART_ROUTE)
+part-leakage: $(PART_LEAKAGE)
 part-fill: $(PART_FINAL)
 part-gds: $(PART_GDS)
 part-views: $(PART_VIEW_LIBS)
@@ -34,9 +36,16 @@ $(PART_ROUTE):
 	$(call layout_stage,PART,route,$(STAGE_SCRIPTS)/route.tcl)
 $(eval $(call stage_inputs,$(PART_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(PART_BACK_END) $(call stage_hook,route) $(call stage_hook,global_route) $(PART_CTS) $(PART_SDC)))
 
+# The list of threshold swaps is applied by the fill stage to the routed
+# database.
+$(PART_LEAKAGE):
+	$(call layout_stage,PART,leakage,$(STAGE_SCRIPTS)/leakage.tcl)
+$(eval $(call stage_inputs,$(PART_LEAKAGE),$(STAGE_SCRIPTS)/leakage.tcl $(PART_BACK_END) $(PART_ROUTE) $(PART_SDC) $(PART_SHIFT_SDC)))
+
 $(PART_FINAL):
-	$(call layout_stage,PART,fill,$(STAGE_SCRIPTS)/fill.tcl)
-$(eval $(call stage_inputs,$(PART_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(PART_BACK_END) $(call stage_hook,fill) $(PART_ROUTE) $(PART_SDC)))
+	$(call layout_stage,PART,fill,$(STAGE_SCRIPTS)/fill.tcl,LEAKAGE_SWAPS=$(PART_LEAKAGE))
+$(eval $(call stage_inputs,$(PART_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(PART_BACK_END) $(call stage_hook,fill) $(PART_ROUTE) \
+  $(PART_LEAKAGE) $(PART_SDC)))
 
 $(PART_FINAL_DEF) $(PART_FINAL_SPEF): $(PART_FINAL)
 	@test -s $@

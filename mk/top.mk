@@ -112,7 +112,8 @@ $(eval $(call stage_inputs,$(TOP_SPARES),$(STAGE_SCRIPTS)/spares.tcl $(TOP_FRONT
 
 $(TOP_PLACE):
 	$(call layout_stage,TOP,place_detail,$(STAGE_SCRIPTS)/place_detail.tcl)
-$(eval $(call stage_inputs,$(TOP_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl $(TOP_FRONT_END) $(TOP_SPARES) $(TOP_SDC)))
+$(eval $(call stage_inputs,$(TOP_PLACE),$(STAGE_SCRIPTS)/place_detail.tcl flow/top/repeaters.tcl $(call stage_hook,top_repeaters) \
+  $(TOP_FRONT_END) $(TOP_SPARES) $(TOP_SDC)))
 
 $(TOP_PLACE_DEF): $(TOP_PLACE)
 	@test -s $@

@@ -5,7 +5,7 @@
 TOP_BACKEND_VIEWS := $(PART_VIEWS)
 TOP_BACKEND_VIEW_LIBS := $(PART_VIEW_LIBS)
 TOP_BACK_END := $(BACK_END_COMMON) flow/top/settings.tcl flow/top/backend.tcl $(call stage_hook,top_backend) \
-  $(TOP_BACKEND_VIEW_LIBS)
+  $(call stage_hook,top_repeaters) $(TOP_BACKEND_VIEW_LIBS)
 TOP_PART_GDS := $(PART_GDS)
 # The partition budgets bound the top's side of the partition inputs in the
 # flow's repair; sign-off does not read them.
@@ -15,6 +15,7 @@ TOP_BACKEND_ENV := VIEW_DIR=$(TOP_BACKEND_VIEWS) BUDGET_SDC_FILE=$(abspath $(TOP
 
 TOP_CTS := $(TOP_BUILD)/cts/cts.odb
 TOP_ROUTE := $(TOP_BUILD)/route/route.odb
+TOP_LEAKAGE := $(TOP_BUILD)/leakage/swaps.txt
 TOP_FINAL := $(TOP_BUILD)/final/$(TOP).odb
 TOP_FINAL_DEF := $(TOP_BUILD)/final/$(TOP).def
 TOP_FINAL_SPEF := $(TOP_BUILD)/final/$(TOP).spef
@@ -22,10 +23,11 @@ TOP_GDS := $(TOP_BUILD)/final/$(TOP).gds
 TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)_full
 TOP_SIGNOFF_JOBS ?= 8
 
-.PHONY: top-cts top-route top-fill top-gds top-final top-signoff top-signoff-quick
+.PHONY: top-cts top-route top-leakage top-fill top-gds top-final top-signoff top-signoff-quick
 
 top-cts: $(TOP_CTS)
 top-route: $(TOP_ROUTE)
+top-leakage: $(TOP_LEAKAGE)
 top-fill: $(TOP_FINAL)
 top-gds: $(TOP_GDS)
 top-final: $(TOP_GDS)
@@ -44,9 +46,13 @@ $(TOP_ROUTE):
 	$(call layout_stage,TOP,route,$(STAGE_SCRIPTS)/route.tcl,$(TOP_BACKEND_ENV))
 $(eval $(call stage_inputs,$(TOP_ROUTE),$(STAGE_SCRIPTS)/route.tcl $(TOP_BACK_END) $(call stage_hook,global_route) $(TOP_CTS) $(TOP_SDC)))
 
+$(TOP_LEAKAGE):
+	$(call layout_stage,TOP,leakage,$(STAGE_SCRIPTS)/leakage.tcl,$(TOP_BACKEND_ENV))
+$(eval $(call stage_inputs,$(TOP_LEAKAGE),$(STAGE_SCRIPTS)/leakage.tcl $(TOP_BACK_END) $(TOP_ROUTE) $(TOP_SDC) $(TOP_SHIFT_SDC)))
+
 $(TOP_FINAL):
-	$(call layout_stage,TOP,fill,$(STAGE_SCRIPTS)/fill.tcl,$(TOP_BACKEND_ENV))
-$(eval $(call stage_inputs,$(TOP_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_BACK_END) $(TOP_ROUTE) $(TOP_SDC)))
+	$(call layout_stage,TOP,fill,$(STAGE_SCRIPTS)/fill.tcl,$(TOP_BACKEND_ENV) LEAKAGE_SWAPS=$(TOP_LEAKAGE))
+$(eval $(call stage_inputs,$(TOP_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_BACK_END) $(TOP_ROUTE) $(TOP_LEAKAGE) $(TOP_SDC)))
 
 $(TOP_FINAL_DEF) $(TOP_FINAL_SPEF): $(TOP_FINAL)
 	@test -s $@

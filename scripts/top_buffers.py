@@ -16,6 +16,7 @@ STEPS = [
     (re.compile(r"^clkbuf_trunk_"), "clock trunk and arms"),
     (re.compile(r"^clkbuf_pad_"), "clock tree"),
     (re.compile(r"^clkbuf_"), "clock tree"),
+    (re.compile(r"^repeater_"), "planned repeaters"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^port_buffer_\d+$"), "port buffers"),
     (re.compile(r"^(load_slew|max_length)\d+$"), "design repair"),
@@ -244,8 +245,9 @@ class Design:
     def buffer_input(self, name):
         return self.instances[name][1]["A"]
 
+    # A spare buffer has no output net.
     def buffer_output(self, name):
-        return self.instances[name][1]["Y"]
+        return self.instances[name][1].get("Y")
 
     # First driver of a net that is no buffer
     def unbuffered_driver(self, net):
@@ -259,12 +261,68 @@ class Design:
         found = []
         stack = [name]
         while stack:
-            for load in self.loads[self.buffer_output(stack.pop())]:
+            output = self.buffer_output(stack.pop())
+            if output is None:
+                continue
+            for load in self.loads[output]:
                 if load[0] != "port" and self.is_buffer(load[0]):
                     stack.append(load[0])
                 else:
                     found.append(load)
         return found
+
+
+# Root nets of the partition pins and top ports of each bus pin group
+def bus_roots(design):
+    roots = collections.defaultdict(set)
+    pins = [("port", port) for port in design.ports]
+    for name, (master, connections) in design.instances.items():
+        if design.is_macro(name):
+            pins.extend((name, pin) for pin in connections)
+    for cell, pin in pins:
+        if first_match(PIN_BUSES, pin) in (None, "clock", "scan chains", "scan_en"):
+            continue
+        net = pin if cell == "port" else design.instances[cell][1][pin]
+        driver = design.unbuffered_driver(net)
+        if driver is None:
+            continue
+        root = driver[1] if driver[0] == "port" else design.instances[driver[0]][1][driver[1]]
+        roots[pin_group(pin)].add(root)
+    return roots
+
+
+def tree_buffers(design, net):
+    found = []
+    stack = [net]
+    while stack:
+        for cell, _ in design.loads[stack.pop()]:
+            if cell != "port" and design.is_buffer(cell):
+                found.append(cell)
+                output = design.buffer_output(cell)
+                if output is not None:
+                    stack.append(output)
+    return found
+
+
+def per_net_table(design, rows):
+    steps = {row["name"]: row["step"] for row in rows}
+    names = ["planned repeaters", "design repair", "setup repair", "port buffers", "hold repair"]
+    print("BUFFERS PER NET BY PIN GROUP")
+    print(f"  {'':<12} {'nets':>5} {'buffers':>8} {'a net':>6}" + "".join(f" {name:>{len(name)}}" for name in names)
+          + f" {'most on a net':>13}")
+    for group, nets in sorted(bus_roots(design).items()):
+        counts = collections.Counter()
+        most = 0
+        for net in nets:
+            buffers = tree_buffers(design, net)
+            most = max(most, len(buffers))
+            for name in buffers:
+                counts[steps.get(name, "other")] += 1
+        total = sum(counts.values())
+        line = f"  {group:<12} {len(nets):>5} {total:>8} {total / len(nets):>6.1f}"
+        line += "".join(f" {counts[name]:>{len(name)}}" for name in names)
+        print(line + f" {most:>13}")
+    print()
 
 
 def pin_kind(design, pin):
@@ -488,9 +546,13 @@ def main():
         rows.append(row)
 
     standard = [name for name in instances if not design.is_macro(name)]
-    print(f"cells of the top without fill and taps: {len(standard)}")
+    print(f"cells of the top without fill and taps: {len(standard)},"
+          f" {sum(macros[design.master(name)]['size'] for name in standard):.1f} um2")
     print(f"buffers: {len(rows)}, {sum(row['area'] for row in rows):.1f} um2,"
           f" of the delay kind (HB*): {sum(1 for row in rows if HOLD_CELL.match(row['master']))}")
+    counted = [row for row in rows if row["step"] not in ("clock tree", "clock trunk and arms", "spare cells")]
+    print(f"buffers without the clock tree and spare cells: {len(counted)},"
+          f" of them from hold repair: {sum(1 for row in counted if row['step'] == 'hold repair')}")
     inverters = [name for name in instances if INVERTER.match(design.master(name))]
     if args.synthesized:
         synthesized = set(read_netlist(args.synthesized, macros)[1])
@@ -501,6 +563,7 @@ def main():
     table("BY STEP AND STAGE", rows, lambda row: row["step"], (lambda row: row["stage"]) if stages else None,
           [stage for stage, _ in stages] + ["final"])
     table("BY BUS OR UNIT AND STEP", rows, lambda row: row["bus"], lambda row: row["step"])
+    per_net_table(design, rows)
     hold = [row for row in rows if row["step"] == "hold repair"]
     table("HOLD REPAIR BY MASTER", hold, lambda row: row["master"])
     table("HOLD REPAIR BY PATH CLASS", hold, lambda row: row["class"],

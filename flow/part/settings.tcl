@@ -95,3 +95,24 @@ set spare_trial_top_layer M4
 # PICTURE
 set image_resolution 0.1
 set image_layers {M5 M6}
+
+# LEAKAGE
+# After routing, cells with slack to spare move one threshold up in their
+# own footprint. A cell moves only where the paths through it keep these
+# margins in the flow's timing of the extracted routes, in both modes. On the
+# release 1.2 layout sign-off read setup at SS up to 9.4 ps below the flow's
+# and hold at FF up to 9.2 ps below, endpoint by endpoint, so each margin is
+# the target (+15 ps setup, +5 ps hold) plus that gap, rounded up. Flat
+# timing read the partition's own paths as the flow does.
+set leakage_steps {_SL _L _L _R}
+set leakage_setup_margin 25
+set leakage_hold_margin 15
+set leakage_keep_cells {}
+# The port paths keep their cells, and so do those within leakage_depth
+# stages of them. With only the cells on those paths and their nets kept,
+# the top built its tree and routes otherwise on the new views, and its worst
+# setup slack in the flow fell from 15.9 to 6.1 ps. With these kept, the top
+# came out as in release 1.2.
+set leakage_keep_paths_at {ports}
+set leakage_depth 4
+set leakage_rounds 10

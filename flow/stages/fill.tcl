@@ -5,6 +5,24 @@ set final_dir $::env(BUILD_DIR)/final
 file mkdir $final_dir
 
 read_db $::env(BUILD_DIR)/route/route.odb
+
+# THRESHOLD SWAPS
+# The leakage stage's list, where the level has one. A swap keeps the
+# footprint and the pins, so the wires stay as routed.
+if {[info exists ::env(LEAKAGE_SWAPS)]} {
+    set swaps [open $::env(LEAKAGE_SWAPS)]
+    set block [ord::get_db_block]
+    while {[gets $swaps line] >= 0} {
+        lassign $line name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+            error "swap list: no $from named $name in the routed database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $to]
+    }
+    close $swaps
+}
+
 read_built_constraints $final_scan_en_free
 set_wires $clock_routing_layers
 

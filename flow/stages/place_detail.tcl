@@ -15,6 +15,13 @@ if {$place_setup_repair} {
 }
 global_connect
 
+# LEVEL STEPS
+if {[info exists detail_place_steps]} {
+    foreach script $detail_place_steps {
+        source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/$script
+    }
+}
+
 # LEGALIZE
 detailed_placement
 improve_placement

@@ -28,6 +28,10 @@ if {[info exists ::env(HELD_WIRES)]} {
 # top, and the west partitions took the clock 5 ps later than there.
 set held_clearance {M4 0.048 M5 0.048 M6 0.128 M7 0.128}
 
+if {[info exists route_hook]} {
+    run_hook $route_hook
+}
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 run_hook global_route

@@ -64,6 +64,21 @@ set place_port_buffers 1
 set place_setup_repair 1
 set place_repair_legalized 0
 
+# REPEATERS
+# The broadcast buses take chains of BUFx4 no more than 150 um apart
+# (Engine top floorplan, Repeater plan), built after the repairs of detailed
+# placement. Loads within 20 um of their driver stay on it. The bus nets are
+# estimated on M4 to M7 until the route stage, whose hook gives them back to
+# the router.
+set detail_place_steps {repeaters.tcl}
+set repeater_cell BUFx4_ASAP7_75t_R
+set repeater_spacing 150
+set repeater_local_reach 20
+set repeater_layers M4-M7
+set repeater_buses {kv_fill fill_* command cmd_* links link_* result res_*}
+set repeater_prefix repeater
+set route_hook top_repeaters
+
 # SPARE CELLS
 # Islands of one mix each for metal-only changes (Engine top floorplan,
 # Spare cells). They keep out of the clock trunk's band along the spine's
@@ -97,3 +112,20 @@ set image_layers {}
 set view_dir $::env(VIEW_DIR)
 set part_lef $view_dir/attn_part.lef
 set part_lib $view_dir/attn_part_slow.lib
+
+# LEAKAGE
+# As in the partition. On the release 1.2 layout sign-off read setup at SS
+# up to 35.2 ps below the flow's (port and register paths, whose clock runs
+# on the trunk that sign-off's extraction gives three times the resistance)
+# and hold at FF up to 21.1 ps below on the endpoints under 100 ps, so the
+# margins are the targets plus those gaps, rounded up.
+set leakage_steps {_SL _L _L _R}
+set leakage_setup_margin 50
+set leakage_hold_margin 30
+set leakage_keep_cells {}
+# The paths to and from the partition pins keep their cells. The budget
+# constraints bound only the paths from the top's own registers, and with
+# these cells moved flat timing put two pins over their budgets.
+set leakage_keep_paths_at {blocks}
+set leakage_depth 4
+set leakage_rounds 10
