@@ -183,9 +183,17 @@ $(TOP_ECO_ROUTE):
 $(eval $(call stage_inputs,$(TOP_ECO_ROUTE),$(STAGE_SCRIPTS)/route.tcl flow/eco/procs.tcl $(TOP_ECO_BACK_END) \
   $(call stage_hook,global_route) $(TOP_ECO_CTS) $(TOP_ECO_HELD) $(TOP_SDC)))
 
+# The re-assembled top is routed anew, so it takes its own threshold swaps.
+TOP_ECO_LEAKAGE := $(TOP_ECO_BUILD)/leakage/swaps.txt
+$(TOP_ECO_LEAKAGE):
+	$(call layout_stage,TOP_ECO,leakage,$(STAGE_SCRIPTS)/leakage.tcl)
+$(eval $(call stage_inputs,$(TOP_ECO_LEAKAGE),$(STAGE_SCRIPTS)/leakage.tcl $(TOP_ECO_BACK_END) $(TOP_ECO_ROUTE) \
+  $(TOP_SDC) $(TOP_SHIFT_SDC)))
+
 $(TOP_ECO_FINAL):
-	$(call layout_stage,TOP_ECO,fill,$(STAGE_SCRIPTS)/fill.tcl)
-$(eval $(call stage_inputs,$(TOP_ECO_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_ECO_BACK_END) $(TOP_ECO_ROUTE) $(TOP_SDC)))
+	$(call layout_stage,TOP_ECO,fill,$(STAGE_SCRIPTS)/fill.tcl,LEAKAGE_SWAPS=$(TOP_ECO_LEAKAGE))
+$(eval $(call stage_inputs,$(TOP_ECO_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(TOP_ECO_BACK_END) $(TOP_ECO_ROUTE) \
+  $(TOP_ECO_LEAKAGE) $(TOP_SDC)))
 
 $(TOP_ECO_FINAL_DEF) $(TOP_ECO_BUILD)/final/$(TOP).v $(TOP_ECO_BUILD)/final/$(TOP).spef: $(TOP_ECO_FINAL)
 	@test -s $@

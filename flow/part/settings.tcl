@@ -103,9 +103,12 @@ set image_layers {M5 M6}
 # release 1.2 layout sign-off read setup at SS up to 9.4 ps below the flow's
 # and hold at FF up to 9.2 ps below, endpoint by endpoint, so each margin is
 # the target (+15 ps setup, +5 ps hold) plus that gap, rounded up. Flat
-# timing read the partition's own paths as the flow does.
+# timing read the partition's own paths as the flow does. Setup keeps 20 ps
+# more for the late change: with 25 ps, the variable-length ECO's masking
+# path in the softmax ended 3.6 ps short of setup, and no repair of a few
+# cells mended it.
 set leakage_steps {_SL _L _L _R}
-set leakage_setup_margin 25
+set leakage_setup_margin 45
 set leakage_hold_margin 15
 set leakage_keep_cells {}
 # The port paths keep their cells, and so do those within leakage_depth

@@ -128,4 +128,4 @@ set leakage_keep_cells {}
 # these cells moved flat timing put two pins over their budgets.
 set leakage_keep_paths_at {blocks}
 set leakage_depth 4
-set leakage_rounds 10
+set leakage_rounds 20
