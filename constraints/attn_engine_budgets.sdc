@@ -61,6 +61,6 @@ set_input_delay {*}[at_mean_arrival clk] -min -18 $clk_inputs
 # order of the chains, paths from the top into a partition read 17 to 55 ps
 # less hold at FF on sign-off's parasitics than on the flow's (median 40 ps),
 # and the top's own paths within 35 ps either way (median 1.5 ps). With the
-# top's 16 ps hold margin, the flow keeps 44 ps more hold uncertainty at the
+# top's 14 ps hold margin, the flow keeps 46 ps more hold uncertainty at the
 # partition clock pins, which covers the widest gap with 5 ps to spare.
-set_clock_uncertainty -hold 52 [get_pins u_part*/clk]
+set_clock_uncertainty -hold 54 [get_pins u_part*/clk]

@@ -57,6 +57,12 @@ repair_design
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
     repair_timing {*}$setup_options
 }
+# The base layers' threshold swaps can leave a patched path short, and the
+# repair of a few cells stopped 13 ps short on one. The cells of failing
+# paths may then go back to a lower threshold, which keeps their places.
+if {1e12 * [sta::worst_slack_cmd max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+}
 # Hold is repaired where it fails, not to the margin. On the global-route
 # estimates the frozen partition's scan links read a few ps shorter of hold
 # than on its extracted wires, and padding them to the margin took 343 cells

@@ -343,6 +343,24 @@ foreach cell $cells {
 }
 close $report
 
+# The M2 keep-outs over the outputs of the spares in use go, so that the
+# router can reach them. The other spares keep theirs.
+set used_boxes [lmap cell $cells { [lindex [dict get $choice [lindex $cell 0]] 0] getBBox }]
+set freed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M2"} continue
+    foreach spare $used_boxes {
+        if {[$box xMin] >= [$spare xMin] && [$box xMax] <= [$spare xMax] && \
+            [$box yMin] >= [$spare yMin] && [$box yMax] <= [$spare yMax]} {
+            odb::dbObstruction_destroy $obstruction
+            incr freed
+            break
+        }
+    }
+}
+puts "M2 keep-outs over spares in use removed: $freed"
+
 foreach rewire $rewires {
     lassign $rewire target source
     regexp {^(.+)/([A-Z0-9]+)$} $target -> inst_name pin

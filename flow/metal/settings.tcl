@@ -17,10 +17,10 @@ set spare_kinds {
 set metal_net_prefix metal_
 set metal_placement_rounds 30
 set metal_placement_hysteresis 2.0
-# Spares left out of the choice. The output of this buffer could not be
-# reached on M2 beside the island's high tie without breaking the end-of-line
-# rule, in 20 rounds of the router (run metal_01).
-set metal_avoid {spare_50_bufx4_0}
+# Spares left out of the choice. Release 1.2 left out spare_50_bufx4_0,
+# whose output the router could not reach; the island drawing of release 1.3
+# keeps every spare's output clear (Partition implementation notes, Drawing).
+set metal_avoid {}
 
 # ROUTING
 # The change is routed on the fewest signal layers that reach timing, with

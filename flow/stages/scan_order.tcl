@@ -50,6 +50,15 @@ proc detach {iterm} {
     $net setDoNotTouch $held
 }
 
+# The bus repeaters of the scan ports hold their nets dont_touch until the
+# route stage, and a chain's head or tail may hang on one of those.
+proc attach {object net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $object connect $net
+    $net setDoNotTouch $held
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -296,15 +305,27 @@ dict for {clock flops} $domains {
         set previous_leaf {}
         set shared 0
         foreach inst $order {
-            [$inst findITerm SI] connect $previous
+            attach [$inst findITerm SI] $previous
             set leaf [[$inst findITerm CLK] getNet]
             if {$leaf eq $previous_leaf} { incr shared }
             set previous_leaf $leaf
             set previous [flop_output $inst]
         }
         set tail [dict get $tails $chain]
+        set tail_net [$tail getNet]
+        set held [$tail_net isDoNotTouch]
+        set owner {}
+        if {[string match *dbITerm* $tail] && [[$tail getInst] isDoNotTouch]} {
+            set owner [$tail getInst]
+            $owner setDoNotTouch 0
+        }
+        $tail_net setDoNotTouch 0
         $tail disconnect
-        $tail connect $previous
+        $tail_net setDoNotTouch $held
+        attach $tail $previous
+        if {$owner ne {}} {
+            $owner setDoNotTouch 1
+        }
 
         set length [llength $order]
         incr links_total [expr {$length - 1}]

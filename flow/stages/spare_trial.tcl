@@ -79,15 +79,22 @@ dict for {number members} $islands {
     for {set step 0} {$step < $count} {incr step} {
         lappend ring [lindex $cells [expr {($step * $stride) % $count}]]
     }
+    set island_nets {}
     for {set step 0} {$step < $count} {incr step} {
         set driver [lindex $ring $step]
         set load [lindex $ring [expr {($step + 1) % $count}]]
-        set net [odb::dbNet_create $block trial_${number}_$step]
-        $net setSigType SIGNAL
-        foreach iterm [signal_iterms $driver OUTPUT] {
-            $iterm disconnect
-            $iterm connect $net
+        set outputs [signal_iterms $driver OUTPUT]
+        set net [[lindex $outputs 0] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block trial_${number}_$step]
+            $net setSigType SIGNAL
+            foreach iterm $outputs {
+                $iterm connect $net
+            }
         }
+        # A spare flop's output is a link of its scan chain, which keeps its
+        # loads: the trial's loads join that net, as in a metal-only change.
+        lappend island_nets $net
         foreach iterm [signal_iterms $load INPUT] {
             set old [$iterm getNet]
             if {$old eq "NULL" || [lsearch -exact $tie_nets $old] < 0} {
@@ -103,7 +110,7 @@ dict for {number members} $islands {
     foreach tie $ties step {0 1} {
         set iterm [lindex [signal_iterms $tie OUTPUT] 0]
         $iterm disconnect
-        $iterm connect [$block findNet trial_${number}_$step]
+        $iterm connect [lindex $island_nets $step]
     }
 }
 
@@ -313,7 +320,7 @@ if {![file exists $stage_dir/drc.rpt]} {
             set kind [string trim [string range $line 15 end]]
         } elseif {[regexp {^srcs:(.*)$} $line -> sources]} {
             foreach source $sources {
-                if {[regexp {^net:(trial_\S+)$} $source -> name]} {
+                if {[regexp {^net:(\S+)$} $source -> name] && [dict exists $trial $name]} {
                     dict lappend flagged $name $kind
                 }
             }

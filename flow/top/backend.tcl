@@ -27,12 +27,15 @@ set clock_port_ndr_spacing 0.096
 set part_clock_pin clk
 
 # TIMING REPAIR
-set setup_margin 5
+# Flat timing reads the top's paths on the flow's own parasitics, and its
+# target is +10 ps, so the repairs aim at 15 ps.
+set setup_margin 15
 # Sign-off's extraction reads some links of the scan chains between two
 # leaves up to 16 ps shorter of hold than the flow's (Engine top floorplan,
-# Hold cells). The one hold repair on the extracted routes aims at 16 ps,
-# which the links within a leaf (some 20 ps) meet as they are.
-set hold_margin 16
+# Hold cells). The one hold repair on the extracted routes aims at 14 ps,
+# which gave +13.1 ps at sign-off at 16 ps, and which the links within a
+# leaf (some 20 ps) meet as they are.
+set hold_margin 14
 set hold_buffer_pattern {HB*xp67_ASAP7_75t_*}
 set slew_margin 10
 set port_buffer BUFx2_ASAP7_75t_R
