@@ -342,6 +342,15 @@ walked in columns of 20 um, up one and down the next. A chain never mixes the
 clocks, and no synchronizer first stage is in a chain. The partition chains
 pass through the top by wiring in the RTL.
 
+Once the clock tree stands, the chains are stitched again in the same way,
+but leaf by leaf: a flop's place in the walk is the centre of the flops on
+its leaf net, and within a leaf the flops go nearest first. The spare flops
+join the chains of their clock here, with D on their island's tie, so the
+``clk`` chains take 3,312 or 3,313 flops. In release 1.2 two thirds of the
+top's hold cells sat on links between two leaves (see Hold cells); with the
+new order 9,342 of the 9,994 links join flops of one leaf (run base13_01;
+5,713 of 5,865 in the partition).
+
 Spare cells
 -----------
 
@@ -1597,16 +1606,18 @@ its chain (1.6 ps at worst, at ``cmd_*``).
 What could change
 ^^^^^^^^^^^^^^^^^
 
+These were the ideas after release 1.2. Release 1.3 takes the first three
+(see Hold in release 1.3):
+
 * Keep the trunk and arms on M6 and M7 in the global routes, or leave the
-  route stage's hold repair to the extracted routes. Then the 1,412 cells at
-  partition pins, the 392 on the partition scan inputs and most of the 1,458
-  at the ``q_*`` and ``kv_*`` port registers would likely not go in.
+  route stage's hold repair to the extracted routes.
 * Stitch the chains again after the clock tree, with the flops of a leaf
   next to each other, so that most links stay on one leaf.
-* Use a smaller hold margin for the shift links, or keep the margin for the
-  last repair on extracted routes alone.
+* Keep the hold margin for the last repair on extracted routes alone.
 * Clock the port registers from nearer the root, or give the port inputs a
-  minimum input delay that the sending side guarantees.
+  minimum input delay that the sending side guarantees. The 532 hold cells
+  at the ``q_*`` and ``kv_*`` port registers of run base13_01 are the next
+  share to take.
 * Make one copy of the fill and command buses for each half (see Spine
   height), which shortens their nets and so cuts their repeaters. The edge
   sharpening on nets into and over the partitions is off since release 1.3
@@ -1625,7 +1636,71 @@ Not settled
 * On the extracted routes hold repair added 1,630 plain buffers when the
   worst endpoint stood at 7.2 ps against the 10 ps margin. Why it took so
   many was not found.
-* No layout was run with any of the changes above.
+* No layout of release 1.2 was run with any of the changes above.
+
+Hold in release 1.3
+^^^^^^^^^^^^^^^^^^^
+
+The base layers of release 1.3 take the first three changes above at their
+cause, and give the flow the measured gap to sign-off's extraction as margin
+of its own:
+
+* The chains are stitched again on the clock tree, leaf by leaf (see Scan).
+* Hold is repaired once, on the extracted routes of the evened tree, with
+  the delay cells freed. The clock tree stage and the global routes repair
+  setup and slew alone, and the setup repair on the global routes is given
+  no hold cells, since the layout tool pads hold at its end (2,002 cells in
+  a first run). The constraints are read again on the evened tree, so that
+  the budgets count from the register nearest the mean on those wires.
+* The trunk, arms and port net are held to M6 and M7 by a net rule in the
+  global route as well, which removed an M4 jog on one branch of the arms:
+  the partition clock pins came within 6.4 ps of each other at SS, against
+  20.6 ps in the run before it.
+* The flow's own constraints, which sign-off does not read, carry the
+  extraction gap. Sign-off's extraction gives the wide trunk and arm wires
+  about four times the resistance of the layout tool's (5.7 kohm against
+  1.5 kohm on ``clknet_trunk_hub_2``, with 0.6 times the capacitance), so
+  there the partitions' clock pins come later against the top's registers.
+  Timed on sign-off's parasitics in a session of our own, the paths into the
+  partitions read 17 to 55 ps less hold at FF than on the flow's (median
+  40 ps), and the top's own paths within 35 ps either way (median 1.5 ps,
+  links between two leaves up to 16 ps short). The flow therefore keeps 46 ps
+  more hold uncertainty at the partition clock pins, gives the inputs timed
+  against ``clk`` a minimum input delay of -18 ps, and repairs to a 14 ps
+  hold margin. The first layout with a 10 ps margin and no partition margin
+  failed sign-off's hold by 29.5 ps on 116 paths into the partitions; with
+  16 ps and 44 ps it passed with +13.1 ps, and with 14 ps and 46 ps on the
+  layout of run base13_01 with +16.6 ps.
+
+A hold margin of 20 ps padded 1,999 links within a leaf, which keep some
+20 ps without a cell, and was dropped. Of the 1,800 hold cells of run
+base13_01, 1,590 went in on the extracted routes and 210 in the setup
+repair of the clock tree stage, which pads hold as it ends.
+
+.. list-table:: Hold cells of the top (run base13_01 against release 1.2)
+   :header-rows: 1
+
+   * - Launch to capture
+     - Release 1.2
+     - Run base13_01
+   * - Top register to top register ``SI`` (shift)
+     - 6,905
+     - 621
+   * - ``q_*`` and ``kv_*`` ports to top registers
+     - 1,458
+     - 532
+   * - Top register to partition pins
+     - 1,412
+     - 415
+   * - ``scan_in`` port to partition ``scan_in``
+     - 392
+     - 102
+   * - Others
+     - 331
+     - 130
+   * - Total
+     - 10,498
+     - 1,800
 
 Sign-off
 ~~~~~~~~
@@ -1772,11 +1847,10 @@ base-layer release is planned with these changes:
   round on sign-off's extraction would serve as well, since the layout tool
   read this path on it within 0.3 ps of sign-off.
 
-No layout was run with either change, and only this path and the worst
-endpoints of each session were timed. The fill stage keeps its order in
-release 1.2, because a change to it rebuilds the databases of the 1.1 base
-layers. The final stage of the metal-only change (see Metal-only change)
-reads its constraints after its parasitics.
+Release 1.2 kept the fill stage's order, because a change to it rebuilt
+the databases of the 1.1 base layers. The base layers of release 1.3 take
+both changes, and the margins of the flow are now set from the gaps of the
+whole layout (see Hold in release 1.3).
 
 Clock arms of the re-assembled top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1876,6 +1950,15 @@ and sinks as its clock repair left them, with the other clock nets routed
 again. The top's registers then spread over 64.7 ps in flat timing at SS on
 their own, most likely because those sizes fit the frozen top's wires only,
 so the tree is built from the clock tree stage as before.
+
+On the base layers of release 1.3 (run base13_01) the held arms do their
+part: the re-assembled top's partition clock pins lie within 6.2 ps at SS
+and 5.9 ps at FF. The ECO'd partition's own tree does not. Its registers
+spread over 54.9 ps at SS (155.8 to 210.8 ps) against 22.9 ps in the frozen
+partition, the new registers under the level-3 copies coming both early and
+late, and the flat skew of the ECO'd engine is 77.0 ps at SS and 65.8 ps at
+FF against the 60 ps aimed at. How the copies are sized and where they hang
+on these base layers was not worked out.
 
 Open points
 ~~~~~~~~~~~

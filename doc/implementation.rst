@@ -124,7 +124,7 @@ sign-off's report of a ``--only slack,electrical`` run on the same layout.
      - Hold margin
      - Sign-off below the flow, hold
    * - Partition
-     - 25
+     - 45
      - 9.4 (SRAM data inputs)
      - 15
      - 9.2 (register file data inputs)
@@ -134,13 +134,20 @@ sign-off's report of a ``--only slack,electrical`` run on the same layout.
      - 30
      - 21.1 (endpoints under 100 ps)
 
+The partition keeps 20 ps of setup more for the late change. With 25 ps,
+the variable-length ECO's masking path in the softmax ended 3.6 ps short of
+setup on the base layers of release 1.3, and neither its repair of a few
+cells nor a threshold repair of the failing paths mended it (run
+base13_01).
+
 At the top the largest gaps are on paths whose clock runs on the trunk, to
 which sign-off's extraction gives about three times the resistance (Engine
 top floorplan, Hold at the KV fill ports). We did not trace each of them.
 Flat timing read both levels' own paths as the flow does, so the margins
 also cover its +10 ps and +5 ps.
 
-We rebuilt both levels with the recovery (``make part-final top-final``) and
+In run leakage_01 we rebuilt both levels of release 1.2 with the recovery
+and its first partition margin of 25 ps (``make part-final top-final``), and
 ran sign-off's ``--only slack,electrical`` and ``--only power`` checks on
 them and on the release 1.2 layouts (commit ``c38ac4a``). With the boundary
 paths kept, the top's clock tree and routes come out byte for byte as in
@@ -241,5 +248,6 @@ standard cells leak 31.4 uW before and 22.8 uW after, and the top's
 109.8 uW and 85.1 uW.
 
 The variable-length ECO starts from the recovered partition. The ECO'd top
-is routed again from the first top's clock tree and has no recovery stage,
-so its figures were not run here.
+is routed again from the first top's clock tree, so it takes a recovery
+stage of its own. The figures of the release 1.3 layouts are in run
+base13_01.

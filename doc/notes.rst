@@ -279,10 +279,9 @@ why it does not matter.
   to draw others. For release 1.0 four more draws of the partition's windows
   and two more of the top's found no marker either (run release_01, not
   sign-off runs); for 1.1 and 1.2 no other draw was made. The rest of each
-  die was not checked by the deck. In the metal engine's sample, 98 of the
-  111 changed nets have wiring inside a window (3,057 of their 4,129 wire
-  segments, run release_03, counted from the windows' GDS by a short
-  KLayout script that is not part of the project). Markers of the rules
+  die was not checked by the deck, and which of the metal engine's changed
+  nets have wiring inside a sampled window was not counted by any script of
+  the project. Markers of the rules
   that stock blocks break too are not judged (622,203 in 16 rules at the top and 38,040 in 12 in the
   partition, 619,863 and 38,661 after the ECO; release 1.0 had
   618,507 in 15 rules at the top).

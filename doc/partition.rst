@@ -278,11 +278,18 @@ Scan
   strips of equal count. Chain ``i`` climbs the west half of strip ``i`` and
   comes down its east half, from ``scan_in[i]`` to ``scan_out[i]``. The tie
   cell that held ``scan_out[i]`` low is removed.
+* Once the clock tree stands, the chains are stitched again in the same
+  strips, walking leaf by leaf: a flop's place in the walk is the centre of
+  the flops on its leaf net, and within a leaf the flops go nearest first.
+  A link between two leaves sees their skew as hold, and a link within one
+  sees almost none, so the links keep off the hold repair. The spare flops
+  join the chains here, with D left on their island's tie. The chains keep
+  their ports and stay within one flop of each other in length.
 * SDFH has only QN, so each flop inverts in shift, and a chain of odd length
   delivers ``scan_in`` inverted at ``scan_out``. The shift test must read the
   length and polarity of each chain from
-  ``build/attn_part/scan_stitch/chains.txt``, which also lists the flops in
-  shift order. The chains change with every netlist.
+  ``build/attn_part/cts/chains.txt``, which also lists the flops in shift
+  order. The chains change with every netlist.
 * ``scan_en`` is timed free in the placement stages, so that repair builds its
   buffer tree and the shift paths get their repairs later. The reports hold it
   at 0 as the functional mode does.

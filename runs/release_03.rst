@@ -146,12 +146,9 @@ Not checked or not run
 ----------------------
 
 * The DRC deck ran on its sample of windows, as in releases 1.0 and 1.1
-  (66 of 330 in the partition, 609 of 3,045 at each top). In the metal
-  engine's sample, 98 of the 111 changed nets have wiring inside a window
-  (3,057 of their 4,129 wire segments); the other 13 nets' wiring was not
-  drawn through the deck. These counts were read from the windows' GDS in
-  sign-off's drc folder by a short KLayout script that is not part of the
-  project.
+  (66 of 330 in the partition, 609 of 3,045 at each top). How much of the
+  metal engine's changed wiring lies inside a sampled window was not counted
+  by any script of the project, so that figure is not given.
 * The top's hold at FF keeps 0.9 ps in the first engine, and the ECO'd and
   metal engines' flat skew 92.4 ps of its 100 ps; both pass, and their
   causes and planned fixes are in the Engine top floorplan (Hold at the KV

@@ -187,3 +187,53 @@ in ps; hold before the clock tree is indicative only.
      - 0 over real capacity; 0 router violations (metal)
      - 0 beyond stock markers at all five
      - as spares_01 and metal_01, byte for byte
+   * - :doc:`spares_02`
+     - both, release 1.2 scripts with the spares of 1.3
+     - spares stage to GDS, spare check and trial route on both levels,
+       slack and electrical of sign-off at the partition
+     - +40.9 (part)
+     - 0
+     - +11.0 (part, FF)
+     - 0 over real capacity
+     - trial route: 0 faults at both levels (1.2 top: 24)
+     - reach over logic 23.8 um; 6 islands under 100 logic cells
+   * - :doc:`arms_01`
+     - ECO'd engine, release 1.2 layouts
+     - held trunk and arms, ECO clock copies on level-3 nets, flat timing,
+       slack and electrical of sign-off at both ECO'd levels
+     - +35.1 / +20.0
+     - 0
+     - +9.2 / +12.8 (FF)
+     - 0 over real capacity
+     - 0 on the finished wiring (check-only route)
+     - flat skew 46.8 / 55.2 ps (was 92.4 / 91.8)
+   * - :doc:`repeaters_01`
+     - ``attn_engine``, release 1.2 scripts with the repeater plan of 1.3
+     - detailed placement to GDS, nine trials, slack and electrical of
+       sign-off
+     - +22.0 (sign-off), +10.1 (global routes)
+     - 0
+     - +0.3 (FF)
+     - 2 gcell edges by 2 tracks, as in 1.2
+     - 0 router violations; electrical: 1 pin 0.5 ps over
+     - 58,025 cells, 8,173.9 um2; route repair 12 + 173 (was 10,078)
+   * - :doc:`leakage_01`
+     - both, release 1.2 layouts with the leakage stage
+     - route to GDS, slack, electrical and power of sign-off, flat timing
+     - +30.5 / +24.9
+     - 0
+     - +10.0 / +0.9 (FF)
+     - as release 1.2
+     - not run
+     - SLVT 3.83% and 6.49%; engine 492.58 mW
+   * - :doc:`base13_01`
+     - all four layouts of release 1.3 on the main build
+     - GDS of both levels and both ECO'd levels; slack and electrical of
+       sign-off at each, whole sign-off of the partition; flat timing and
+       own checks
+     - +39.9 / +39.8; +23.2 / +31.5 (ECO)
+     - 0
+     - +11.5 / +16.6; +8.2 / +15.1 (FF)
+     - 0 over real capacity
+     - 0 beyond stock markers (partition); not run at the tops
+     - top 48,673 cells, 7,512.2 um2; flat budget miss of 1.6 ps
