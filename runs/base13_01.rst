@@ -9,7 +9,8 @@ islands in the logic with their new drawing, the held clock arms of the
 re-assembled top and the ECO's clock copies, and the leakage stage. The
 layouts are those of commit ``c336560``. Sign-off ran whole on the
 partition and its slack and electrical checks alone on the other three
-configurations; the metal-only change was not made again.
+configurations, then whole on the ECO'd partition; the metal-only change
+was not made again.
 
 .. image:: base13_01_top.png
 
@@ -52,7 +53,11 @@ Verdicts
 .. code-block:: text
 
    SIGNOFF PASS attn_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   attn_part-eco   slack, electrical: PASS  setup_slack_ns=0.023178 hold_slack_ns=0.008187
+   SIGNOFF FAIL attn_part-eco: 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
+     fail placement: 10 changes: _29266_ (removed), _29303_ (removed), _29340_ (removed), remap2624 (removed) ...
+     fail listed: 18 frozen.except names that match no change: rebuffer770, rebuffer772 ...
+     fail eco_cell_share_pct: 2.1769, recorded as 2.4877 (within 0.0498)
+   attn_part-eco   frozen, with the except list of this ECO's edits: PASS (6 of 6)
    attn_engine     slack, electrical: PASS  setup_slack_ns=0.039759 hold_slack_ns=0.016564
    attn_engine     size, power, placement: PASS  power_mw=492.05 cell_area_um2=7512.2
    attn_engine-eco slack, electrical: PASS  setup_slack_ns=0.031479 hold_slack_ns=0.015133
@@ -162,7 +167,12 @@ Not met and not run
 * Power of the ECO'd engine and the top's cell area of the ECO'd engine by
   sign-off were not measured.
 * The top's spare trial route leaves one fault on a chained spare flop.
-* Whole sign-off of the top and of both ECO'd levels, the recording runs,
+* The ECO'd partition's whole sign-off failed ``frozen``, whose except list
+  named the cells that the ECO removed from the 1.2 base layers; the list now
+  holds the 79 cells of this ECO's edit list, and ``--only frozen`` passes
+  with it. Its ``record`` failed because the ECO's cell share moved from
+  2.49% to 2.18% against runs/signoff.csv, which the recording runs renew.
+* Whole sign-off of the top and of the re-assembled top, the recording runs,
   the metal-only change (its table names gates of the 1.2 netlist), the
   digests of the 1.3 layouts, the final-netlist proofs and the hand-off were
   not run.

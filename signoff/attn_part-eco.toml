@@ -16,23 +16,21 @@ reason = "the variable-length change is a partition ECO that keeps the outline, 
 # The ECO's edit list (build/attn_part-eco/patch/edits.tcl) names these cells
 # in its eco_remove lines.
 except = [
-  "_29226_", "_29229_", "_29376_", "_29412_", "_29446_", "_29484_",
-  "_30777_", "_30780_", "_30781_", "_30782_", "_30783_", "_30784_",
-  "_30787_", "_30788_", "_30789_", "_30790_", "_43371_", "_43372_",
-  "_43439_", "_43440_", "_43444_", "_43445_", "_43448_", "_43449_",
-  "_43450_", "_43451_", "_43452_", "_43453_", "_43454_", "_43460_",
-  "_43461_", "_43464_", "_43465_", "_43470_", "_43471_", "_43504_",
-  "_43505_", "_43506_", "_43507_", "_43508_", "_43509_", "_43510_",
-  "rebuffer104", "rebuffer105", "rebuffer106", "rebuffer107", "rebuffer108",
-  "rebuffer109", "rebuffer110", "rebuffer111", "rebuffer112", "rebuffer113",
-  "rebuffer114", "rebuffer115", "rebuffer116", "rebuffer117", "rebuffer118",
-  "rebuffer119", "rebuffer1672", "rebuffer1928", "rebuffer382",
-  "rebuffer769", "rebuffer770", "rebuffer771", "rebuffer772", "rebuffer773",
-  "rebuffer774", "rebuffer775", "rebuffer776", "rebuffer777", "rebuffer778",
-  "rebuffer779", "rebuffer780", "rebuffer782", "rebuffer783", "rebuffer784",
-  "remap2832", "remap2833", "remap2834", "remap2835", "remap2836",
-  "remap2837", "remap2838", "remap2850", "remap2863", "remap2864",
-  "remap2865"
+  "_29226_", "_29229_", "_29266_", "_29303_", "_29340_", "_29376_",
+  "_29412_", "_29446_", "_29484_", "_30777_", "_30780_", "_30781_",
+  "_30782_", "_30783_", "_30784_", "_30787_", "_30788_", "_30789_",
+  "_30790_", "_43371_", "_43372_", "_43439_", "_43440_", "_43444_",
+  "_43445_", "_43448_", "_43449_", "_43450_", "_43451_", "_43452_",
+  "_43453_", "_43454_", "_43460_", "_43461_", "_43464_", "_43465_",
+  "_43470_", "_43471_", "_43504_", "_43505_", "_43506_", "_43507_",
+  "_43508_", "_43509_", "_43510_", "rebuffer104", "rebuffer105",
+  "rebuffer106", "rebuffer107", "rebuffer108", "rebuffer109", "rebuffer110",
+  "rebuffer111", "rebuffer112", "rebuffer113", "rebuffer114", "rebuffer115",
+  "rebuffer116", "rebuffer117", "rebuffer118", "rebuffer119", "rebuffer382",
+  "rebuffer769", "rebuffer771", "rebuffer773", "rebuffer775", "rebuffer777",
+  "rebuffer779", "rebuffer782", "rebuffer783", "rebuffer1672",
+  "rebuffer1928", "remap2624", "remap2626", "remap2628", "remap2630",
+  "remap2634", "remap2636", "remap2693"
 ]
 
 # MODES
