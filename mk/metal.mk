@@ -142,7 +142,7 @@ $(METAL_ROUTE):
 	@if grep -q 'violation type' $(METAL_BUILD)/route/drc.rpt; then \
 	  echo "metal route: $$(grep -c 'violation type' $(METAL_BUILD)/route/drc.rpt) router violations left, see $(METAL_BUILD)/route/drc.rpt"; \
 	  rm -f $@; exit 1; fi
-$(eval $(call stage_inputs,$(METAL_ROUTE),flow/metal/route.tcl flow/top/backend.tcl $(METAL_STAGE) $(METAL_EDIT) \
+$(eval $(call stage_inputs,$(METAL_ROUTE),flow/metal/route.tcl flow/eco/procs.tcl flow/top/backend.tcl $(METAL_STAGE) $(METAL_EDIT) \
   $(METAL_BUILD)/edit/changed_nets.txt $(METAL_EDIT_PROOF)/seconds $(PART_ECO_VIEWS)/$(PART).lef))
 
 # FINAL

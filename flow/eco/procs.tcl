@@ -205,35 +205,44 @@ proc read_held_wires {block file_name} {
 # The held nets as special wires, which the router takes as fixed shapes.
 # The wires of a layer in clearance, a dict of layers and microns, are
 # widened by that much on every side.
-proc held_as_special {block held {clearance {}}} {
+# The net's wires and vias become special shapes, so that the router holds
+# them as they are, each box widened by its layer's clearance in microns.
+# Returns the number of shapes.
+proc wire_as_special {net {clearance {}}} {
+    set micron [[$net getBlock] getDbUnitsPerMicron]
     set shape [odb::dbShape]
     set walk [odb::dbWireShapeItr]
-    set micron [$block getDbUnitsPerMicron]
-    foreach name [dict keys $held] {
-        set net [$block findNet $name]
-        set special [odb::dbSWire_create $net ROUTED]
-        $walk begin [$net getWire]
-        while {[$walk next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set box [$via getBBox]
-                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-                    [expr {[$shape yMin] - [$box yMin]}] NONE
-            } else {
-                set layer [$shape getTechLayer]
-                set extra 0
-                if {[dict exists $clearance [$layer getName]]} {
-                    set extra [expr {round([dict get $clearance [$layer getName]] * $micron)}]
-                }
-                odb::dbSBox_create $special $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
-                    [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes 0
+    $walk begin [$net getWire]
+    while {[$walk next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
             }
+            set box [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            set layer [$shape getTechLayer]
+            set extra 0
+            if {[dict exists $clearance [$layer getName]]} {
+                set extra [expr {round([dict get $clearance [$layer getName]] * $micron)}]
+            }
+            odb::dbSBox_create $special $layer [expr {[$shape xMin] - $extra}] [expr {[$shape yMin] - $extra}] \
+                [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}] NONE
         }
-        odb::dbWire_destroy [$net getWire]
-        $net setSpecial
+        incr shapes
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    return $shapes
+}
+
+proc held_as_special {block held {clearance {}}} {
+    foreach name [dict keys $held] {
+        wire_as_special [$block findNet $name] $clearance
     }
 }
 

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/asap7.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/backend.tcl
 source $::env(FLOW_DIR)/metal/settings.tcl
+source $::env(FLOW_DIR)/eco/procs.tcl
 
 set stage_dir $::env(BUILD_DIR)/$stage
 file mkdir $stage_dir
@@ -33,27 +34,10 @@ close $listing
 # that the router takes them as fixed and routes around them.
 set held 0
 set shapes 0
-set shape [odb::dbShape]
-set walk [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    $walk begin $wire
-    while {[$walk next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr shapes
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
+    if {[$net getWire] eq "NULL"} continue
+    incr shapes [wire_as_special $net]
     incr held
 }
 puts "held nets: $held with $shapes shapes, nets to route: [dict size $changed]"

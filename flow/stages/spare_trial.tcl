@@ -8,6 +8,8 @@ set stage_dir $::env(TRIAL_DIR)
 file mkdir $stage_dir
 file delete -force $stage_dir/verdict.txt $stage_dir/drc.rpt
 
+source $::env(FLOW_DIR)/eco/procs.tcl
+
 read_db $::env(TRIAL_DB)
 set block [ord::get_db_block]
 set started [clock milliseconds]
@@ -153,26 +155,10 @@ if {[info exists ::env(TRIAL_CASE)]} {
 set trial [dict create]
 foreach net $trial_nets { dict set trial [$net getName] 1 }
 set held 0
-set shape [odb::dbShape]
-set walk [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $trial [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    $walk begin $wire
-    while {[$walk next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
+    if {[$net getWire] eq "NULL"} continue
+    wire_as_special $net
     incr held
 }
 puts "held nets: $held"
