@@ -69,6 +69,9 @@ of flat skew and pins within 7.6 ps (SS) and 7.9 ps (FF), as recorded.
 Not run
 -------
 
+No picture was drawn for this run, and its build folder is gone; the
+layouts of run base13_01 carry the held arms.
+
 The whole sign-off of either ECO'd level, the metal engine on the new
 ECO'd top, and ``check-ir`` of ``make eco-check-own``, which reads the
 whole sign-off's report (its other six checks passed). The patched

@@ -44,6 +44,9 @@ What failed on the way
   3.6 ps short of setup; the partition now keeps 45 ps.
 * Sign-off's electrical check failed one KV fill step into a partition pin
   by 0.3 ps; the routed repair now keeps 5% of slew in hand.
+* The top's trial route on an earlier layout of this run left 3 end-of-line
+  violations on a chained spare flop's scan link (``spare_07_sdfhx1_0``)
+  against a clock leaf; on the final layout it passes.
 * Repeaters on the partitions' scan pass-through nets, tried to bring the
   longest ``scan_out`` within its budget, made it 907.0 ps and were dropped.
 
@@ -64,7 +67,7 @@ Verdicts
    check-flat:     FAIL  u_part0/scan_out[7]: the top takes 901.6 ps, over its budget of 900 ps
    scan flush:     PASS at both levels
    spare checks:   9 passed, 0 failed at both levels
-   spare trial:    partition PASS (768 nets); top FAIL, spare_07_sdfhx1_0__scan has 3 violations
+   spare trial:    PASS at both levels (768 and 1,344 nets)
 
 Results
 -------
@@ -166,7 +169,6 @@ Not met and not run
   first top holds 1,800.
 * Power of the ECO'd engine and the top's cell area of the ECO'd engine by
   sign-off were not measured.
-* The top's spare trial route leaves one fault on a chained spare flop.
 * The ECO'd partition's whole sign-off failed ``frozen``, whose except list
   named the cells that the ECO removed from the 1.2 base layers; the list now
   holds the 79 cells of this ECO's edit list, and ``--only frozen`` passes
