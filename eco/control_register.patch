@@ -16,7 +16,7 @@
      .loaded(loaded),
      .running(running),
      .draining(merge_draining || norm_busy),
-@@ -99,6 +101,7 @@
+@@ -100,6 +102,7 @@
      .q_ready(q_ready),
      .q_data(q_data),
      .scale(scale),
@@ -34,7 +34,7 @@
    input  logic [7:0]   slot_free,
    output logic         cmd_request,
    output logic [1:0]   cmd_op,
-@@ -188,9 +189,11 @@
+@@ -212,9 +213,11 @@
    assign cmd_slot = r_slot;
    assign cmd_row = (r_op == OP_ROW) ? r_row : 3'd0;
  

@@ -44,7 +44,7 @@
      .cmd_max(cmd_data_q[31:0]),
      .fill_valid(f1_valid_q),
      .fill_beat(f1_beat_q),
-@@ -173,6 +179,7 @@
+@@ -174,6 +180,7 @@
      .s0_drain(s0_drain),
      .max_slot(max_slot),
      .drain_max(drain_max),
@@ -52,7 +52,7 @@
      .s1_write(s1_write),
      .s1_first(s1_first),
      .s1_slot(s1_slot),
-@@ -180,6 +187,7 @@
+@@ -181,6 +188,7 @@
      .s4_drain(s4_drain),
      .s4_first(s4_first),
      .s4_first_sum(s4_first_sum),
@@ -60,7 +60,7 @@
      .s4_slot(s4_slot),
      .s13_write(s13_write),
      .s13_slot(s13_slot),
-@@ -282,6 +290,7 @@
+@@ -283,6 +291,7 @@
      .max_slot(max_slot),
      .score(score),
      .drain_max(drain_max),
@@ -68,7 +68,7 @@
      .s1_write(s1_write),
      .s1_first(s1_first),
      .s1_slot(s1_slot),
-@@ -289,6 +298,7 @@
+@@ -290,6 +299,7 @@
      .s4_drain(s4_drain),
      .s4_first(s4_first),
      .s4_first_sum(s4_first_sum),
@@ -91,7 +91,7 @@
    input  logic [31:0]           cmd_max,
  
    input  logic                  fill_valid,      // F1
-@@ -39,6 +41,7 @@
+@@ -40,6 +42,7 @@
    output logic                  s0_drain,
    output logic [2:0]            max_slot,
    output logic [31:0]           drain_max,
@@ -99,7 +99,7 @@
    output logic                  s1_write,
    output logic                  s1_first,
    output logic [2:0]            s1_slot,
-@@ -46,6 +49,7 @@
+@@ -47,6 +50,7 @@
    output logic                  s4_drain,
    output logic                  s4_first,
    output logic                  s4_first_sum,
@@ -107,7 +107,7 @@
    output logic [2:0]            s4_slot,
    output logic                  s13_write,
    output logic [2:0]            s13_slot,
-@@ -86,7 +90,10 @@
+@@ -87,7 +91,10 @@
      logic                 closing;  // last slot of the token
    } step_t;
  
@@ -118,7 +118,7 @@
      logic       valid;
      logic [2:0] slot;
      logic       first;
-@@ -96,6 +103,7 @@
+@@ -97,6 +104,7 @@
    } score_t;
  
    typedef struct packed {
@@ -126,7 +126,7 @@
      logic       valid;
      logic       drain;
      logic [2:0] slot;
-@@ -106,6 +114,7 @@
+@@ -107,6 +115,7 @@
    } pair_t;
  
    typedef struct packed {
@@ -134,7 +134,7 @@
      logic       valid;
      logic       drain;
      logic       first;
-@@ -175,6 +184,30 @@
+@@ -176,6 +185,30 @@
      end
    end
  
@@ -165,7 +165,7 @@
    // DRAIN QUEUE
  
    logic [2:0]  queue_slot_q [8];
-@@ -213,6 +246,7 @@
+@@ -214,6 +247,7 @@
    step_t  d0_q;
    step_t  d1_q;
    step_t  d2_q;
@@ -173,7 +173,7 @@
    score_t c1_q;
    score_t c2_q;
    score_t c3_q;
-@@ -394,6 +428,20 @@
+@@ -453,6 +487,20 @@
    assign query_slot = query_source.slot;
    assign query_row = 3'(query_source.step >> ROW_SHIFT);
  
@@ -194,7 +194,7 @@
    // DOT PRODUCT STAGES
  
    always_ff @(posedge pipe_clk) begin
-@@ -410,7 +458,7 @@
+@@ -469,7 +517,7 @@
        d2_q <= d1_q;
        c1_q <= '{valid: d2_q.valid && d2_q.step == STEP_BITS'(STEPS - 1),
                  slot: d2_q.slot, first: d2_q.first, last: d2_q.last,
@@ -203,7 +203,7 @@
        c2_q <= c1_q;
        c3_q <= c2_q;
      end
-@@ -430,13 +478,14 @@
+@@ -489,13 +537,14 @@
      end else begin
        if (inject)
          s_q[0] <= '{valid: 1'b1, drain: 1'b1, slot: queue_slot_q[queue_read_q],
@@ -221,7 +221,7 @@
        update_q[5] <= '{valid: s4_q.valid && !s4_q.drain, slot: s4_q.slot};
        for (int stage = 6; stage < 14; stage++)
          update_q[stage] <= update_q[stage - 1];
-@@ -450,13 +499,17 @@
+@@ -509,13 +558,17 @@
  
    assign max_slot = inject ? queue_slot_q[queue_read_q] : c3_q.slot;
    assign s0_drain = s_q[0].drain;

@@ -157,6 +157,7 @@ module attn_part #(
     .cmd_max(cmd_data_q[31:0]),
     .fill_valid(f1_valid_q),
     .fill_beat(f1_beat_q),
+    .fill_addr(f1_addr_q),
     .credit_next_ok(credit_next_ok),
     .summary_idle(summary_idle),
     .pipe_enable(pipe_enable),

@@ -18,6 +18,7 @@ module attn_sched #(
 
   input  logic                  fill_valid,      // F1
   input  logic [1:0]            fill_beat,
+  input  logic [7:0]            fill_addr,
 
   input  logic                  credit_next_ok,
   input  logic                  summary_idle,
@@ -338,6 +339,58 @@ module attn_sched #(
     end
   end
 
+  // HALF-WRITTEN ROWS
+
+  // The two beats of a key, and of a value, are written in separate cycles
+  // and the source may pause between them. A read of such a row waits for
+  // the second beat, so that a pass never takes half of each version. The
+  // beats of a token arrive in order, so one row of each kind is pending at
+  // most.
+  logic       key_half_q;
+  logic [7:0] key_half_row_q;
+  logic       value_half_q;
+  logic [7:0] value_half_row_q;
+  logic       key_half_next;
+  logic [7:0] key_half_row_next;
+  logic       value_half_next;
+  logic [7:0] value_half_row_next;
+
+  always_comb begin
+    key_half_next = key_half_q;
+    key_half_row_next = key_half_row_q;
+    value_half_next = value_half_q;
+    value_half_row_next = value_half_row_q;
+    if (fill_valid) begin
+      case (fill_beat)
+        2'd0: begin
+          key_half_next = 1'b1;
+          key_half_row_next = fill_addr;
+        end
+        2'd1: key_half_next = 1'b0;
+        2'd2: begin
+          value_half_next = 1'b1;
+          value_half_row_next = fill_addr;
+        end
+        default: value_half_next = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_half_q <= 1'b0;
+      value_half_q <= 1'b0;
+    end else begin
+      key_half_q <= key_half_next;
+      value_half_q <= value_half_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_half_row_q <= key_half_row_next;
+    value_half_row_q <= value_half_row_next;
+  end
+
   // STALL
 
   // A fill write always wins its SRAMs. The stall for a cycle is decided one
@@ -350,12 +403,16 @@ module attn_sched #(
   logic key_read_next;
   logic value_read_next;
   logic drain_word_next;
+  logic [7:0] key_row_next;
+  logic [7:0] value_row_next;
 
   assign key_read_next = advance ? (step_next.valid && step_next.lead && step_next.step == '0)
                                  : (step_q.valid && step_q.lead && step_q.step == '0);
   assign value_read_next = advance ? token_start(g_q[1].valid && !g_q[1].drain, g_lead_q[1], g_q[1].count)
                                    : token_start(g_q[2].valid && !g_q[2].drain, g_lead_q[2], g_q[2].count);
   assign drain_word_next = advance ? (g_q[8].valid && g_q[8].drain) : (g_q[9].valid && g_q[9].drain);
+  assign key_row_next = advance ? tokens_q[7:0] : token_q;
+  assign value_row_next = value_token_q + {7'd0, value_read};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -363,6 +420,8 @@ module attn_sched #(
     else
       stall_q <= (fill_valid && !fill_beat[1] && key_read_next)
               || (fill_valid && fill_beat[1] && value_read_next)
+              || (key_half_next && key_read_next && key_row_next == key_half_row_next)
+              || (value_half_next && value_read_next && value_row_next == value_half_row_next)
               || (drain_word_next && !credit_next_ok);
   end
 
@@ -597,5 +656,11 @@ module attn_sched #(
   assert property (@(posedge pipe_clk) disable iff (rst_n !== 1'b1)
     !(s_q[3].valid && g_q[0].valid && g_q[0].count != final_count(g_q[0].drain)));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(inject && c3_q.valid));
+
+  // No read takes a row between the two beats of its key or its value.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(key_read && key_half_q && key_row == key_half_row_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(value_read && value_half_q && value_row == value_half_row_q));
 
 endmodule

@@ -90,6 +90,7 @@ module attn_engine (
   logic [63:0] slot_tags;
   logic [23:0] slot_status;
   logic [7:0]  slot_free;
+  logic        merge_idle;
 
   attn_qconv u_qconv (
     .clk(clk),
@@ -106,6 +107,7 @@ module attn_engine (
     .cmd_row(q_cmd_row),
     .cmd_data(q_cmd_data),
     .cmd_grant(q_cmd_grant),
+    .merge_idle(merge_idle),
     .pass_start(pass_start),
     .pass_slots(pass_slots),
     .slot_tags(slot_tags),
@@ -194,7 +196,8 @@ module attn_engine (
     .result_tags(result_tags),
     .result_status(result_status),
     .draining(merge_draining),
-    .active(merge_active)
+    .active(merge_active),
+    .idle(merge_idle)
   );
 
   attn_norm u_norm (

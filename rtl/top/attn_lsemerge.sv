@@ -26,7 +26,8 @@ module attn_lsemerge (
   output logic [63:0] result_tags,
   output logic [23:0] result_status,
   output logic        draining,
-  output logic        active
+  output logic        active,
+  output logic        idle
 );
 
   localparam int TREE_DEPTH = 6;  // three adder levels of two stages
@@ -127,8 +128,6 @@ module attn_lsemerge (
 
   logic       current_valid;
   logic [7:0] current_slots;
-  logic       next_valid;
-  logic [7:0] next_slots;
   logic       phase_drain;
   logic [7:0] slots_left;
   logic [5:0] word;
@@ -160,26 +159,18 @@ module attn_lsemerge (
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_slots <= 8'd0;
-      next_valid <= 1'b0;
-      next_slots <= 8'd0;
       phase_drain <= 1'b0;
       slots_left <= 8'd0;
       word <= 6'd0;
       max_busy <= 1'b0;
     end else begin
-      // at most two passes queued
+      // The next pass starts only once this one has drained (idle below).
       if (pass_done || !current_valid) begin
-        current_valid <= next_valid || pass_start;
-        current_slots <= next_valid ? next_slots : pass_slots;
-        slots_left <= next_valid ? next_slots : pass_slots;
-        next_valid <= next_valid && pass_start;
-        next_slots <= pass_slots;
+        current_valid <= pass_start;
+        current_slots <= pass_slots;
+        slots_left <= pass_slots;
         phase_drain <= 1'b0;
       end else begin
-        if (pass_start) begin
-          next_valid <= 1'b1;
-          next_slots <= pass_slots;
-        end
         if (look) begin
           slots_left[slot] <= 1'b0;
         end else if (slot_done) begin
@@ -205,6 +196,7 @@ module attn_lsemerge (
   end
 
   assign draining = current_valid && phase_drain;
+  assign idle = !current_valid;
 
   // GLOBAL MAXIMUM
 
@@ -357,5 +349,9 @@ module attn_lsemerge (
   assign sum_slot = tree_slot[TREE_DEPTH-1];
 
   assign active = current_valid || tree_valid != '0;
+
+  // CHECKS
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_start && current_valid));
 
 endmodule

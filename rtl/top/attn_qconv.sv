@@ -14,6 +14,7 @@ module attn_qconv (
   output logic [2:0]   cmd_row,
   output logic [63:0]  cmd_data,
   input  logic         cmd_grant,
+  input  logic         merge_idle,
   output logic         pass_start,
   output logic [7:0]   pass_slots,
   output logic [63:0]  slot_tags,
@@ -38,6 +39,7 @@ module attn_qconv (
   logic         port_shift;
   logic         pipe_idle;
   logic         header_ok;
+  logic         start_issue;
 
   assign accept = q_valid && q_ready;
   assign port_load = !port_full || port_consume;
@@ -67,17 +69,16 @@ module attn_qconv (
       if (accept) begin
         accept_count <= (accept_count == 3'd4) ? 3'd0 : accept_count + 3'd1;
       end
-      q_ready <= port_enable && !accept && port_load
+      q_ready <= port_enable && !accept && port_load && !start_issue
               && (accept_count != 3'd0 || (peek_valid && header_ok && pipe_idle));
     end
   end
 
   // ITEMS OF A BEAT
 
-  // A header beat gives one command. A data beat gives its two rows, and the fourth beat of a
-  // query with the last flag also the start command.
+  // A header beat gives one command and a data beat its two rows.
   logic [2:0]  consume_count;
-  logic [1:0]  step;
+  logic        step;
   logic [2:0]  query_slot;
   logic        query_last;
   logic [15:0] query_scale;
@@ -89,21 +90,21 @@ module attn_qconv (
 
   assign is_header = consume_count == 3'd0;
   assign beat = 2'(consume_count - 3'd1);
-  assign final_step = is_header || step == 2'd2 || (step == 2'd1 && !(query_last && beat == 2'd3));
+  assign final_step = is_header || step;
   assign issue = port_full && r_accept;
   assign port_consume = issue && final_step;
-  assign port_shift = issue && !is_header && step == 2'd0;
+  assign port_shift = issue && !is_header && !step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       consume_count <= 3'd0;
-      step <= 2'd0;
+      step <= 1'b0;
     end else if (issue) begin
       if (final_step) begin
         consume_count <= (consume_count == 3'd4) ? 3'd0 : consume_count + 3'd1;
-        step <= 2'd0;
+        step <= 1'b0;
       end else begin
-        step <= step + 2'd1;
+        step <= 1'b1;
       end
     end
   end
@@ -119,7 +120,7 @@ module attn_qconv (
   // holds for the rest of the query. The copy lags the register by one cycle, which the handshake
   // of a SCALE write covers many times over.
   always_ff @(posedge clk) begin
-    if (consume_count == 3'd0 || (consume_count == 3'd1 && step == 2'd0 && !issue)) begin
+    if (consume_count == 3'd0 || (consume_count == 3'd1 && !step && !issue)) begin
       query_scale <= scale;
     end
   end
@@ -131,7 +132,7 @@ module attn_qconv (
   logic [7:0]  element_saturated;
   logic        convert;
 
-  assign convert = issue && !is_header && step != 2'd2;
+  assign convert = issue && !is_header;
 
   for (genvar k = 0; k < 8; k++) begin : g_element
     attn_e4m3_cvt u_cvt (
@@ -163,7 +164,7 @@ module attn_qconv (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
-    end else if (issue) begin
+    end else if (issue || start_issue) begin
       r_valid <= 1'b1;
     end else if (r_done) begin
       r_valid <= 1'b0;
@@ -172,14 +173,37 @@ module attn_qconv (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      r_op <= is_header ? OP_HEADER : (step == 2'd2) ? OP_START : OP_ROW;
+      r_op <= is_header ? OP_HEADER : OP_ROW;
       r_slot <= is_header ? port_data[2:0] : query_slot;
-      r_row <= {beat, step[0]};
-      r_complete <= !is_header && beat == 2'd3 && step == 2'd1;
+      r_row <= {beat, step};
+      r_complete <= !is_header && beat == 2'd3 && step;
       if (is_header) begin
         r_length <= port_data[31:16];
         r_tag <= port_data[15:8];
       end
+    end else if (start_issue) begin
+      r_op <= OP_START;
+      r_complete <= 1'b0;
+    end
+  end
+
+  // START COMMAND
+
+  // A query with the last flag only asks for a pass. The start command waits until the merge has
+  // taken every drain word of the previous pass, because the partitions cannot begin the pass
+  // before that, and until no query is partly sent, so that a waiting slot stays loaded and a new
+  // query for it replaces the waiting one. The header port is closed in the cycle that issues it.
+  logic start_wanted;
+
+  assign start_issue = start_wanted && merge_idle && pipe_idle && consume_count == 3'd0 && !q_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_wanted <= 1'b0;
+    end else if (r_done && r_complete && query_last) begin
+      start_wanted <= 1'b1;
+    end else if (pass_start) begin
+      start_wanted <= 1'b0;
     end
   end
 
