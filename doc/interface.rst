@@ -132,6 +132,8 @@ A query is five beats: a header and four data beats.
      - slot, 0 to 7
    * - [3]
      - last: the query starts a pass over every loaded slot
+   * - [7:4]
+     - reserved, ignored
    * - [15:8]
      - tag, returned with the result
    * - [31:16]
@@ -169,10 +171,13 @@ Slot states at the top:
      - held (``q_ready`` low at the header) until the slot is free
 
 A header with the last flag is further held while a pass is running, that is
-while any slot of the previous pass is still running. A slot may be loaded
-again while its previous result is still being drained. The top keeps each
-pass's tags and status with the pass, so every result carries the tag of the
-query that it answers. Queries for different slots may arrive in any order.
+while any slot of the previous pass is still running. Outside the hold rules
+and resets, the port takes a beat within 16 cycles of its offer.
+
+A slot may be loaded again while its previous result is still being drained.
+The top keeps each pass's tags and status with the pass, so every result
+carries the tag of the query that it answers. Queries for different slots may
+arrive in any order.
 
 Result stream
 -------------
@@ -188,6 +193,8 @@ the next.
      - Field
    * - [2:0]
      - slot
+   * - [7:3]
+     - zero
    * - [15:8]
      - tag of the query
    * - [16]
@@ -236,7 +243,9 @@ accepted at edge ``E`` is written into its SRAMs at edge ``E+5`` (three
 register stages in the top, two in the partition). The RTL asserts this
 latency.
 
-A fill always wins its SRAM. A pass that reads a token while the token is
+A fill always wins its SRAM. A pass reads the new contents of every token
+whose last beat is accepted before the header beat of the query with the
+last flag that starts the pass. A pass that reads a token while the token is
 rewritten uses, for the key and for the value separately, either the old or
 the new contents: the order is free. Results match the reference model only
 when no token is rewritten with other data during a pass. With the
@@ -252,7 +261,9 @@ four-phase handshake on ``reg_clk``: the host raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them; the engine
 raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
 ``reg_req``; the engine lowers ``reg_ack``. The next request may rise once
-``reg_ack`` is low. A write returns zero on ``reg_rdata``.
+``reg_ack`` is low. A write returns zero on ``reg_rdata``. At the rated
+clocks ``reg_ack`` rises within five ``reg_clk`` cycles of ``reg_req``
+rising, or of ``rst_n`` rising where the request meets a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +303,7 @@ raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
      - TOKENS
      - read, write clears
      - 0
-     - KV tokens written (fourth beats)
+     - KV tokens received (fourth beats accepted)
    * - 0x06
      - BUSY
      - read, write clears
@@ -321,11 +332,15 @@ raises ``reg_ack``, with the read data on ``reg_rdata``; the host lowers
      - CONTROL
 
 Other addresses read zero and ignore writes, as do writes to ID and STATUS.
-Counters wrap at 2^32. A write of SCALE affects queries whose first data beat
-is accepted after the write's acknowledge rises. A write of CONTROL affects
-every query whose header beat is accepted after the write's acknowledge
-rises. For a query whose header beat was accepted before that, either the
-old or the new value of bit [0] applies, and which one is free.
+Counters wrap at 2^32.
+
+Each query is converted with one value of SCALE. A write affects the queries
+whose first data beat is accepted after the write's acknowledge rises. For a
+query whose first data beat was accepted before that, the old or the new
+value applies, and which one is free. A write of CONTROL affects every query
+whose header beat is accepted after the write's acknowledge rises. For a
+query whose header beat was accepted before that, either the old or the new
+value of bit [0] applies, and which one is free.
 
 Resets
 ------
@@ -361,11 +376,13 @@ No port accepts a transfer while the logic behind it is in reset. The raw
 resets reach only their synchronizers, so a port closes a few edges after its
 reset is asserted and one cycle before the logic behind it enters reset:
 ``q_ready`` and ``kv_ready`` are low and ``res_valid`` is low from the fifth
-``clk`` edge that samples ``rst_n`` low until the reset has left the
-partitions, and ``reg_ack`` is low from the third ``reg_clk`` edge that
-samples ``reg_rst_n`` low until that reset ends. A beat taken in the edges
-before the port closes is lost in the reset. A transfer offered in the first
-cycle after a reset ends is accepted once the ready rises.
+``clk`` edge that samples ``rst_n`` low until the sixth ``clk`` edge that
+samples ``rst_n`` high, at which ``kv_ready`` rises. ``reg_ack`` is low from
+the third ``reg_clk`` edge that samples ``reg_rst_n`` low until that reset
+ends. A beat accepted before the first ``clk`` edge that samples ``rst_n`` low
+is written. One accepted from that edge until the port closes may be lost. A
+transfer offered in the first cycle after a reset ends is accepted once the
+ready rises.
 
 A register access met by a reset:
 

@@ -56,9 +56,10 @@ Number formats
        product and the value merge. The largest value is 448 (0x7E).
    * - FP32
      - scores, running maximum and sum, accumulators, link words
-     - IEEE binary32. Every result whose magnitude after rounding is below
-       2^-126 is +0, and every zero result is +0. No input is ever subnormal. Rounding is to
-       nearest, ties to even (RNE).
+     - IEEE binary32. Every result whose magnitude, rounded to the format's
+       precision as though the exponent range were unbounded, is below
+       2^-126 is +0, and every zero result is +0. No input is ever
+       subnormal. Rounding is to nearest, ties to even (RNE).
 
 An E4M3 value is an integer multiple of 2^-9. We write it as ``X * 2^-9`` with
 
@@ -179,10 +180,11 @@ The top sums each quantity over the eight partitions in a fixed tree,
 ``sum(x) = add(add(add(x0, x1), add(x2, x3)), add(add(x4, x5), add(x6, x7)))``
 
 giving ``L = sum(mul(l_p, g_p))`` and ``Y[j] = sum(mul(A_p[j], g_p))``. The
-result element is ``Y[j] / L``, rounded RNE to BF16 from the exact quotient,
-with magnitudes below 2^-126 after rounding flushed to +0. ``L`` is at least 1 while any
-token is scored. If ``L`` is zero every element is +0 and status bit [19] of the result
-header is set.
+result element is ``Y[j] / L``, rounded RNE to BF16 from the exact quotient.
+Every result whose magnitude, rounded to the format's precision as though the
+exponent range were unbounded, is below 2^-126 is +0. ``L`` is at least 1
+while any token is scored. If ``L`` is zero every element is +0 and status
+bit [19] of the result header is set.
 
 A partial with ``m`` minus infinity and ``l`` zero has ``g = 0`` and adds
 zero. It first occurs with the variable-length change (see Drain of a masked
