@@ -131,7 +131,7 @@ A query is five beats: a header and four data beats.
    * - [2:0]
      - slot, 0 to 7
    * - [3]
-     - last: the query starts a pass over every loaded slot
+     - last: the query calls for a pass over every loaded slot
    * - [7:4]
      - reserved, ignored
    * - [15:8]
@@ -163,12 +163,21 @@ Slot states at the top:
        ``(m, l)``
      - accepted
    * - loaded
-     - when the query's last data beat is accepted
-     - accepted; the new query replaces the loaded one, and the slot returns
-       one result
+     - when the query's last data beat is accepted. A slot of a pass that
+       waits for the drain of the previous pass stays loaded until that pass
+       starts
+     - accepted; the new query replaces the loaded one, also the one of a
+       waiting pass, and the slot returns one result
    * - running
      - when the pass that includes the slot starts
      - held (``q_ready`` low at the header) until the slot is free
+
+A pass starts once every drain of the previous pass has finished, that is
+once the top has taken the last drain word of that pass from every
+partition, and no query is partly received. Its start covers every slot
+loaded at that moment. A pass called for by a query with the last flag waits
+until then, and a further query with the last flag that arrives while it
+waits joins it.
 
 A header with the last flag is further held while a pass is running, that is
 while any slot of the previous pass is still running. Outside the hold rules
@@ -214,8 +223,7 @@ the next.
 
 Data beat ``b`` carries BF16 elements ``16(b-1)`` to ``16(b-1)+15`` as in the
 query. While ``res_ready`` is low the drain stops and the partitions wait for
-credits; nothing is lost, and the next pass starts only once the drains of
-this one have finished.
+credits. Nothing is lost.
 
 KV fill stream
 --------------
@@ -245,13 +253,16 @@ latency.
 
 A fill always wins its SRAM. A pass reads the new contents of every token
 whose last beat is accepted before the header beat of the query with the
-last flag that starts the pass. A pass that reads a token while the token is
-rewritten uses, for the key and for the value separately, either the old or
-the new contents: the order is free. Results match the reference model only
-when no token is rewritten with other data during a pass. With the
-variable-length change this holds for each slot only of the tokens that it
-does not mask (see Variable-length contexts). Fill never changes
-the timing of results except through these stalls.
+last flag that calls for the pass. A pass that reads a token while the token is
+rewritten uses, for the key and for the value separately, either the whole
+old or the whole new contents, and which one is free. A pass that reaches a
+token whose key or value has only its first beat written waits for the
+second beat, so a source that pauses between those two beats stalls the pass
+for the pause. Results match the reference model only when no token is
+rewritten with other data during a pass. With the variable-length change
+this holds for each slot only of the tokens that it does not mask (see
+Variable-length contexts). Fill never changes the timing of results except
+through these stalls.
 
 Registers
 ---------
@@ -501,7 +512,7 @@ registered at the pin and every output comes from a register.
        from ``cmd_data[15:0]`` and ``part_id``
    * - 2
      - start
-     - the next pass starts once the previous one has drained
+     - the next pass starts when the command arrives
    * - 3
      - drain
      - global maximum ``M`` of slot ``cmd_slot`` in ``cmd_data[31:0]``
@@ -510,7 +521,8 @@ registered at the pin and every output comes from a register.
 The top sends a slot's header and rows only while the slot is free, that is
 after all eight partitions have sent the slot's ``(m, l)`` for the previous
 pass, so a lagging partition never scores a token with the next query. It
-sends a start only while no pass is running.
+sends the start command of a pass only once every drain of the previous pass
+has finished (see Query stream).
 
 .. list-table:: Link words of one pass
    :header-rows: 1

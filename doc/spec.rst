@@ -20,11 +20,12 @@ Operation
 
 A query is loaded into a slot, converted from BF16 to scaled FP8 by the top,
 and broadcast to all partitions, which store it in their query memory. A query
-with the last flag set starts a pass over every loaded slot. In each partition
-the pass visits every token of the partition's 256 in row order, and within a
-token every active slot in increasing slot order. For each token-context pair
-the partition computes the score, updates the slot's running maximum and sum,
-and merges the weighted value into the slot's FP32 accumulators.
+with the last flag set calls for a pass over every loaded slot. In each
+partition the pass visits every token of the partition's 256 in row order, and
+within a token every active slot in increasing slot order. For each
+token-context pair the partition computes the score, updates the slot's
+running maximum and sum, and merges the weighted value into the slot's FP32
+accumulators.
 
 When a slot has seen its last token, every partition sends the slot's running
 maximum ``m`` and sum ``l`` to the top. The top takes the global maximum ``M``
@@ -405,15 +406,20 @@ Slot scheduler
 ~~~~~~~~~~~~~~
 
 * A pass starts once a start command has arrived and every drain of the
-  previous pass has finished. Its slots are those whose header commands
-  arrived before the start command.
+  previous pass has finished. The top sends the start command only after
+  those drains have finished, so the partition starts the pass when the
+  command arrives. Its slots are those whose header commands arrived before
+  the start command.
 * Pairs are issued token by token and, within a token, slot by slot. The
   pairs of one slot are issued at least 16 cycles apart, so with fewer than
   ``16 / (64 / LANES)`` active slots the scheduler leaves gaps.
 * A fill write always wins its SRAM. A compute read that meets a fill write
   waits, and the compute pipeline stalls with it. Because the beats of a token
-  go key, key, value, value, a fill burst delays a compute read by at most two
-  cycles.
+  go key, key, value, value, a fill burst whose beats follow each other delays
+  a compute read by at most two cycles. A read of a row whose key has only its
+  first beat written waits until the second key beat is written, and likewise
+  for the value, so a source that pauses between those two beats stalls the
+  pipeline for the pause.
 * When a slot's last pair has been merged, the partition sends its ``(m, l)``
   word. A partition sends the ``(m, l)`` words of every active slot in slot
   order before any drain word of the pass.
@@ -463,7 +469,8 @@ the accepted value whose first synthesis came nearest the planned 26,000 cells
 pair every 16 cycles and the engine half a pair a cycle, so a pass of eight
 slots is ``256 * 8 * 16 = 32,768`` cycles of pairs in each partition. The
 overhead is the pipeline latency, the ``(m, l)`` exchange and the drain of
-``8 * 33 = 264`` words, about 300 cycles, and it does not grow with the pair
+``8 * 33 = 264`` words up to the last word at the top, which the next start
+command follows. It is about 300 cycles and does not grow with the pair
 time. The next queries load while the drain runs, because a slot is free for
 a new query once all eight partitions have sent its ``(m, l)``.
 
