@@ -16,21 +16,16 @@ reason = "the variable-length change is a partition ECO that keeps the outline, 
 # The ECO's edit list (build/attn_part-eco/patch/edits.tcl) names these cells
 # in its eco_remove lines.
 except = [
-  "_29226_", "_29229_", "_29266_", "_29303_", "_29340_", "_29376_",
-  "_29412_", "_29446_", "_29484_", "_30777_", "_30780_", "_30781_",
-  "_30782_", "_30783_", "_30784_", "_30787_", "_30788_", "_30789_",
-  "_30790_", "_43371_", "_43372_", "_43439_", "_43440_", "_43444_",
-  "_43445_", "_43448_", "_43449_", "_43450_", "_43451_", "_43452_",
-  "_43453_", "_43454_", "_43460_", "_43461_", "_43464_", "_43465_",
-  "_43470_", "_43471_", "_43504_", "_43505_", "_43506_", "_43507_",
-  "_43508_", "_43509_", "_43510_", "rebuffer104", "rebuffer105",
-  "rebuffer106", "rebuffer107", "rebuffer108", "rebuffer109", "rebuffer110",
-  "rebuffer111", "rebuffer112", "rebuffer113", "rebuffer114", "rebuffer115",
-  "rebuffer116", "rebuffer117", "rebuffer118", "rebuffer119", "rebuffer382",
-  "rebuffer769", "rebuffer771", "rebuffer773", "rebuffer775", "rebuffer777",
-  "rebuffer779", "rebuffer782", "rebuffer783", "rebuffer1672",
-  "rebuffer1928", "remap2624", "remap2626", "remap2628", "remap2630",
-  "remap2634", "remap2636", "remap2693"
+  "_29268_", "_29272_", "_29307_", "_29342_", "_29343_", "_29377_", "_29482_",
+  "_29516_", "_29517_", "_30816_", "_30819_", "_30820_", "_30821_", "_30823_",
+  "_30826_", "_30827_", "_30828_", "_30829_", "_43402_", "_43403_", "_43469_",
+  "_43470_", "_43474_", "_43475_", "_43478_", "_43479_", "_43480_", "_43481_",
+  "_43482_", "_43483_", "_43484_", "_43490_", "_43491_", "_43494_", "_43495_",
+  "_43500_", "_43501_", "_43534_", "_43535_", "_43536_", "_43537_", "_43538_",
+  "_43539_", "_43540_", "rebuffer135", "rebuffer136", "rebuffer137",
+  "rebuffer138", "rebuffer139", "rebuffer140", "rebuffer141", "rebuffer142",
+  "rebuffer395", "rebuffer754", "rebuffer755", "rebuffer757", "rebuffer758",
+  "rebuffer759", "rebuffer760", "rebuffer761", "rebuffer763", "rebuffer1975"
 ]
 
 # MODES

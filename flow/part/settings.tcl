@@ -118,4 +118,10 @@ set leakage_keep_cells {}
 # came out as in release 1.2.
 set leakage_keep_paths_at {ports}
 set leakage_depth 4
+# The late change forces masked scores to minus infinity ahead of the
+# running maximum, in the softmax's one-cycle loop. The cells in the fan-in
+# of the maximum registers keep their threshold for it: with them moved up,
+# the masking path of release 1.3 ended 7 ps short of setup, and the ECO's
+# repair of a few cells gained nothing on it.
+set leakage_keep_fanin_of {u_softmax.max_q*}
 set leakage_rounds 10

@@ -171,12 +171,27 @@ foreach boundary $leakage_keep_paths_at {
     }
 }
 
+# FAN-IN KEPT
+# Registers named in the settings keep the cells in the fan-in of their
+# inputs, for a change that is to come there.
+set fanin_cells {}
+foreach pattern $leakage_keep_fanin_of {
+    set registers [get_cells -quiet $pattern]
+    if {[llength $registers] == 0} {
+        error "leakage_keep_fanin_of: no cell matches $pattern"
+    }
+    set inputs [get_pins -of_objects $registers -filter "direction == input"]
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        dict set fanin_cells [get_full_name $cell] 1
+    }
+}
+
 # CANDIDATES
 # Cells with a pin on a clock net, flops and clock gates included, keep
 # their threshold, so that the loads of the tree stay as it was built.
 set block [ord::get_db_block]
 set candidates {}
-set kept [dict create clock 0 spare 0 named 0 dont_touch 0 boundary 0 setup 0 hold 0]
+set kept [dict create clock 0 spare 0 named 0 dont_touch 0 boundary 0 fanin 0 setup 0 hold 0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set target [next_flavor $master]
@@ -206,6 +221,10 @@ foreach cell [get_cells *] {
     }
     if {[dict exists $boundary_cells $name]} {
         dict incr kept boundary
+        continue
+    }
+    if {[dict exists $fanin_cells $name]} {
+        dict incr kept fanin
         continue
     }
     set setup [cell_slack $cell max]

@@ -127,5 +127,6 @@ set leakage_keep_cells {}
 # constraints bound only the paths from the top's own registers, and with
 # these cells moved flat timing put two pins over their budgets.
 set leakage_keep_paths_at {blocks}
+set leakage_keep_fanin_of {}
 set leakage_depth 4
 set leakage_rounds 20
