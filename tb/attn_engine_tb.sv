@@ -15,6 +15,7 @@ module attn_engine_tb;
   localparam int STALL_LIMIT = 40000;       // clk cycles without a beat while work is pending
   localparam int REG_TIMEOUT = 4000;        // clk cycles for one register access
   localparam int CYCLE_LIMIT = 400000;
+  localparam int PASS_START_CYCLES = 16;    // clk cycles a waiting pass may take to start
   localparam logic [255:0] EMPTY_LINE = {8{32'hdeadbeef}};
 
   // REGISTER MAP
@@ -518,6 +519,20 @@ module attn_engine_tb;
   int          last_queries_sent = 0;
   int          first_query_cycle = -1;
 
+  // pass start
+  // A pass waits after its last query until the merge has taken the drain of the pass before, and
+  // its slots stay loaded until it starts. A header sent meanwhile would replace one of its queries
+  // or join the pass, so the next pass is held until PASS_START_CYCLES after the later of the last
+  // query of the waiting pass and the last result of the pass before it.
+  logic [2:0]  sent_slot = 3'd0;
+  logic        sent_last = 1'b0;
+  logic [7:0]  slots_sent = 8'd0;           // slots loaded since the last query with the last flag
+  int          results_asked = 0;           // results of every pass sent
+  int          results_taken = 0;
+  logic        pass_waiting = 1'b0;
+  int          pass_wait_results = 0;       // results_taken at which the pass before has drained
+  int          pass_wait_from = -1;         // cycle of the later of the two events
+
   // result sink
   int          ready_mode = 0;              // 0 high, 1 random stretches, 2 low
   int          ready_stretch = 0;
@@ -621,6 +636,7 @@ module attn_engine_tb;
       result_done_cycle[expect_next] = cycle;
       result_beat = 0;
       expect_next++;
+      results_taken++;
       last_result_cycle = cycle;
     end
   endtask
@@ -677,6 +693,8 @@ module attn_engine_tb;
     if (q_moved) begin
       if (query_beat == 0) begin
         header = query_word(query_next, 0);
+        sent_slot = header[2:0];
+        sent_last = header[3];
         query_values[query_next] = 2'b01 << control_bit;
         query_open[query_next] = 1'b1;
         if (first_query_cycle < 0)
@@ -689,6 +707,14 @@ module attn_engine_tb;
         query_paused = 1'b1;
       if (query_beat == 5) begin
         query_done_cycle[query_next] = cycle;
+        slots_sent[sent_slot] = 1'b1;
+        if (sent_last) begin
+          pass_waiting = 1'b1;
+          pass_wait_results = results_asked;
+          pass_wait_from = -1;
+          results_asked += $countones(slots_sent);
+          slots_sent = 8'd0;
+        end
         query_beat = 0;
         query_next++;
         queries_sent++;
@@ -713,8 +739,19 @@ module attn_engine_tb;
       expect_next = expect_end;
       control_bit = 1'b0;
       query_open = '{default: 1'b0};
+      slots_sent = 8'd0;
+      results_asked = results_taken;
+      pass_waiting = 1'b0;
     end
     rst_n = !core_reset_request;
+
+    // waiting pass
+    if (pass_waiting && results_taken >= pass_wait_results) begin
+      if (pass_wait_from < 0)
+        pass_wait_from = cycle;
+      if (cycle - pass_wait_from >= PASS_START_CYCLES)
+        pass_waiting = 1'b0;
+    end
 
     // drive sources
     if (!fill_active || !rst_n) begin
@@ -730,6 +767,10 @@ module attn_engine_tb;
 
     if (!query_active || !rst_n || query_paused) begin
       q_valid = 1'b0;
+    end else if ((!q_valid || q_moved) && query_beat == 0 && pass_waiting) begin
+      q_valid = 1'b0;
+      if (dirty_reserved)
+        q_data = {8{next_random()}};
     end else if ((!q_valid || q_moved) && query_gap_percent > 0 && random_below(100) < query_gap_percent) begin
       q_valid = 1'b0;
       if (dirty_reserved)
