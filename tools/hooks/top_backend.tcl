@@ -19,11 +19,11 @@ switch $::stage {
         # repaired here alone, with the delay cells freed.
         read_built_constraints
         unset_dont_use [get_lib_cells $::hold_buffer_pattern]
-        # Sign-off's extraction read one bus step into a partition 0.3 ps
-        # over the pin's 302.7 ps limit where the flow's was under it, so
-        # slew repair keeps 5% in hand.
+        # Sign-off read the slew at the end of a 207 um bus step 14.8%
+        # above the flow's (338.8 against 295.1 ps, limit 320 ps), so slew
+        # repair keeps 15% in hand.
         repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
-            -extract_args $::extract_options -design_args [list -slew_margin 5]
+            -extract_args $::extract_options -design_args [list -slew_margin 15]
         set_dont_use [get_lib_cells $::hold_buffer_pattern]
     }
 }
