@@ -725,6 +725,99 @@ def large_passes(rng, keys, scale):
     return [queries]
 
 
+# PASS WAITING FOR A DRAIN
+
+# The drain_wait run holds the drain of each pass of slot 0 and sends the
+# next passes while it waits. In the last pass slot 1 is loaded twice, and the
+# bench sends the first of these with the last flag and the replacing one
+# without it, so the file order keeps the flag on the query that counts.
+DRAIN_WAIT_LAYOUT = [[0], [1], [0], [1], [2], [0], [1, 1]]
+
+
+def drain_wait_passes(rng):
+    passes = []
+    tag = 0x20
+    for slots in DRAIN_WAIT_LAYOUT:
+        queries = []
+        for index, slot in enumerate(slots):
+            queries.append(am.Query(slot, realistic_query(rng), tag=tag, last=index == len(slots) - 1))
+            tag += 1
+        passes.append(queries)
+    return passes
+
+
+# TOKEN REWRITTEN AROUND A READ
+
+# The fill_split run marks token 256p + r (r below SPLIT_ROWS) with a key of
+# 0.5 in every element, which scores 32 against a query of ones at the reset
+# scale and leads the result, and then rewrites it with a zero key and
+# negative values while a pass reads it. The key of the new token scores 0.
+SPLIT_SCALE = 0x3F80
+SPLIT_ROWS = 3
+SPLIT_OLD = ([0x30] * am.ELEMENTS, [0x70 + k % 8 for k in range(am.ELEMENTS)])
+SPLIT_NEW = ([0x00] * am.ELEMENTS, [0xF0 + k % 8 for k in range(am.ELEMENTS)])
+
+# Contents of a key or a value: old, new, or the first beat new and the
+# second old, as a read between the two beats of a rewrite finds it.
+SPLIT_KINDS = ("old", "new", "first beat new")
+
+
+def split_tokens():
+    return [256 * partition + row for partition in range(am.PARTITIONS) for row in range(SPLIT_ROWS)]
+
+
+def split_half(old, new, kind):
+    if kind == 0:
+        return list(old)
+    if kind == 1:
+        return list(new)
+    return list(new[:32]) + list(old[32:])
+
+
+def fill_split_passes():
+    ones = [0x3F80] * am.ELEMENTS
+    return [[am.Query(0, ones, tag=0x70), am.Query(4, ones, tag=0x71, last=True)]]
+
+
+def fill_split_variants(kv, passes):
+    """Result elements for every marked token and every pair of key and
+    value contents, token by token, key kind by key kind, value kind last.
+
+    The new key scores 0, which hides the value, so its three results are
+    equal. The other results of a token must differ from these and from each
+    other, so that the bench can name the contents that a slot read.
+    """
+    base_keys, base_values = kv
+    variants = []
+    for token in split_tokens():
+        results = []
+        for key_kind in range(len(SPLIT_KINDS)):
+            for value_kind in range(len(SPLIT_KINDS)):
+                keys = base_keys.copy()
+                values = base_values.copy()
+                keys[token] = split_half(SPLIT_OLD[0], SPLIT_NEW[0], key_kind)
+                values[token] = split_half(SPLIT_OLD[1], SPLIT_NEW[1], value_kind)
+                record = am.run_engine((keys, values), SPLIT_SCALE, passes)[0]
+                if any(result.elements != record.results[0].elements for result in record.results):
+                    raise ValueError("the two slots of fill_split differ")
+                results.append(record.results[0].elements)
+        kinds = len(SPLIT_KINDS)
+        shown = [tuple(result) for index, result in enumerate(results) if index // kinds != 1 or index % kinds == 0]
+        hidden = {tuple(result) for result in results[kinds:2 * kinds]}
+        if len(set(shown)) != len(shown) or len(hidden) != 1:
+            raise ValueError("the contents of token {} do not give distinct results".format(token))
+        variants.append(results)
+    return variants
+
+
+def write_split_files(directory, variants):
+    tokens = am.kv_beats(np.array([SPLIT_OLD[0], SPLIT_NEW[0]]), np.array([SPLIT_OLD[1], SPLIT_NEW[1]]))
+    write_words(os.path.join(directory, "fill_split_tokens.hex"), tokens, 64)
+    beats = [am.pack_elements(elements[16 * b:16 * b + 16], 16)
+             for results in variants for elements in results for b in range(4)]
+    write_words(os.path.join(directory, "fill_split_variants.hex"), beats, 64)
+
+
 def check_ignored(kv, scale, passes, records, ignored):
     """Results with ignore length set must be the first release's, with the
     status of the variable-length engine. Returns the results that differ
@@ -794,6 +887,8 @@ def main():
         ("length_workload", KV_MAIN, scale_main, length_workload_passes(np.random.default_rng(0x5A12)), True),
         ("length_negative", KV_NEGATIVE, scale_main, length_negative_passes(kv_sets[KV_NEGATIVE][0], scale_main),
          True),
+        ("drain_wait", KV_MAIN, scale_main, drain_wait_passes(np.random.default_rng(0x5A16)), False),
+        ("fill_split", KV_MAIN, SPLIT_SCALE, fill_split_passes(), False),
     ]
 
     variable = {}
@@ -823,6 +918,10 @@ def main():
             highest, checked = check_negative(kv_sets[kv_set], records)
             print("  highest score {:.4f}, {} cuts that move m and the result if masked pairs write m".format(
                 highest, checked))
+        if name == "fill_split":
+            variants = fill_split_variants(kv_sets[kv_set], passes)
+            write_split_files(args.out, variants)
+            print("  {} marked tokens, {} distinct results each".format(len(variants), len(SPLIT_KINDS) ** 2 - 2))
 
     # The _ignored results are those of the metal engine with CONTROL bit [0]
     # set, on the queries and info of the case named.
