@@ -15,6 +15,11 @@ module attn_engine_tb;
   localparam int STALL_LIMIT = 40000;       // clk cycles without a beat while work is pending
   localparam int REG_TIMEOUT = 4000;        // clk cycles for one register access
   localparam int CYCLE_LIMIT = 400000;
+  localparam int HEADER_BOUND = 16;         // clk cycles for a header that no rule holds
+  localparam int BUSY_IDLE_BOUND = 32;      // BUSY over a wait in which no pass runs
+  localparam int SPLIT_TOKENS = 24;         // rows 0 to 2 of every partition
+  localparam int SPLIT_KINDS = 3;           // old, new, first beat new
+  localparam int SPLIT_LINES = 4 * SPLIT_TOKENS * SPLIT_KINDS * SPLIT_KINDS;
   localparam logic [255:0] EMPTY_LINE = {8{32'hdeadbeef}};
 
   // REGISTER MAP
@@ -500,6 +505,10 @@ module attn_engine_tb;
   int          fill_beat = 0;
   int          fill_gap_percent = 0;
   logic        fill_random_data = 1'b0;     // data beats from the random source instead of the KV set
+  logic        fill_token_data = 1'b0;      // data beats from fill_token_words, one token
+  logic [255:0] fill_token_words [0:3];
+  int          fill_pause_beat = -1;        // hold valid low before this beat until released
+  logic        fill_paused = 1'b0;
   int          tokens_written = 0;
 
   // query source
@@ -516,7 +525,10 @@ module attn_engine_tb;
   logic        query_paused = 1'b0;
   int          queries_sent = 0;
   int          last_queries_sent = 0;
+  int          passes_joined = 0;           // last flags whose query joined a pass that had not started
   int          first_query_cycle = -1;
+  int          headers_sent = 0;
+  int          last_header_cycle = 0;
 
   // result sink
   int          ready_mode = 0;              // 0 high, 1 random stretches, 2 low
@@ -540,6 +552,16 @@ module attn_engine_tb;
   logic        query_open [0:MAX_QUERIES-1] = '{default: 1'b0};
   logic        query_release_on_ack = 1'b0;   // a held query header goes at the acknowledge
 
+  // fill_split results
+  // Bit 3k + v of split_agree stays set while a result equals the model's result for the marked
+  // token read with key contents k and value contents v (0 old, 1 new, 2 first beat new).
+  localparam logic [8:0] SPLIT_WHOLE = 9'h01b;    // key and value each old or new
+  logic         split_check = 1'b0;
+  int           split_token = 0;                // 3p + r for token 256p + r
+  logic [8:0]   split_agree = '1;
+  logic [255:0] split_token_words [0:7];        // the marked token's old beats, then its new ones
+  logic [255:0] split_words [0:SPLIT_LINES-1];
+
   function automatic logic [255:0] fill_word(input int beat);
     logic [255:0] word;
     logic [31:0] state;
@@ -555,6 +577,9 @@ module attn_engine_tb;
       end
       return word;
     end
+    if (fill_token_data)
+      return fill_token_words[(beat - 1) % 4];
+
     // Random data is a function of the beat, so a beat held by kv_ready keeps its data.
     if (fill_random_data) begin
       state = 32'h2545_f491 ^ (32'(fill_first) << 16) ^ (32'(beat) * 32'h9e37_79b9);
@@ -601,6 +626,8 @@ module attn_engine_tb;
       if (result_beat == 0 && (beat_data[15:0] !== expected[15:0] || beat_data[19:16] !== header_status))
         fail($sformatf("result %0d header %h, expected slot and tag %h and status %h",
                        expect_next, beat_data[31:0], expected[15:0], header_status));
+    end else if (split_check) begin
+      split_compare(beat_data);
     end else if ((agreement & values) == 2'b00) begin
       result_mismatches++;
       if (result_mismatches <= 3) begin
@@ -617,12 +644,72 @@ module attn_engine_tb;
     if (result_beat == 5) begin
       if (!header_only && values == 2'b11)
         report_control_choice();
+      if (split_check)
+        split_judge();
       query_open[result_query[expect_next]] = 1'b0;
       result_done_cycle[expect_next] = cycle;
       result_beat = 0;
       expect_next++;
       last_result_cycle = cycle;
     end
+  endtask
+
+  // The header is checked against the query, and the data beats narrow down the contents of the
+  // marked token that the result agrees with.
+  task automatic split_compare(input logic [255:0] beat_data);
+    logic [255:0] expected;
+    int query;
+    if (result_beat == 0) begin
+      query = result_query[expect_next];
+      expected = '0;
+      expected[2:0] = query_words[5 * query][2:0];
+      expected[15:8] = query_words[5 * query][15:8];
+      expected[19:16] = query_status(query, case_scale);
+      if (beat_data !== expected)
+        fail($sformatf("result %0d header %h, expected %h", expect_next, beat_data[31:0], expected[31:0]));
+      split_agree = '1;
+      return;
+    end
+    for (int kind = 0; kind < SPLIT_KINDS * SPLIT_KINDS; kind++)
+      if (beat_data !== split_words[4 * (SPLIT_KINDS * SPLIT_KINDS * split_token + kind) + result_beat - 1])
+        split_agree[kind] = 1'b0;
+  endtask
+
+  function automatic string split_contents(input int kind);
+    string names [0:2];
+    names = '{"old", "new", "half rewritten (elements 0 to 31 new)"};
+    if (kind / SPLIT_KINDS == 1)
+      return "its new key, which hides the value";
+    if (kind / SPLIT_KINDS == 2)
+      return $sformatf("its key half rewritten (elements 0 to 31 new) and its %s value", names[kind % SPLIT_KINDS]);
+    if (kind % SPLIT_KINDS == 2)
+      return "its old key and its value half rewritten (elements 0 to 31 new)";
+    return $sformatf("its old key and its %s value", names[kind % SPLIT_KINDS]);
+  endfunction
+
+  task automatic split_judge();
+    int kind;
+    int token;
+    int slot;
+    token = 256 * (split_token / 3) + split_token % 3;
+    slot = int'(query_words[5 * result_query[expect_next]][2:0]);
+    kind = -1;
+    for (int index = SPLIT_KINDS * SPLIT_KINDS - 1; index >= 0; index--)
+      if (split_agree[index] && SPLIT_WHOLE[index])
+        kind = index;
+    if (kind >= 0) begin
+      $display("result %0d, slot %0d: token %0d read with %s", expect_next, slot, token, split_contents(kind));
+      return;
+    end
+    for (int index = SPLIT_KINDS * SPLIT_KINDS - 1; index >= 0; index--)
+      if (split_agree[index])
+        kind = index;
+    if (kind >= 0)
+      fail($sformatf("result %0d, slot %0d is that of token %0d read with %s", expect_next, slot, token,
+                     split_contents(kind)));
+    else
+      fail($sformatf("result %0d, slot %0d matches no contents of token %0d, old, new or half written",
+                     expect_next, slot, token));
   endtask
 
   // A result that either value of CONTROL bit [0] may give must still be one of the two whole.
@@ -669,6 +756,8 @@ module attn_engine_tb;
       if (fill_beat > 0 && (fill_beat - 1) % 4 == 3)
         tokens_written++;
       fill_beat++;
+      if (fill_beat == fill_pause_beat)
+        fill_paused = 1'b1;
       if (fill_beat > 4 * fill_count)
         fill_active = 1'b0;
     end
@@ -681,6 +770,8 @@ module attn_engine_tb;
         query_open[query_next] = 1'b1;
         if (first_query_cycle < 0)
           first_query_cycle = cycle;
+        headers_sent++;
+        last_header_cycle = cycle;
         if (header[3])
           last_queries_sent++;
       end
@@ -717,7 +808,7 @@ module attn_engine_tb;
     rst_n = !core_reset_request;
 
     // drive sources
-    if (!fill_active || !rst_n) begin
+    if (!fill_active || !rst_n || fill_paused) begin
       kv_valid = 1'b0;
     end else if ((!kv_valid || kv_moved) && fill_gap_percent > 0 && random_below(100) < fill_gap_percent) begin
       kv_valid = 1'b0;
@@ -1044,12 +1135,13 @@ module attn_engine_tb;
   task automatic clear_tally();
     tokens_written = 0;
     last_queries_sent = 0;
+    passes_joined = 0;
     headers_received = 0;
   endtask
 
   task automatic check_counters(input int busy_floor);
     logic [31:0] value;
-    reg_expect(ADDR_PASSES, 32'(last_queries_sent), "PASSES");
+    reg_expect(ADDR_PASSES, 32'(last_queries_sent - passes_joined), "PASSES");
     reg_expect(ADDR_RESULTS, 32'(headers_received), "RESULTS");
     reg_expect(ADDR_TOKENS, 32'(tokens_written), "TOKENS");
     reg_read(ADDR_BUSY, value);
@@ -1071,6 +1163,8 @@ module attn_engine_tb;
     fill_beat = 0;
     fill_gap_percent = gap_percent;
     fill_random_data = random_data;
+    fill_token_data = 1'b0;
+    fill_pause_beat = -1;
     fill_active = 1'b1;
   endtask
 
@@ -1942,6 +2036,239 @@ module attn_engine_tb;
     check_counters(last_queries_sent * 4096);
   endtask
 
+  // PASSES WAITING FOR A DRAIN
+  // Each step sends a pass of slot 0 and holds res_ready low from its first result on, so the
+  // drain of that pass stops, and then sends the next pass while it waits.
+
+  task automatic hold_drain(input int pass);
+    ready_mode = 2;
+    send_queries(pass_first_query[pass], 1);
+    queries_wait();
+    wait (res_valid_seen);
+  endtask
+
+  // The header is offered now and must be taken within HEADER_BOUND cycles.
+  task automatic offer_query(input int query, input string what);
+    int sent_before;
+    int offered;
+    sent_before = headers_sent;
+    offered = cycle;
+    send_queries(query, 1);
+    while (headers_sent == sent_before && cycle - offered <= HEADER_BOUND)
+      @(posedge clk);
+    if (headers_sent == sent_before)
+      fail($sformatf("%s: the header of slot %0d was not taken within %0d cycles", what,
+                     query_words[5 * query][2:0], HEADER_BOUND));
+  endtask
+
+  task automatic report_header_wait(input int offered);
+    $display("header of query %0d taken %0d cycles after it was offered", query_next - 1,
+             last_header_cycle - offered);
+  endtask
+
+  task automatic drain_wait_registers();
+    logic [31:0] status;
+    logic [31:0] busy;
+    logic [31:0] passes;
+    expect_results(pass_first_result[0], 2);
+    hold_drain(0);
+    offer_query(pass_first_query[1], "pass of slot 1 while a drain stops");
+    queries_wait();
+    wait_cycles(500);
+    reg_write_word(ADDR_BUSY, 32'd0);
+    wait_cycles(3000);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_BUSY, busy);
+    reg_read(ADDR_PASSES, passes);
+    $display("pass of slot 1 waiting: STATUS %h, BUSY %0d, PASSES %0d", status, busy, passes);
+    if (status !== 32'h0000_0202)
+      fail($sformatf("STATUS reads %h while the pass of slot 1 waits for the drain, expected 00000202", status));
+    if (busy > 32'(BUSY_IDLE_BOUND))
+      fail($sformatf("BUSY reads %0d after 3000 cycles in which no pass runs, more than %0d", busy,
+                     BUSY_IDLE_BOUND));
+    if (passes !== 32'(last_queries_sent - 1))
+      fail($sformatf("PASSES reads %0d while the pass of slot 1 waits, expected %0d", passes, last_queries_sent - 1));
+    ready_mode = 0;
+    results_wait();
+  endtask
+
+  // Slot 2 joins the waiting pass of slot 1, so PASSES counts one pass fewer than the last flags.
+  task automatic drain_wait_last_header();
+    logic [31:0] value;
+    int offered;
+    expect_results(pass_first_result[2], 3);
+    hold_drain(2);
+    offer_query(pass_first_query[3], "pass of slot 1 while a drain stops");
+    queries_wait();
+    offered = cycle;
+    offer_query(pass_first_query[4], "last flag while the pass before waits for a drain");
+    wait_cycles(3000);
+    ready_mode = 0;
+    queries_wait();
+    report_header_wait(offered);
+    results_wait();
+    passes_joined++;
+    reg_read(ADDR_PASSES, value);
+    if (value != 32'(last_queries_sent - passes_joined))
+      fail($sformatf("PASSES reads %0d after %0d last flags, one of which joined a waiting pass", value,
+                     last_queries_sent));
+  endtask
+
+  // The waiting query carries the last flag and the replacing one does not, the reverse of the
+  // file, so the slot must return the replacing query's result alone.
+  task automatic drain_wait_replace();
+    int first;
+    int offered;
+    first = pass_first_query[6];
+    query_words[5 * first][3] = 1'b1;
+    query_words[5 * first + 5][3] = 1'b0;
+    expect_results(pass_first_result[5], 2);
+    hold_drain(5);
+    offer_query(first, "pass of slot 1 while a drain stops");
+    queries_wait();
+    offered = cycle;
+    offer_query(first + 1, "query for a slot whose pass waits for a drain");
+    wait_cycles(3000);
+    ready_mode = 0;
+    queries_wait();
+    report_header_wait(offered);
+    results_wait();
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after the replaced slot's result");
+  endtask
+
+  // BUSY is cleared before the second pass starts.
+  task automatic run_drain_wait();
+    prepare_case();
+    drain_wait_registers();
+    drain_wait_last_header();
+    drain_wait_replace();
+    settle();
+    check_counters(4096 * (last_queries_sent - passes_joined - 1));
+  endtask
+
+  // TOKEN REWRITTEN AROUND A READ
+  // In a pass of two slots the first release reads the key of row r SPLIT_KEY_READ + 32r cycles
+  // after the edge that takes the first query header, and the value SPLIT_VALUE_READ + 32r cycles
+  // after it. Each round aims its burst at these reads, so that on that design the key is read
+  // inside the key's pause, or the value inside the value's pause after the whole key is written,
+  // because a new key hides the value. Any design passes that reads each of them whole.
+  localparam int SPLIT_KEY_READ = 38;
+  localparam int SPLIT_VALUE_READ = 66;
+  localparam int SPLIT_ROUNDS = 5;
+  localparam int SPLIT_MARGIN = 3;              // cycles between the aimed read and a write
+
+  task automatic load_split_vectors();
+    require_file("tests/cases/fill_split_tokens.hex");
+    require_file("tests/cases/fill_split_variants.hex");
+    for (int line = 0; line < 8; line++)
+      split_token_words[line] = EMPTY_LINE;
+    for (int line = 0; line < SPLIT_LINES; line++)
+      split_words[line] = EMPTY_LINE;
+    $readmemh("tests/cases/fill_split_tokens.hex", split_token_words);
+    $readmemh("tests/cases/fill_split_variants.hex", split_words);
+    if (split_token_words[7] === EMPTY_LINE || split_words[SPLIT_LINES - 1] === EMPTY_LINE)
+      fail("fill_split vectors are short");
+  endtask
+
+  // One token from the marked contents, old (first 0) or new (first 4), with valid held low
+  // before pause_beat until the sequence releases it.
+  task automatic fill_token(input int token, input int first, input int pause_beat);
+    fill(token, 1);
+    for (int beat = 0; beat < 4; beat++)
+      fill_token_words[beat] = split_token_words[first + beat];
+    fill_token_data = 1'b1;
+    fill_pause_beat = pause_beat;
+  endtask
+
+  // With the burst header taken F cycles after the first query header, the key beats are written
+  // at F + 6 and F + 7 and the value beats at F + 8 and F + 9, those after the pause later by its
+  // length. The burst is offered offset = F - 1 cycles after the query header is seen.
+  task automatic split_round(input logic in_value);
+    int row;
+    int partition;
+    int pause;
+    int low;
+    int high;
+    int offset;
+    int sent_before;
+    int key_read;
+    int value_read;
+    string form;
+    partition = random_below(8);
+    pause = 20 + random_below(61);
+
+    // rows whose read the burst can meet with an offset of 20 to 80
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      row = random_below(3);
+      key_read = SPLIT_KEY_READ + 32 * row;
+      value_read = SPLIT_VALUE_READ + 32 * row;
+      if (in_value) begin
+        low = key_read - 6 + SPLIT_MARGIN;
+        high = value_read - 8 - SPLIT_MARGIN;
+        if (value_read + SPLIT_MARGIN - 9 - pause > low)
+          low = value_read + SPLIT_MARGIN - 9 - pause;
+      end else begin
+        low = key_read - 7 - pause + SPLIT_MARGIN;
+        high = key_read - 6 - SPLIT_MARGIN;
+      end
+      low = (low - 1 > 20) ? low - 1 : 20;
+      high = (high - 1 < 80) ? high - 1 : 80;
+      if (low <= high)
+        break;
+    end
+    if (low > high) begin
+      fail("no fill_split round fits");
+      return;
+    end
+    offset = low + random_below(high - low + 1);
+    split_token = 3 * partition + row;
+    query_words[0][2:0] = 3'(random_below(4));
+    query_words[5][2:0] = 3'(4 + random_below(4));
+    form = "key";
+    if (in_value)
+      form = "value";
+    $display("round: token %0d, slots %0d and %0d, burst %0d cycles after the first header, %s pause of %0d cycles",
+             256 * partition + row, query_words[0][2:0], query_words[5][2:0], offset, form, pause);
+
+    fill_token(256 * partition + row, 0, -1);
+    fill_wait();
+    split_check = 1'b1;
+    expect_results(0, 2);
+    sent_before = headers_sent;
+    send_queries(0, 2);
+    wait (headers_sent > sent_before);
+    wait_cycles(offset);
+    fill_token(256 * partition + row, 4, in_value ? 4 : 2);
+    wait (fill_paused);
+    wait_cycles(pause);
+    fill_paused = 1'b0;
+    fill_wait();
+    queries_wait();
+    results_wait();
+    split_check = 1'b0;
+    check_pass_times(0, 1);
+
+    // back to the KV set
+    fill(256 * partition + row, 1);
+    fill_wait();
+  endtask
+
+  // After the rounds every token holds the KV set again, so the case's own pass must be exact.
+  task automatic run_fill_split();
+    logic [255:0] headers [0:1];
+    load_split_vectors();
+    headers = '{query_words[0], query_words[5]};
+    prepare_case();
+    for (int round = 0; round < SPLIT_ROUNDS; round++)
+      split_round(round % 2 == 1);
+    query_words[0] = headers[0];
+    query_words[5] = headers[1];
+    run_passes(0, 1);
+    settle();
+    check_counters(4096 * last_queries_sent);
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1961,9 +2288,10 @@ module attn_engine_tb;
       $finish;
     end
 
-    // The reset and register runs are written around the one_slot vectors.
+    // The reset and register runs are written around the one_slot vectors, and the drain and split
+    // runs around their own.
     if (vector_name != "" && (test_name == "reset_core" || test_name == "reset_reg" || test_name == "reset_min"
-                              || test_name == "regs")) begin
+                              || test_name == "regs" || test_name == "drain_wait" || test_name == "fill_split")) begin
       $display("BENCH ERROR: +test=%s takes no +case", test_name);
       $display("BENCH FAIL (bad plusargs)");
       $finish;
@@ -1997,6 +2325,8 @@ module attn_engine_tb;
         "special": vector_name = "special";
         "sweep": vector_name = "sweep";
         "control", "control_reset": vector_name = "length_bounds";
+        "drain_wait": vector_name = "drain_wait";
+        "fill_split": vector_name = "fill_split";
         default: vector_name = "one_slot";
       endcase
     end
@@ -2015,6 +2345,8 @@ module attn_engine_tb;
       "regs": run_regs();
       "control": run_control();
       "control_reset": run_control_reset();
+      "drain_wait": run_drain_wait();
+      "fill_split": run_fill_split();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
