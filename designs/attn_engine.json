@@ -79,8 +79,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_slot",
-      "+test=mixed",
       "+test=special",
       "+test=fill_during_pass",
       "+test=backpressure",
@@ -89,7 +87,9 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
       "+test=regs",
       "+test=sweep",
-      "+test=one_slot +case=large"
+      "+test=one_slot +case=large",
+      "+test=drain_wait",
+      "+test=fill_split +seed=5"
     ]
   },
   "flow": {
