@@ -15,6 +15,7 @@ module attn_engine_tb;
   localparam int STALL_LIMIT = 40000;       // clk cycles without a beat while work is pending
   localparam int REG_TIMEOUT = 4000;        // clk cycles for one register access
   localparam int CYCLE_LIMIT = 400000;
+  localparam int PASS_START_CYCLES = 16;    // clk cycles a waiting pass may take to start
   localparam int HEADER_BOUND = 16;         // clk cycles for a header that no rule holds
   localparam int BUSY_IDLE_BOUND = 32;      // BUSY over a wait in which no pass runs
   localparam int SPLIT_TOKENS = 24;         // rows 0 to 2 of every partition
@@ -530,6 +531,21 @@ module attn_engine_tb;
   int          headers_sent = 0;
   int          last_header_cycle = 0;
 
+  // pass start
+  // A pass waits after its last query until the merge has taken the drain of the pass before, and
+  // its slots stay loaded until it starts. A header sent meanwhile would replace one of its queries
+  // or join the pass, so the next pass is held until PASS_START_CYCLES after the later of the last
+  // query of the waiting pass and the last result of the pass before it.
+  logic [2:0]  sent_slot = 3'd0;
+  logic        sent_last = 1'b0;
+  logic [7:0]  slots_sent = 8'd0;           // slots loaded since the last query with the last flag
+  int          results_asked = 0;           // results of every pass sent
+  int          results_taken = 0;
+  logic        pass_waiting = 1'b0;
+  int          pass_wait_results = 0;       // results_taken at which the pass before has drained
+  int          pass_wait_from = -1;         // cycle of the later of the two events
+  logic        hold_next_pass = 1'b1;       // drain_wait sends headers into the wait on purpose
+
   // result sink
   int          ready_mode = 0;              // 0 high, 1 random stretches, 2 low
   int          ready_stretch = 0;
@@ -650,6 +666,7 @@ module attn_engine_tb;
       result_done_cycle[expect_next] = cycle;
       result_beat = 0;
       expect_next++;
+      results_taken++;
       last_result_cycle = cycle;
     end
   endtask
@@ -766,6 +783,8 @@ module attn_engine_tb;
     if (q_moved) begin
       if (query_beat == 0) begin
         header = query_word(query_next, 0);
+        sent_slot = header[2:0];
+        sent_last = header[3];
         query_values[query_next] = 2'b01 << control_bit;
         query_open[query_next] = 1'b1;
         if (first_query_cycle < 0)
@@ -780,6 +799,14 @@ module attn_engine_tb;
         query_paused = 1'b1;
       if (query_beat == 5) begin
         query_done_cycle[query_next] = cycle;
+        slots_sent[sent_slot] = 1'b1;
+        if (sent_last) begin
+          pass_waiting = 1'b1;
+          pass_wait_results = results_asked;
+          pass_wait_from = -1;
+          results_asked += $countones(slots_sent);
+          slots_sent = 8'd0;
+        end
         query_beat = 0;
         query_next++;
         queries_sent++;
@@ -804,8 +831,19 @@ module attn_engine_tb;
       expect_next = expect_end;
       control_bit = 1'b0;
       query_open = '{default: 1'b0};
+      slots_sent = 8'd0;
+      results_asked = results_taken;
+      pass_waiting = 1'b0;
     end
     rst_n = !core_reset_request;
+
+    // waiting pass
+    if (pass_waiting && results_taken >= pass_wait_results) begin
+      if (pass_wait_from < 0)
+        pass_wait_from = cycle;
+      if (cycle - pass_wait_from >= PASS_START_CYCLES)
+        pass_waiting = 1'b0;
+    end
 
     // drive sources
     if (!fill_active || !rst_n || fill_paused) begin
@@ -821,6 +859,10 @@ module attn_engine_tb;
 
     if (!query_active || !rst_n || query_paused) begin
       q_valid = 1'b0;
+    end else if ((!q_valid || q_moved) && query_beat == 0 && pass_waiting && hold_next_pass) begin
+      q_valid = 1'b0;
+      if (dirty_reserved)
+        q_data = {8{next_random()}};
     end else if ((!q_valid || q_moved) && query_gap_percent > 0 && random_below(100) < query_gap_percent) begin
       q_valid = 1'b0;
       if (dirty_reserved)
@@ -2139,6 +2181,7 @@ module attn_engine_tb;
 
   // BUSY is cleared before the second pass starts.
   task automatic run_drain_wait();
+    hold_next_pass = 1'b0;
     prepare_case();
     drain_wait_registers();
     drain_wait_last_header();
