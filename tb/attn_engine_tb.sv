@@ -2191,11 +2191,11 @@ module attn_engine_tb;
   endtask
 
   // TOKEN REWRITTEN AROUND A READ
-  // In a pass of two slots the first release reads the key of row r SPLIT_KEY_READ + 32r cycles
-  // after the edge that takes the first query header, and the value SPLIT_VALUE_READ + 32r cycles
-  // after it. Each round aims its burst at these reads, so that on that design the key is read
-  // inside the key's pause, or the value inside the value's pause after the whole key is written,
-  // because a new key hides the value. Any design passes that reads each of them whole.
+  // In a pass of two slots the engine reads the key of row r SPLIT_KEY_READ + 32r cycles after the
+  // edge that takes the first query header, and the value SPLIT_VALUE_READ + 32r cycles after it,
+  // where no fill holds the read. Each round aims its burst so that the key read falls inside the
+  // key's pause, or the value read inside the value's pause after the whole key is written, because
+  // a new key hides the value. A design that reads each of them whole passes whatever it holds.
   localparam int SPLIT_KEY_READ = 38;
   localparam int SPLIT_VALUE_READ = 66;
   localparam int SPLIT_ROUNDS = 5;
