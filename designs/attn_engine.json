@@ -80,8 +80,8 @@
     "plusargs": [
       "+test=workload",
       "+test=special",
+      "+test=mixed",
       "+test=fill_during_pass",
-      "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
