@@ -79,17 +79,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_slot",
-      "+test=mixed",
       "+test=special",
+      "+test=mixed",
       "+test=fill_during_pass",
-      "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
       "+test=regs",
       "+test=sweep",
-      "+test=one_slot +case=large"
+      "+test=one_slot +case=large",
+      "+test=drain_wait",
+      "+test=fill_split +seed=5"
     ]
   },
   "flow": {
