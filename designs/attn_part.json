@@ -67,7 +67,6 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=one_slot",
       "+test=mixed",
       "+test=special",
       "+test=fill_during_pass",
@@ -77,7 +76,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+2",
       "+test=regs",
       "+test=sweep",
-      "+test=one_slot +case=large"
+      "+test=one_slot +case=large",
+      "+test=fill_split +seed=5"
     ]
   },
   "flow": {
