@@ -7,7 +7,8 @@ prefix = "spare_"
 text = open(source).read()
 
 # One input of a spare gate leaves its tie net for the first signal net that
-# no spare uses, as if the patch had taken the spare over.
+# no spare uses, as if the patch had taken the spare over. A spare flop's
+# scan pins lie on its chain, which the count leaves to the scan checks.
 components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
 masters = dict(re.findall(r"^\s*-\s+(%s\S+)\s+(\S+)" % prefix, components, re.M))
 start = text.index("\nNETS ")
@@ -15,7 +16,7 @@ end = text.index("\nEND NETS", start)
 nets = text[start:end]
 pin = None
 for found in re.finditer(r"\(\s*(%s\S+)\s+(\S+)\s*\)" % prefix, nets):
-    if not masters.get(found.group(1), "TIE").startswith("TIE") and found.group(2) != "CLK":
+    if not masters.get(found.group(1), "TIE").startswith("TIE") and found.group(2) not in ("CLK", "SI", "SE"):
         pin = found
         break
 if pin is None:
