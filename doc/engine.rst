@@ -1291,6 +1291,13 @@ over the limit. Sign-off found no bus pin over the limit in either run, and the
 flow's own extraction gives 314.0 ps as the worst slew on a bus in
 repeaters_01, at a KV fill step.
 
+The repair on extracted routes keeps 15% of the slew limit in hand. On the
+layouts of run base13_02, sign-off read 338.8 ps at the input of
+``repeater_kv_fill_39``, at the end of a step that legalization had put
+207 um from its driver, where the flow's extraction read 295.1 ps. With 15%
+in hand the repair splits that step with a buffer (266.4 ps in the flow), and
+sign-off's electrical check passes.
+
 Results
 .......
 

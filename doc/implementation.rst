@@ -98,6 +98,9 @@ at both corners in one session. These cells keep their threshold:
   within four stages of them, so that the top's side of each pin stays within
   its budget. The flow's budget constraints bound only the paths from the
   top's own registers.
+* in the partition, the cells in the fan-in of the running maximum's
+  registers (``u_softmax.max_q``), 236 cells, because the late change puts
+  its masking into that one-cycle loop.
 
 A cell is swapped where the worst setup and hold slack through it are at
 least the level's margins. Each swap is timed at once and goes back if its
@@ -138,7 +141,10 @@ The partition keeps 20 ps of setup more for the late change. With 25 ps,
 the variable-length ECO's masking path in the softmax ended 3.6 ps short of
 setup on the base layers of release 1.3, and neither its repair of a few
 cells nor a threshold repair of the failing paths mended it (run
-base13_01).
+base13_01). With 45 ps the path still ended 7.4 ps short once the RTL of
+release 1.3 was laid out, because the stage had moved cells of the loop
+itself up, so those cells now keep their threshold; the ECO'd partition
+then met setup with 45.0 ps in sign-off's slack check (run base13_02).
 
 At the top the largest gaps are on paths whose clock runs on the trunk, to
 which sign-off's extraction gives about three times the resistance (Engine

@@ -9,7 +9,7 @@
 METAL_CHECKS_BUILD := $(abspath $(BUILD))/checks-metal
 METAL_CHANGED_NETS := $(METAL_BUILD)/edit/changed_nets.txt
 METAL_REPORT := $(METAL_BUILD)/report/change.txt
-RELEASE_DIGESTS := runs/release_02.digests
+RELEASE_DIGESTS := runs/base13_02.digests
 
 # The top's netlist and chains are those of its frozen placement, as for the
 # ECO'd engine.
@@ -45,8 +45,8 @@ metal-report:
 	@$(call metal_report,$(METAL_FINAL_DEF),$(METAL_REPORT))
 
 # RELEASE LAYOUTS
-# The final DEF and GDS of the four levels of release 1.1 must stay as run
-# release_02 built them, the GDS time stamps aside.
+# The final DEF and GDS of the four base-layer levels of release 1.3 must
+# stay as run base13_02 built them, the GDS time stamps aside.
 metal-digests:
 	@$(PYTHON) scripts/layout_digest.py --build $(abspath $(BUILD)) --compare $(RELEASE_DIGESTS)
 
