@@ -10,48 +10,48 @@
 #
 # Every net of the routed top that the change joins or cuts is routed again,
 # so the taps below are nets that lie on M1 to M4 alone. M5 and above then
-# keep every wire.
+# keep every wire. The one exception is the header decode at the end, which
+# no net below M5 carries.
 
 # ADDRESS 0x07
-# u_regs._1084_ is addr[7:4] == 0, u_regs._1086_ is !addr[3] & addr[2], and
-# u_regs._1087_ and u_regs._1092_ are addr[1] and addr[0].
-addr_low    AND2   A=@u_regs._1086_/Y B=@u_regs._1087_/Y
-addr_high   AND2   A=@u_regs._1084_/Y B=@u_regs._1092_/Y
-addr7_n     NAND2  A=addr_low B=addr_high
-addr7       INV    A=addr7_n
+# u_regs._1097_ is addr[7:4] == 0, u_regs._1099_ is addr[2] & !addr[3], and
+# u_regs._1100_ and u_regs._1105_ are addr[1] and addr[0].
+addr_low    AND2   A=@u_regs._1099_/Y B=@u_regs._1100_/Y
+addr_high   AND2   A=@u_regs._1097_/Y B=@u_regs._1105_/Y
+addr7       AND2   A=addr_low B=addr_high
 
 # ADDRESS 0x00
-# The inputs of those inverters are the address flops' QN, !addr[1:0], and
-# of u_regs._1085_ and u_regs._1086_ !addr[2] and !addr[3]. The decode of
-# the routed top runs on M5, so the change makes its own.
-addr_10_n   NAND2  A=@u_regs._1092_/A B=@u_regs._1087_/A
-addr_32_n   NAND2  A=@u_regs._1085_/A B=@u_regs._1086_/A
+# The address flops' QN give !addr[0], !addr[2] and !addr[3], and
+# rebuffer16306 gives !addr[1]. The decode of the routed top (u_regs._1115_)
+# runs on M5, so the change makes its own.
+addr_10_n   NAND2  A=@u_regs.addr_port[0]$_DFFE_PP_/QN B=@rebuffer16306/Y
+addr_32_n   NAND2  A=@u_regs.addr_port[2]$_DFFE_PP_/QN B=@u_regs.addr_port[3]$_DFFE_PP_/QN
 addr_30     NOR2   A=addr_10_n B=addr_32_n
-addr0       AND2   A=addr_30 B=@u_regs._1084_/Y
+addr0       AND2   A=addr_30 B=@u_regs._1097_/Y
 addr0_n     INV    A=addr0
 
 # WRITE OF CONTROL
-# u_regs._1271_ is the write strobe (serve & write_port), u_regs._1273_ the
-# held write data bit 0 and rebuffer8554 a branch of the synchronized core
-# reset. The flop keeps the bit itself, so that it matches the RTL's
-# register, and an inverter gives it back from QN.
-strobe_n    INV    A=@u_regs._1271_/Y
-write7      NOR2   A=addr7_n B=strobe_n
-write7_n    INV    A=write7
-hold        AO22   A1=write7 A2=@u_regs._1273_/Y B1=write7_n B2=ignore
-next        AND2   A=@rebuffer8554/Y B=hold
+# u_regs._1309_ is the write strobe (serve & write_port), which is low in
+# reset, u_regs._1311_ the held write data bit 0, and rebuffer7733 a branch of
+# the synchronized core reset, high while the core is in reset. Outside a
+# write, keep holds the bit and clears it in reset. The flop keeps the bit
+# itself, so that it matches the RTL's register, and an inverter gives it
+# back from QN.
+write7      AND2   A=addr7 B=@u_regs._1309_/Y
+keep        NOR2   A=write7 B=@rebuffer7733/Y
+next        AO22   A1=write7 A2=@u_regs._1311_/Y B1=keep B2=ignore
 ignore_n    FLOP   D=next register=u_regs.ignore_length
 ignore      INV    A=ignore_n
 
 # READ DATA
-# Bit 0 held the ID's release bit at address 0 (through u_regs._1103_) and
-# now holds CONTROL at address 0x07 instead. Bit 1 gains the ID bit on reads
-# alone (rebuffer6359 is !write_port), since the gate in front of its read
-# data register already holds the write term.
-read0       AO22   A1=@u_regs._1103_/Y A2=addr0_n B1=addr7 B2=ignore
-rewire      u_regs._1107_/A1 read0
-read1       AO21   A1=addr0 A2=@rebuffer6359/Y B=@u_regs._1121_/Y
-rewire      u_regs._1122_/A1 read1
+# Bit 0 held the ID's release bit at address 0 (u_regs._1115_ into the OR
+# u_regs._1116_) and now holds CONTROL at address 0x07 instead. Bit 1 gains
+# the ID bit on reads alone, since the NAND u_regs._1135_ in front of its
+# read data register already holds the write term.
+read0       AO22   A1=@u_regs._1116_/Y A2=addr0_n B1=addr7 B2=ignore
+rewire      u_regs._1120_/A1 read0
+read1       AO21   A1=addr0 A2=@u_regs.write_port$_DFFE_PP_/QN B=@u_regs._1135_/Y
+rewire      u_regs._1136_/A1 read1
 
 # IGNORE LENGTH TO THE COMMAND REGISTER
 # The complement runs from the register block to the west end of the spine
@@ -62,45 +62,50 @@ ignore_n_3  BUF    A=ignore_n_2
 ignore_n_4  BUF    A=ignore_n_3
 
 # LENGTH FIELD OF THE HEADER COMMAND
-# The command register takes a header from the query path when _2020_
-# (r_op[1] or a drain request) and _1030_ (the QN of r_op[0]) are both low;
-# its length field is then bits 15:0 of the word, which cmd_data_arb_n stores
-# inverted. With the bit set those bits are forced to 1, that is, the length
-# to zero. Each OR goes in front of its register's D pin. The bit meets the
-# decode of the command in the last gate before the buffer, since the path
-# from the register block has the least time to spare.
-not_header  OR     A=@_2294_/A B=@_2209_/A
-header_ignore_n NOR2 A=not_header B=ignore_n_4
-header_ignore BUF  A=header_ignore_n
-length_0    OR     A=@cmd_data_arb_n[0]$_DFF_P_/D B=header_ignore
+# The command register takes a header from the query path when r_op is 1 and
+# no drain is requested. _2285_ is !r_op[1] & !drain_request and _2235_ is
+# r_op[0] | drain_request, the D of cmd_op_arb[0]. Every net that carries
+# r_op[0] has wires on M5, and the one of _2235_ has the least (a jog and its
+# two vias), which this tap moves onto M4. The length field is bits 15:0 of
+# the word, which cmd_data_arb_n stores inverted. With the bit set those bits
+# are forced to 1, that is, the length to zero. Each OR goes in front of its
+# register's D pin. The bit meets the decode of the command in the last gate
+# before the buffers, since the path from the register block has the least
+# time to spare. Two buffers share the ORs, because with one the path from
+# the flop missed setup by 63.5 ps.
+not_header  NAND2  A=@_2235_/Y B=@_2285_/Y
+header_ignore NOR2 A=not_header B=ignore_n_4
+header_ignore_1 BUF A=header_ignore
+header_ignore_2 BUF A=header_ignore
+length_0    OR     A=@cmd_data_arb_n[0]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[0]$_DFF_P_/D length_0
-length_1    OR     A=@cmd_data_arb_n[1]$_DFF_P_/D B=header_ignore
+length_1    OR     A=@cmd_data_arb_n[1]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[1]$_DFF_P_/D length_1
-length_2    OR     A=@cmd_data_arb_n[2]$_DFF_P_/D B=header_ignore
+length_2    OR     A=@cmd_data_arb_n[2]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[2]$_DFF_P_/D length_2
-length_3    OR     A=@cmd_data_arb_n[3]$_DFF_P_/D B=header_ignore
+length_3    OR     A=@cmd_data_arb_n[3]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[3]$_DFF_P_/D length_3
-length_4    OR     A=@cmd_data_arb_n[4]$_DFF_P_/D B=header_ignore
+length_4    OR     A=@cmd_data_arb_n[4]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[4]$_DFF_P_/D length_4
-length_5    OR     A=@cmd_data_arb_n[5]$_DFF_P_/D B=header_ignore
+length_5    OR     A=@cmd_data_arb_n[5]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[5]$_DFF_P_/D length_5
-length_6    OR     A=@cmd_data_arb_n[6]$_DFF_P_/D B=header_ignore
+length_6    OR     A=@cmd_data_arb_n[6]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[6]$_DFF_P_/D length_6
-length_7    OR     A=@cmd_data_arb_n[7]$_DFF_P_/D B=header_ignore
+length_7    OR     A=@cmd_data_arb_n[7]$_DFF_P_/D B=header_ignore_1
 rewire      cmd_data_arb_n[7]$_DFF_P_/D length_7
-length_8    OR     A=@cmd_data_arb_n[8]$_DFF_P_/D B=header_ignore
+length_8    OR     A=@cmd_data_arb_n[8]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[8]$_DFF_P_/D length_8
-length_9    OR     A=@cmd_data_arb_n[9]$_DFF_P_/D B=header_ignore
+length_9    OR     A=@cmd_data_arb_n[9]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[9]$_DFF_P_/D length_9
-length_10   OR     A=@cmd_data_arb_n[10]$_DFF_P_/D B=header_ignore
+length_10   OR     A=@cmd_data_arb_n[10]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[10]$_DFF_P_/D length_10
-length_11   OR     A=@cmd_data_arb_n[11]$_DFF_P_/D B=header_ignore
+length_11   OR     A=@cmd_data_arb_n[11]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[11]$_DFF_P_/D length_11
-length_12   OR     A=@cmd_data_arb_n[12]$_DFF_P_/D B=header_ignore
+length_12   OR     A=@cmd_data_arb_n[12]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[12]$_DFF_P_/D length_12
-length_13   OR     A=@cmd_data_arb_n[13]$_DFF_P_/D B=header_ignore
+length_13   OR     A=@cmd_data_arb_n[13]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[13]$_DFF_P_/D length_13
-length_14   OR     A=@cmd_data_arb_n[14]$_DFF_P_/D B=header_ignore
+length_14   OR     A=@cmd_data_arb_n[14]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[14]$_DFF_P_/D length_14
-length_15   OR     A=@cmd_data_arb_n[15]$_DFF_P_/D B=header_ignore
+length_15   OR     A=@cmd_data_arb_n[15]$_DFF_P_/D B=header_ignore_2
 rewire      cmd_data_arb_n[15]$_DFF_P_/D length_15
