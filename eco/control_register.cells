@@ -10,8 +10,7 @@
 #
 # Every net of the routed top that the change joins or cuts is routed again,
 # so the taps below are nets that lie on M1 to M4 alone. M5 and above then
-# keep every wire. The one exception is the header decode at the end, which
-# no net below M5 carries.
+# keep every wire.
 
 # ADDRESS 0x07
 # u_regs._1097_ is addr[7:4] == 0, u_regs._1099_ is addr[2] & !addr[3], and
@@ -32,13 +31,13 @@ addr0_n     INV    A=addr0
 
 # WRITE OF CONTROL
 # u_regs._1309_ is the write strobe (serve & write_port), which is low in
-# reset, u_regs._1311_ the held write data bit 0, and rebuffer7733 a branch of
-# the synchronized core reset, high while the core is in reset. Outside a
+# reset, u_regs._1311_ the held write data bit 0, and rebuffer18313 a branch
+# of the synchronized core reset, high while the core is in reset. Outside a
 # write, keep holds the bit and clears it in reset. The flop keeps the bit
 # itself, so that it matches the RTL's register, and an inverter gives it
 # back from QN.
 write7      AND2   A=addr7 B=@u_regs._1309_/Y
-keep        NOR2   A=write7 B=@rebuffer7733/Y
+keep        NOR2   A=write7 B=@rebuffer18313/Y
 next        AO22   A1=write7 A2=@u_regs._1311_/Y B1=keep B2=ignore
 ignore_n    FLOP   D=next register=u_regs.ignore_length
 ignore      INV    A=ignore_n
@@ -62,50 +61,51 @@ ignore_n_3  BUF    A=ignore_n_2
 ignore_n_4  BUF    A=ignore_n_3
 
 # LENGTH FIELD OF THE HEADER COMMAND
-# The command register takes a header from the query path when r_op is 1 and
-# no drain is requested. _2285_ is !r_op[1] & !drain_request and _2235_ is
-# r_op[0] | drain_request, the D of cmd_op_arb[0]. Every net that carries
-# r_op[0] has wires on M5, and the one of _2235_ has the least (a jog and its
-# two vias), which this tap moves onto M4. The length field is bits 15:0 of
-# the word, which cmd_data_arb_n stores inverted. With the bit set those bits
-# are forced to 1, that is, the length to zero. Each OR goes in front of its
-# register's D pin. The bit meets the decode of the command in the last gate
-# before the buffers, since the path from the register block has the least
-# time to spare. Two buffers share the ORs, because with one the path from
-# the flop missed setup by 63.5 ps.
-not_header  NAND2  A=@_2235_/Y B=@_2285_/Y
-header_ignore NOR2 A=not_header B=ignore_n_4
-header_ignore_1 BUF A=header_ignore
-header_ignore_2 BUF A=header_ignore
-length_0    OR     A=@cmd_data_arb_n[0]$_DFF_P_/D B=header_ignore_1
+# The length field is bits 15:0 of the word, which cmd_data_arb_n stores
+# inverted. Without a drain the query path's word is zero there for every
+# r_op but a row (0) and a header (1), so the bits may be forced to 1, that
+# is the length to zero, whenever r_op is not 0. rebuffer8058 is
+# drain_request | r_op != 0 and rebuffer16516 a branch of drain_request.
+# Every net that carries r_op[0] alone, and the net on B3 of each length
+# gate (_2289_ to _2304_), has wires on M5, so each OR goes in front of its
+# register's D pin. The bit meets the decode in the last gate before the
+# buffers, since the path from the register block has the least time to
+# spare. Two buffers share the ORs, because with one the path from the flop
+# missed setup by 63.5 ps.
+drain_n     INV    A=@rebuffer16516/Y
+not_query   NAND2  A=@rebuffer8058/Y B=drain_n
+length_zero NOR2   A=not_query B=ignore_n_4
+length_zero_1 BUF  A=length_zero
+length_zero_2 BUF  A=length_zero
+length_0    OR     A=@cmd_data_arb_n[0]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[0]$_DFF_P_/D length_0
-length_1    OR     A=@cmd_data_arb_n[1]$_DFF_P_/D B=header_ignore_1
+length_1    OR     A=@cmd_data_arb_n[1]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[1]$_DFF_P_/D length_1
-length_2    OR     A=@cmd_data_arb_n[2]$_DFF_P_/D B=header_ignore_1
+length_2    OR     A=@cmd_data_arb_n[2]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[2]$_DFF_P_/D length_2
-length_3    OR     A=@cmd_data_arb_n[3]$_DFF_P_/D B=header_ignore_1
+length_3    OR     A=@cmd_data_arb_n[3]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[3]$_DFF_P_/D length_3
-length_4    OR     A=@cmd_data_arb_n[4]$_DFF_P_/D B=header_ignore_1
+length_4    OR     A=@cmd_data_arb_n[4]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[4]$_DFF_P_/D length_4
-length_5    OR     A=@cmd_data_arb_n[5]$_DFF_P_/D B=header_ignore_1
+length_5    OR     A=@cmd_data_arb_n[5]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[5]$_DFF_P_/D length_5
-length_6    OR     A=@cmd_data_arb_n[6]$_DFF_P_/D B=header_ignore_1
+length_6    OR     A=@cmd_data_arb_n[6]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[6]$_DFF_P_/D length_6
-length_7    OR     A=@cmd_data_arb_n[7]$_DFF_P_/D B=header_ignore_1
+length_7    OR     A=@cmd_data_arb_n[7]$_DFF_P_/D B=length_zero_1
 rewire      cmd_data_arb_n[7]$_DFF_P_/D length_7
-length_8    OR     A=@cmd_data_arb_n[8]$_DFF_P_/D B=header_ignore_2
+length_8    OR     A=@cmd_data_arb_n[8]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[8]$_DFF_P_/D length_8
-length_9    OR     A=@cmd_data_arb_n[9]$_DFF_P_/D B=header_ignore_2
+length_9    OR     A=@cmd_data_arb_n[9]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[9]$_DFF_P_/D length_9
-length_10   OR     A=@cmd_data_arb_n[10]$_DFF_P_/D B=header_ignore_2
+length_10   OR     A=@cmd_data_arb_n[10]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[10]$_DFF_P_/D length_10
-length_11   OR     A=@cmd_data_arb_n[11]$_DFF_P_/D B=header_ignore_2
+length_11   OR     A=@cmd_data_arb_n[11]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[11]$_DFF_P_/D length_11
-length_12   OR     A=@cmd_data_arb_n[12]$_DFF_P_/D B=header_ignore_2
+length_12   OR     A=@cmd_data_arb_n[12]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[12]$_DFF_P_/D length_12
-length_13   OR     A=@cmd_data_arb_n[13]$_DFF_P_/D B=header_ignore_2
+length_13   OR     A=@cmd_data_arb_n[13]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[13]$_DFF_P_/D length_13
-length_14   OR     A=@cmd_data_arb_n[14]$_DFF_P_/D B=header_ignore_2
+length_14   OR     A=@cmd_data_arb_n[14]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[14]$_DFF_P_/D length_14
-length_15   OR     A=@cmd_data_arb_n[15]$_DFF_P_/D B=header_ignore_2
+length_15   OR     A=@cmd_data_arb_n[15]$_DFF_P_/D B=length_zero_2
 rewire      cmd_data_arb_n[15]$_DFF_P_/D length_15

@@ -17,10 +17,9 @@ set spare_kinds {
 set metal_net_prefix metal_
 set metal_placement_rounds 30
 set metal_placement_hysteresis 2.0
-# Spares left out of the choice. Release 1.2 left out spare_50_bufx4_0,
-# whose output the router could not reach; the island drawing of release 1.3
-# keeps every spare's output clear (Partition implementation notes, Drawing).
-set metal_avoid {}
+# Spares left out of the choice. A used flop keeps its scan link, whose net
+# is then routed again, and the link of spare_09_sdfhx1_0 runs on M5.
+set metal_avoid {spare_09_sdfhx1_0}
 
 # ROUTING
 # The change is routed on the fewest signal layers that reach timing, with
