@@ -146,14 +146,15 @@ $(eval $(call stage_inputs,$(METAL_ROUTE),flow/metal/route.tcl flow/eco/procs.tc
   $(METAL_BUILD)/edit/changed_nets.txt $(METAL_EDIT_PROOF)/seconds $(PART_ECO_VIEWS)/$(PART).lef))
 
 # FINAL
-# The routed top's DEF with the changed nets' wiring put in: every other line
+# The routed top's DEF with the changed nets' wiring put in, less the M2
+# keep-outs that the edit removed over the used spares: every other line
 # stays as it was.
 $(METAL_FINAL_DEF):
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/def_splice.py --start $(TOP_ECO_FINAL_DEF) --routed $(METAL_ROUTE) \
-	  --nets $(METAL_BUILD)/edit/changed_nets.txt --out $@
+	  --nets $(METAL_BUILD)/edit/changed_nets.txt --blockages $(METAL_EDIT) --out $@
 $(eval $(call stage_inputs,$(METAL_FINAL_DEF),scripts/def_splice.py $(TOP_ECO_FINAL_DEF) $(METAL_ROUTE) \
-  $(METAL_BUILD)/edit/changed_nets.txt))
+  $(METAL_EDIT) $(METAL_BUILD)/edit/changed_nets.txt))
 
 $(METAL_FINAL):
 	$(call layout_stage,METAL,final,flow/metal/final.tcl)

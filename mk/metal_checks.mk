@@ -53,8 +53,9 @@ metal-digests:
 # BAD INPUTS
 # The used list without its first gate and its flop must fail the spare
 # check on both outputs and the scan flush on the flop. The report must fail
-# a held net that moved and a changed net that reached M5, and the digests a
-# GDS with one point moved besides new time stamps.
+# a held net that moved, a changed net that reached M5 and a blockage
+# removed away from the used spares, and the digests a GDS with one point
+# moved besides new time stamps.
 METAL_CASES := $(METAL_CHECKS_BUILD)/cases
 METAL_CASE_SPARES := $(METAL_CASES)/metal_spare_unlisted.spares
 METAL_CASE_SCAN = $(MAKE) --no-print-directory $(METAL_CHECKS) CHECKS_BUILD=$(METAL_CASES)/run \
@@ -71,6 +72,8 @@ metal-check-cases:
 	$(call check_case,metal_report_held_net,$(call metal_report,$(METAL_CASES)/metal_report_held_net.def,$(METAL_CASES)/metal_report_held_net.txt),^metal report: FAIL: 1 nets outside the changed list differ from the start DEF)
 	$(PYTHON) tests/cases/metal_report_layer_outside.py $(METAL_FINAL_DEF) $(METAL_CHANGED_NETS) $(METAL_CASES)/metal_report_layer_outside.def
 	$(call check_case,metal_report_layer_outside,$(call metal_report,$(METAL_CASES)/metal_report_layer_outside.def,$(METAL_CASES)/metal_report_layer_outside.txt),^metal report: FAIL: 1 changed nets have changed wiring on the frozen layers .* on M5$$)
+	$(PYTHON) tests/cases/metal_report_blockage_removed.py $(METAL_FINAL_DEF) $(METAL_CASES)/metal_report_blockage_removed.def
+	$(call check_case,metal_report_blockage_removed,$(call metal_report,$(METAL_CASES)/metal_report_blockage_removed.def,$(METAL_CASES)/metal_report_blockage_removed.txt),^metal report: FAIL: 1 blockages were removed that are not M2 keep-outs over a used spare)
 	$(PYTHON) tests/cases/layout_digest_gds_changed.py $(abspath $(BUILD)) $(RELEASE_DIGESTS) $(METAL_CASE_DIGESTS)
 	$(call check_case,layout_digest_gds_changed,$(PYTHON) scripts/layout_digest.py --build $(METAL_CASE_DIGESTS)/build --compare $(METAL_CASE_DIGESTS)/digests,^layout digests: FAIL: 1 of 1 files differ)
 	@echo "metal check cases: PASS"

@@ -2,9 +2,11 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 NET_START = re.compile(r"^\s*- (\S+)")
 SECTION_COUNT = re.compile(r"^NETS (\d+) ;$")
+BLOCKAGES_COUNT = re.compile(r"^BLOCKAGES (\d+) ;$")
 
 
 def net_blocks(lines, path):
@@ -38,6 +40,53 @@ def net_blocks(lines, path):
     return start, end, blocks, order
 
 
+def blockage_entries(lines, path):
+    """The BLOCKAGES section: its first and last line and its entries, each a tuple of lines."""
+    start = next((i for i, line in enumerate(lines) if BLOCKAGES_COUNT.match(line.rstrip("\n"))), None)
+    if start is None:
+        return None, None, []
+    end = next((i for i in range(start, len(lines)) if lines[i].startswith("END BLOCKAGES")), None)
+    if end is None:
+        sys.exit(f"def splice: FAIL: {path}: the BLOCKAGES section has no end")
+    entries = []
+    current = []
+    for line in lines[start + 1:end]:
+        if not current and not line.lstrip().startswith("-"):
+            sys.exit(f"def splice: FAIL: {path}: a BLOCKAGES line outside an entry: {line.strip()[:80]}")
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            entries.append(tuple(current))
+            current = []
+    if current:
+        sys.exit(f"def splice: FAIL: {path}: a blockage has no end")
+    declared = int(BLOCKAGES_COUNT.match(lines[start].rstrip("\n")).group(1))
+    if declared != len(entries):
+        sys.exit(f"def splice: FAIL: {path} declares {declared} blockages and holds {len(entries)}")
+    return start, end, entries
+
+
+def kept_blockages(start_lines, edit_lines, start, edit):
+    """The start DEF's blockages that the edit kept, in the start's order. The edit may only remove."""
+    begin, end, start_entries = blockage_entries(start_lines, start)
+    _, _, edit_entries = blockage_entries(edit_lines, edit)
+    if begin is None:
+        if edit_entries:
+            sys.exit(f"def splice: FAIL: {edit} has blockages and {start} has none")
+        return None, None, []
+    left = Counter(edit_entries)
+    kept = []
+    for entry in start_entries:
+        if left[entry]:
+            left[entry] -= 1
+            kept.append(entry)
+    added = sorted(entry for entry, count in left.items() for _ in range(count))
+    if added:
+        sys.exit(f"def splice: FAIL: {len(added)} blockages of {edit} are not in {start}, "
+                 f"first {''.join(added[0]).strip()}")
+    print(f"def splice: {len(start_entries) - len(kept)} of {len(start_entries)} blockages removed as in {edit}")
+    return begin, end, kept
+
+
 def check_same(names, start_blocks, routed_blocks, start, routed):
     """The listed nets must have the same entry, pins and wires, in both DEFs."""
     missing = [name for name in names if name not in start_blocks or name not in routed_blocks]
@@ -57,6 +106,8 @@ def main():
     parser.add_argument("--start", required=True, help="the routed top's DEF, whose other nets stay as they are")
     parser.add_argument("--routed", required=True, help="the DEF of the session that routed the changed nets")
     parser.add_argument("--nets", required=True, help="the changed nets, one a line")
+    parser.add_argument("--blockages",
+                        help="the edited DEF, whose removals from the BLOCKAGES section the spliced DEF takes")
     parser.add_argument("--out", help="the spliced DEF")
     parser.add_argument("--same", action="store_true",
                         help="writes nothing and checks that the nets of --nets are the same in both DEFs")
@@ -94,8 +145,19 @@ def main():
         body.extend(routed_blocks[name])
     count = len(start_order) + len(added)
 
+    head = start_lines[:begin]
+    if args.blockages:
+        with open(args.blockages) as handle:
+            edit_lines = handle.readlines()
+        first, last, kept = kept_blockages(start_lines, edit_lines, args.start, args.blockages)
+        if first is not None:
+            if last >= begin:
+                sys.exit(f"def splice: FAIL: {args.start} has its BLOCKAGES section after its nets")
+            head = start_lines[:first] + [f"BLOCKAGES {len(kept)} ;\n"] + \
+                [line for entry in kept for line in entry] + start_lines[last:begin]
+
     with open(args.out, "w") as handle:
-        handle.writelines(start_lines[:begin])
+        handle.writelines(head)
         handle.write(f"NETS {count} ;\n")
         handle.writelines(body)
         handle.writelines(start_lines[end:])

@@ -10,6 +10,8 @@ from collections import Counter, defaultdict
 NET_START = re.compile(r"^\s*- (\S+)")
 NETS_HEADER = re.compile(r"^NETS (\d+) ;$")
 ROUTING = re.compile(r"\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)\s")
+BLOCKAGE_RECT = re.compile(r"^-\s+LAYER\s+(\S+)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                           r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;$")
 EDIT_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(\S+)\s+island (\d+)\s+at\s")
 WIRE_OPTIONS = {"TAPER": 1, "TAPERRULE": 2, "STYLE": 2, "MASK": 2}
 
@@ -35,11 +37,12 @@ def read_settings(path):
 
 
 # LEF
-# Output pins of the cells, and the layers of every via that the tech LEF
-# defines.
+# Output pins and sizes of the cells, and the layers of every via that the
+# tech LEF defines.
 def read_lef(paths):
     outputs = defaultdict(set)
     vias = {}
+    sizes = {}
     for path in paths:
         macro = pin = via = None
         for line in read_lines(path):
@@ -48,6 +51,8 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
+            elif macro and not pin and words[0] == "SIZE" and len(words) >= 4:
+                sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "VIA" and len(words) > 1:
                 via = words[1]
                 vias[via] = set()
@@ -63,7 +68,7 @@ def read_lef(paths):
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
-    return outputs, vias
+    return outputs, vias, sizes
 
 
 # DEF
@@ -101,13 +106,46 @@ class Def:
         if declared != len(self.order):
             raise Failure(f"{path} declares {declared} nets and holds {len(self.order)}")
 
+    def bounds(self, name):
+        start = next((at for at, line in enumerate(self.lines[:self.begin]) if line.startswith(f"{name} ")), None)
+        if start is None:
+            return None
+        end = next((at for at in range(start, self.begin) if self.lines[at].startswith(f"END {name}")), None)
+        if end is None:
+            raise Failure(f"{self.path}: the {name} section has no end")
+        return start, end
+
     def section(self, name):
-        try:
-            start = next(at for at, line in enumerate(self.lines) if line.startswith(f"{name} "))
-            end = next(at for at in range(start, len(self.lines)) if self.lines[at].startswith(f"END {name}"))
-        except StopIteration:
+        found = self.bounds(name)
+        if found is None:
             raise Failure(f"{self.path} has no {name} section")
-        return self.lines[start:end + 1]
+        return self.lines[found[0]:found[1] + 1]
+
+    def blockages(self):
+        """Entries of the BLOCKAGES section, each its text on one line."""
+        found = self.bounds("BLOCKAGES")
+        if found is None:
+            return []
+        entries = []
+        current = []
+        for line in self.lines[found[0] + 1:found[1]]:
+            if not current and not line.lstrip().startswith("-"):
+                raise Failure(f"{self.path}: a BLOCKAGES line outside an entry: {line.strip()[:80]}")
+            current.append(line.strip())
+            if line.rstrip().endswith(";"):
+                entries.append(" ".join(current))
+                current = []
+        if current:
+            raise Failure(f"{self.path}: a blockage has no end")
+        return entries
+
+    def outside(self):
+        """The lines before the NETS section less the BLOCKAGES section, each with its line number."""
+        found = self.bounds("BLOCKAGES")
+        numbered = list(enumerate(self.lines[:self.begin], 1))
+        if found:
+            numbered = numbered[:found[0]] + numbered[found[1] + 1:]
+        return numbered
 
     def vias(self):
         vias = {}
@@ -124,11 +162,28 @@ class Def:
 
     def components(self):
         components = {}
+        places = {}
         for line in self.section("COMPONENTS")[1:-1]:
             found = re.match(r"^\s*-\s+(\S+)\s+(\S+)", line)
             if found:
-                components[found.group(1).replace("\\", "")] = found.group(2)
-        return components
+                name = found.group(1).replace("\\", "")
+                components[name] = found.group(2)
+                place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                if place:
+                    places[name] = (int(place.group(1)), int(place.group(2)), place.group(3))
+        return components, places
+
+
+def cell_box(place, size, units):
+    x, y, orient = place
+    width, height = round(size[0] * units), round(size[1] * units)
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def inside(rect, box):
+    return rect[0] >= box[0] and rect[1] >= box[1] and rect[2] <= box[2] and rect[3] <= box[3]
 
 
 def connections(block):
@@ -268,7 +323,7 @@ def main():
         lef_paths = sorted({path for pattern in args.lef for path in glob.glob(pattern)})
         if not lef_paths:
             raise Failure("no LEF file given")
-        outputs, lef_vias = read_lef(lef_paths)
+        outputs, lef_vias, sizes = read_lef(lef_paths)
 
         changed = [line.strip() for line in read_lines(args.changed_nets) if line.strip()]
         if not changed or len(set(changed)) != len(changed):
@@ -296,7 +351,7 @@ def main():
         vias = dict(lef_vias)
         vias.update(start.vias())
         vias.update(final.vias())
-        components = final.components()
+        components, places = final.components()
 
         # SPARES
         island_of = {}
@@ -361,16 +416,68 @@ def main():
                 f"{kind} {count}" if count > 1 else kind for kind, count in sorted(kinds.items())))
 
         # UNCHANGED LINES
+        # The BLOCKAGES section is checked on its own below.
         changed_set = set(changed)
-        before = start.lines[:start.begin] == final.lines[:final.begin]
-        after = start.lines[start.end:] == final.lines[final.end:]
-        for first, second, offset, label in ((start.lines[:start.begin], final.lines[:final.begin], 0, "before"),
-                                            (start.lines[start.end:], final.lines[final.end:], final.end, "after")):
-            if first != second:
-                at = next((index for index, (one, two) in enumerate(zip(first, second)) if one != two),
+        start_outside = start.outside()
+        final_outside = final.outside()
+        outside_same = [line for _, line in start_outside] == [line for _, line in final_outside] and \
+            start.lines[start.end:] == final.lines[final.end:]
+        for first, second, label in ((start_outside, final_outside, "before"),
+                                     (list(enumerate(start.lines[start.end:], start.end + 1)),
+                                      list(enumerate(final.lines[final.end:], final.end + 1)), "after")):
+            if [line for _, line in first] != [line for _, line in second]:
+                at = next((index for index, ((_, one), (_, two)) in enumerate(zip(first, second)) if one != two),
                           min(len(first), len(second)))
+                number = second[at][0] if at < len(second) else (second[-1][0] + 1 if second else 1)
                 failures.append(f"the final DEF differs from the start {label} the NETS section, first at line "
-                                f"{offset + at + 1}")
+                                f"{number}")
+
+        # KEEP-OUTS
+        # The edit removes the M2 keep-outs that lie within the spares it
+        # takes into use, so that the router reaches their pins. Every other
+        # blockage stays, in its order.
+        units = next((int(found.group(1)) for found in (re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+                                                        for line in final.lines[:final.begin]) if found), None)
+        if units is None:
+            raise Failure(f"{args.final} gives no DEF units")
+        used_boxes = []
+        for name in used:
+            master = components.get(name)
+            if name in places and master in sizes:
+                used_boxes.append(cell_box(places[name], sizes[master], units))
+            elif name in island_of:
+                failures.append(f"no place or LEF size for used spare {name}")
+        start_blockages = start.blockages()
+        final_blockages = final.blockages()
+        removed = []
+        matched = 0
+        for entry in start_blockages:
+            if matched < len(final_blockages) and final_blockages[matched] == entry:
+                matched += 1
+            else:
+                removed.append(entry)
+        blockages_ordered = matched == len(final_blockages)
+        if not blockages_ordered:
+            failures.append(f"the blockages of the final DEF are not those of the start DEF in its order, less some, "
+                            f"first other {final_blockages[matched]}")
+            removed = []
+
+        def over_used(entry):
+            found = BLOCKAGE_RECT.match(entry)
+            if not found or found.group(1) != "M2":
+                return False
+            rect = tuple(int(value) for value in found.groups()[1:])
+            rect = (min(rect[0], rect[2]), min(rect[1], rect[3]), max(rect[0], rect[2]), max(rect[1], rect[3]))
+            return any(inside(rect, box) for box in used_boxes)
+
+        stray = [entry for entry in removed if not over_used(entry)]
+        if stray:
+            failures.append(f"{len(stray)} blockages were removed that are not M2 keep-outs over a used spare, "
+                            f"first {stray[0]}")
+        still = [entry for entry in final_blockages if over_used(entry)]
+        if still:
+            failures.append(f"{len(still)} M2 keep-outs over used spares are still in the final DEF, first {still[0]}")
+
         components_same = start.section("COMPONENTS") == final.section("COMPONENTS")
         if not components_same:
             failures.append("the COMPONENTS section differs from the start DEF")
@@ -448,8 +555,14 @@ def main():
         # CHECKS
         say()
         say("CHECKS")
-        say(f"lines before and after the NETS section: {'identical' if before and after else 'DIFFERENT'} "
-            f"({start.begin + len(start.lines) - start.end} lines)")
+        say(f"lines outside the NETS and BLOCKAGES sections: {'identical' if outside_same else 'DIFFERENT'} "
+            f"({len(start_outside) + len(start.lines) - start.end} lines)")
+        if blockages_ordered:
+            say(f"BLOCKAGES section: {len(start_blockages) - len(removed)} of {len(start_blockages)} kept, "
+                f"{len(removed) - len(stray)} M2 keep-outs over the {len(used_boxes)} used spares removed, "
+                f"{len(stray)} others removed, {len(still)} left over used spares")
+        else:
+            say(f"BLOCKAGES section: DIFFERENT (not the {len(start_blockages)} of the start DEF less some)")
         say(f"COMPONENTS section: {'identical' if components_same else 'DIFFERENT'} "
             f"({len(start.section('COMPONENTS')) - 2} cells)")
         say(f"nets outside the changed list: {len(held_start) - len(differ)} of {len(held_start)} identical "
