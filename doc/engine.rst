@@ -474,19 +474,19 @@ holds the table to the comparison: every changed endpoint must be met by a
 rewire of the table and the new register by one of its flops
 (``make metal-changes``; a table without one rewire fails it).
 
-.. list-table:: The change in spare cells (41 cells)
+.. list-table:: The change in spare cells (40 cells)
    :header-rows: 1
 
    * - Part
      - Cells
      - Work
    * - Address decode
-     - 9
+     - 8
      - address 0x07 from the routed top's decode nets, and address 0x00 anew
        from the address flops, because the top's own decode of 0x00 runs on
        M5
    * - CONTROL
-     - 6 and a flop
+     - 4 and a flop
      - the write of 0x07 from the held write data bit 0 and the held address
        when the request is served, a hold select into the spare flop, and
        the clear from a branch of the synchronized core reset
@@ -495,16 +495,17 @@ rewire of the table and the new register by one of its flops
      - bit 0 takes CONTROL at 0x07 instead of the ID's bit at 0x00, and bit 1
        gains the ID's bit on reads
    * - Length field
-     - 4 buffers, 3 gates and 16 ORs
+     - 6 buffers, 3 gates and 16 ORs
      - the bit's complement runs down the spine to the command register, is
-       met there with the decode of a header from the query path, and forces
-       bits 15:0 of the stored (inverted) command word to 1, that is the
-       length to 0, in front of each register's D pin
+       met there with the decode of a query-path command other than a row,
+       and forces bits 15:0 of the stored (inverted) command word to 1, that
+       is the length to 0, in front of each register's D pin
 
 The spare flop has no reset pin, so the clear is synchronous: it takes the
 core's synchronized reset, which lasts at least 16 ``clk`` cycles with the
-clock running. The flop stays off the scan chains, whose lengths do not
-change, so CONTROL has no scan test. It holds the bit itself, not its
+clock running. The spare flops of the islands already sit on the scan
+chains, and the used one keeps its place there (SE, SI and QN), so the
+chains keep their lengths. It holds the bit itself, not its
 complement, so that sign-off's equivalence and our proof pair it with the
 RTL's register (our proof names it after the register in a copy of the
 netlist, from the list of used spares).
@@ -512,8 +513,17 @@ netlist, from the list of used spares).
 Every net of the routed top that the change joins or cuts is routed again,
 and with it all its wires. The table therefore taps only nets that lie on
 M1 to M4: the length gates sit in front of the D pins, whose nets are short,
-and not on the branch of each length bit, whose nets run on M5 and M6. That
+and not on the branch of each length bit, whose nets run on M5 to M7. That
 leaves every wire and via from V4 upwards, M8 and M9 among them, as it was.
+
+The decode needs no header term. With no drain requested, the query path's
+command word is zero in bits 15:0 for every ``r_op`` but a row (0) and a
+header (1), so forcing those bits for every ``r_op`` other than 0 gives the
+patched RTL's word. The routed top carries ``drain_request | r_op != 0`` on
+M1 to M4 (the buffer ``rebuffer8058`` of the row select), while every net
+that carries ``r_op[0]`` alone has wires on M5. The decode is a NAND of that
+net and the complement of a branch of ``drain_request``, and a NOR meets it
+with the bit's complement.
 
 Islands
 ~~~~~~~
@@ -522,38 +532,42 @@ The edit stage puts each cell of the table on the free spare of its kind
 nearest to the mean of the pins that it connects, with the other new cells
 taken where their spares are. This is repeated until no choice changes; a
 cell keeps its spare unless another is more than 2 um nearer, and where the
-choices cycle, the cheapest state of the cycle stands (run metal_01 settled
-after 10 rounds). An OR can be an OR2 or an AO22 with its second inputs left
-on the high tie. One BUFx4 is left out of the choice, since the router could
-not reach its output beside the island's high tie without breaking the
-end-of-line rule.
+choices cycle, the cheapest state of the cycle stands (the present layout
+settles after 15 rounds). An OR can be an OR2 or an AO22 with its second
+inputs left on the high tie. A used flop keeps its scan link, whose net is
+then routed again, so ``spare_09_sdfhx1_0`` is left out of the choice: its
+link runs on M5.
 
-The register block takes 18 cells in islands 00, 01, 02, 57 and 73, the
-buffers of the spine islands 51, 43, 45 and 18, about 100 um apart, and the
-command register's gates islands 03 to 70 around it. The first version put
-the whole chain behind the register block's flop and the header decode in
-front of it, and missed setup by 105 ps: the flop's clock arrives 81 ps after
-the command register's. With the decode met in the last gate before the
-buffer, the path from the flop keeps +77.2 ps in the flow's timing.
+The register block takes 15 cells
+in islands 00, 01, 02, 09, 47 and 50, the buffers of the spine islands 08,
+07, 11 and 33, 65 to 100 um apart, and the command register's gates 21
+cells in islands 03 to 43 around it. The flop's clock arrives 83 ps after
+the command register's, so the bit meets the decode in the last gate before
+the two buffers that share the ORs, and the worst path of the change runs
+from the flop to ``cmd_data_arb_n[8]``.
 
 Ties and routing
 ~~~~~~~~~~~~~~~~
 
 A used input leaves its island's tie net for the new net. The inputs that a
-cell does not use (A2 and B2 of an AO22 used as an OR, SE and SI of the
-flop) stay on their ties. Both tie nets of each used island are routed
-again, which gives the router room at the island's pins.
+cell does not use (A2 and B2 of an AO22 used as an OR) stay on their ties. Both tie nets of each used island are routed
+again, which gives the router room at the island's pins. The edit also
+removes the M2 keep-outs that lie within the used spares (39 of the 1,176
+blockages), so that the router reaches their outputs.
 
 The route stage starts a session from the edited DEF, makes every other net
 special with its wires and vias as special shapes, so that the router holds
-them, and routes the 111 changed nets on M2 to M4 without timing repair or
+them, and routes the 110 changed nets on M2 to M4 without timing repair or
 port buffering (no cell may be added). It left no router violation. The
-splice then puts the wiring of those nets into the routed top's own DEF and
-keeps every other line as it was. The change report checks it: the
-components, every line outside the nets and the 66,317 nets that the
-change does not route equal the start DEF, and the changed wiring lies on V1 to M4 (``make metal-report``).
-The masks cut again are M1 (the via landings on the cells' pins), V1, M2,
-V2, M3, V3 and M4.
+splice then puts the wiring of those nets into the routed top's own DEF,
+takes the edit's removals from the BLOCKAGES section, and keeps every other
+line as it was. The change report checks it: the components, every line
+outside the nets and the blockages, and the 49,633 nets that the change
+does not route equal the start DEF, the blockages are the start DEF's in
+their order less exactly the M2 keep-outs within the used spares, and the
+changed wiring lies on V1 to M4 (``make metal-report``). The masks cut
+again are M1 (the via landings on the cells' pins), V1, M2, V2, M3, V3 and
+M4.
 
 .. image:: ../runs/metal_01.png
    :width: 600
@@ -564,43 +578,33 @@ spares in green and the changed nets in yellow.
 Results
 ~~~~~~~
 
-Sign-off passes the metal engine with every check (run metal_01, on the
-main build). Its ``frozen`` finds no change to the cells, their places and
-the fill, the clock tree, the ports and pins, or any wire or via from V4 to
-the pad layer; 108 nets are routed anew (three of the 111 came out as they
-were). The change costs the engine nothing that the sign-off figures show:
+Sign-off's slack, electrical, frozen and routing checks pass the metal
+engine on the present layout. Its other checks, power and IR among them,
+were not run on it, nor a whole sign-off. ``frozen`` finds no change to the
+cells, their places and the fill, the clock tree, the ports and pins, or
+any wire or via from V4 to the pad layer, with 110 nets routed anew, and
+``routing`` finds no violation, short or open.
 
-.. list-table:: Metal engine against the variable-length engine
+.. list-table:: The metal engine on the present layout
    :header-rows: 1
 
    * - Figure
-     - ``attn_engine-eco``
      - ``attn_engine-metal``
    * - Top setup at SS and hold at FF (sign-off)
-     - +18.8 ps, +6.8 ps
-     - +18.8 ps, +6.9 ps
+     - +27.5 ps, +12.7 ps
+   * - Worst slew at SS (sign-off, limit 320 ps)
+     - 311.7 ps at ``repeater_kv_fill_39/A``, outside the change
    * - Flat setup at SS and hold at FF, both modes
-     - +12.3 ps, +7.5 ps
-     - +12.3 ps, +7.5 ps
+     - +18.7 ps, +8.5 ps
    * - Flat insertion at SS, skew at SS and FF
-     - 483.3 to 575.7 ps, 92.4 and 91.8 ps
-     - 483.4 to 575.8 ps, 92.4 and 91.8 ps
-   * - Power at the workload
-     - 493.93 mW
-     - 493.93 mW
-   * - Static IR of the top, VDD and VSS
-     - 1.404%, 1.512%
-     - 1.404%, 1.512%
+     - 432.8 to 515.6 ps, 82.8 and 71.2 ps
    * - Spares in use
-     - none
-     - 41 of 1,344, in 19 islands
+     - 40 of 1,344, in 19 islands
 
-The change's own worst path, from the CONTROL flop to
-``cmd_data_arb_n[11]``, keeps +77.2 ps at SS in the flow's timing, and the
-flat skew stays where the re-assembled top left it (see Clock arms of the
-re-assembled top). The figures of the variable-length engine are those of
-runs release_02 and spares_01, which have the same layouts; the run record
-gives both in full.
+The worst setup and hold paths of the top lie outside the change. The
+change's own paths keep +26.2 ps of setup at SS and +99.6 ps of hold at FF
+in the flow's timing, and its worst slew is 227.6 ps, at the output of the
+NOR that meets the bit with the decode.
 
 Placement results
 -----------------
