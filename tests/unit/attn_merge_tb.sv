@@ -13,7 +13,7 @@ module attn_merge_tb;
   localparam int CREDITS = 8;
   localparam int RESET_CYCLES = 16;
   localparam int COMMAND_DELAY = 4;         // drain grant to the partition's command register, as in the engine
-  localparam int PASS_GAP = 12;             // cycles from the last drain grant to the next pass start
+  localparam int PASS_GAP = 2;              // merge idle to the next pass start, as the top's start command
   localparam int QUIET_CYCLES = 400;
   localparam int CYCLE_LIMIT = 100000;
 
@@ -52,6 +52,7 @@ module attn_merge_tb;
   logic        draining;
   logic        merge_active;
   logic        norm_active;
+  logic        merge_idle;
   logic        norm_busy;
   logic        result_sent;
   logic        res_valid;
@@ -94,7 +95,8 @@ module attn_merge_tb;
     .result_tags(result_tags),
     .result_status(result_status),
     .draining(draining),
-    .active(merge_active)
+    .active(merge_active),
+    .idle(merge_idle)
   );
 
   attn_norm u_norm (
@@ -351,7 +353,6 @@ module attn_merge_tb;
   // MAIN SEQUENCE
   initial begin
     string path;
-    int drains_before;
 
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("case=%s", case_name));
@@ -395,10 +396,9 @@ module attn_merge_tb;
     running <= 1'b1;
     repeat (4) @(negedge clk);
 
-    // passes, each once the previous one has granted all its drains
-    drains_before = 0;
+    // passes, each once the merge holds none
     for (int k = 0; k < pass_count; k++) begin
-      wait (drains_granted >= drains_before);
+      wait (merge_idle === 1'b1);
       repeat (PASS_GAP) @(negedge clk);
       pass_slots <= masks[k];
       slot_status <= info[13 + 4 * k][23:0];
@@ -407,7 +407,6 @@ module attn_merge_tb;
       @(negedge clk);
       pass_start <= 1'b0;
       passes_started <= passes_started + 1;
-      drains_before += slots_in(masks[k]);
     end
 
     wait (beats_received >= beat_count);
