@@ -13,9 +13,9 @@ were regenerated on the new RTL. The layouts of the four base-layer
 configurations are those of commit ``4995391``, and the metal engine's of
 commit ``bd2f8b3``. Their digests are in ``base13_02.digests``.
 
-Sign-off ran whole, with ``--record``, on ``attn_part``, ``attn_engine``
-and ``attn_part-eco``; ``attn_engine-eco`` and ``attn_engine-metal`` got
-its slack, electrical, frozen and (metal) routing checks alone.
+Sign-off ran whole, with ``--record``, on ``attn_part``, ``attn_engine``,
+``attn_part-eco`` and ``attn_engine-eco``; ``attn_engine-metal`` got its
+slack, electrical, frozen and routing checks alone.
 
 .. image:: base13_02_top.png
 
@@ -82,7 +82,8 @@ Verdicts
    SIGNOFF PASS attn_engine: 30 passed; not applicable: frozen, antenna, faults, record
    SIGNOFF FAIL attn_part-eco: 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
      fail pending/eco_cell_share_pct: nothing fails under the pending row attn_part-eco:record:eco_cell_share_pct: remove the row
-   attn_engine-eco    slack, electrical, frozen: PASS  setup_slack_ns=0.033032 hold_slack_ns=0.012808
+   SIGNOFF FAIL attn_engine-eco: 30 passed; failed: levels; not applicable: antenna, faults, record
+     fail attn_part: build/signoff/attn_part-eco_full/report.json says FAIL
    attn_engine-metal  slack, electrical, frozen, routing: PASS  setup +27.5 ps, hold +12.7 ps
    check-flat:        PASS (first engine and ECO'd engine, 4 runs each)
    scan flush, reset: PASS at both levels
@@ -145,9 +146,11 @@ Not met and not run
 * The ECO'd partition's whole sign-off failed ``record`` alone, on its
   pending row for the ECO's cell share, which this recording run renewed
   (1.59% now); the row is removed, and the check was not run again.
-* The whole sign-off of ``attn_engine-eco`` and of ``attn_engine-metal`` and
-  their recording runs, the release run from a clean checkout and the
-  hand-off were not run.
+* The re-assembled top passed every check of its whole sign-off but
+  ``levels``, which reads the ECO'd partition's report above (setup +33.0,
+  hold +12.8 ps, 494.54 mW, cell area 7,538.9 um2).
+* The whole sign-off of ``attn_engine-metal`` and its recording run, the
+  release run from a clean checkout and the hand-off were not run.
 * The partition's spares miss their reach by one port buffer (above).
 * Flat skew of the ECO'd engine, 82.9 ps at SS, and the top's 2,145 hold
   cells (2,338 re-assembled) miss the release's aims of 60 ps and 2,000

@@ -17,24 +17,24 @@ attn_engine,synth_cells,35655
 attn_engine,timed_endpoints,46098
 attn_engine,wire_length_um,999364
 attn_engine-eco,bench_lanes,4
-attn_engine-eco,bench_pass_cycles,33124
-attn_engine-eco,bench_pass_cycles_fill,33142
-attn_engine-eco,bench_pass_cycles_fill_workload,33142
-attn_engine-eco,bench_pass_cycles_workload,33124
-attn_engine-eco,cell_area_um2,8695.67
+attn_engine-eco,bench_pass_cycles,33139
+attn_engine-eco,bench_pass_cycles_fill,33156
+attn_engine-eco,bench_pass_cycles_fill_workload,33156
+attn_engine-eco,bench_pass_cycles_workload,33139
+attn_engine-eco,cell_area_um2,7538.87
 attn_engine-eco,core_area_um2,45780
 attn_engine-eco,die_area_um2,296908
 attn_engine-eco,excepted_endpoints,856
 attn_engine-eco,exceptions,18
-attn_engine-eco,hold_slack_ns,0.006805
+attn_engine-eco,hold_slack_ns,0.012808
 attn_engine-eco,max_delays_ns,1.25
-attn_engine-eco,pass_cycles_8_lanes,16562
+attn_engine-eco,pass_cycles_8_lanes,16569.5
 attn_engine-eco,period_ns,1.25
-attn_engine-eco,power_mw,493.928
-attn_engine-eco,setup_slack_ns,0.018768
-attn_engine-eco,synth_cells,35705
-attn_engine-eco,timed_endpoints,45798
-attn_engine-eco,wire_length_um,1.01818e+06
+attn_engine-eco,power_mw,494.537
+attn_engine-eco,setup_slack_ns,0.033032
+attn_engine-eco,synth_cells,35655
+attn_engine-eco,timed_endpoints,46098
+attn_engine-eco,wire_length_um,998356
 attn_engine-metal,bench_lanes,4
 attn_engine-metal,bench_pass_cycles,33124
 attn_engine-metal,bench_pass_cycles_workload,33124
