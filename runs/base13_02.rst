@@ -84,6 +84,8 @@ Verdicts
      fail pending/eco_cell_share_pct: nothing fails under the pending row attn_part-eco:record:eco_cell_share_pct: remove the row
    SIGNOFF FAIL attn_engine-eco: 30 passed; failed: levels; not applicable: antenna, faults, record
      fail attn_part: build/signoff/attn_part-eco_full/report.json says FAIL
+   SIGNOFF PASS attn_part-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (run again without the row)
+   attn_engine-eco    levels alone, after that: PASS (1 of 1)
    attn_engine-metal  slack, electrical, frozen, routing: PASS  setup +27.5 ps, hold +12.7 ps
    check-flat:        PASS (first engine and ECO'd engine, 4 runs each)
    scan flush, reset: PASS at both levels
@@ -143,12 +145,15 @@ Results
 Not met and not run
 -------------------
 
-* The ECO'd partition's whole sign-off failed ``record`` alone, on its
-  pending row for the ECO's cell share, which this recording run renewed
-  (1.59% now); the row is removed, and the check was not run again.
+* The ECO'd partition's first whole sign-off failed ``record`` alone, on
+  its pending row for the ECO's cell share, which this recording run
+  renewed (1.59% now). With the row removed it passed whole
+  (SIGNOFF PASS).
 * The re-assembled top passed every check of its whole sign-off but
-  ``levels``, which reads the ECO'd partition's report above (setup +33.0,
-  hold +12.8 ps, 494.54 mW, cell area 7,538.9 um2).
+  ``levels``, which read the ECO'd partition's first report (setup +33.0,
+  hold +12.8 ps, 494.54 mW, cell area 7,538.9 um2); ``--only levels`` passed
+  on the second. Its whole run was not repeated, so it has no single
+  SIGNOFF PASS.
 * The whole sign-off of ``attn_engine-metal`` and its recording run, the
   release run from a clean checkout and the hand-off were not run.
 * The partition's spares miss their reach by one port buffer (above).
