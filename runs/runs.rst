@@ -240,13 +240,14 @@ in ps; hold before the clock tree is indicative only.
    * - :doc:`base13_02`
      - all five configurations of release 1.3 with the two port repairs,
        main build
-     - GDS of every configuration; whole sign-off of the partition, the top
-       and the ECO'd partition, slack, electrical and frozen checks of the
-       re-assembled top and the metal engine; flat timing and own checks
+     - GDS of every configuration; whole sign-off of both levels of both
+       engines (SIGNOFF PASS but the re-assembled top's levels check, passed
+       alone afterwards), slack, electrical, frozen and routing checks of the
+       metal engine; flat timing and own checks
      - +40.5 / +31.4; +45.0 / +33.0 (ECO); +27.5 (metal)
      - 0
      - +10.6 / +16.5; +6.7 / +12.8 (FF); +12.7 (metal)
      - not counted; sign-off's routing check passed at every level run
-     - 0 beyond stock markers at the partition and the top; not run at the
-       ECO'd levels and the metal engine
+     - 0 beyond stock markers at the four whole runs; not run at the metal
+       engine
      - top 48,616 cells, 7,510.6 um2; partition spare reach 33.9 um
