@@ -86,10 +86,10 @@
       "+test=sweep",
       "+test=workload +case=length_workload",
       "+test=fill_during_pass +case=length_workload",
-      "+test=one_slot +case=length_bounds",
-      "+test=one_slot +case=length_masked",
       "+test=mixed +case=length_bounds",
-      "+test=backpressure +case=length_masked"
+      "+test=backpressure +case=length_masked",
+      "+test=drain_wait",
+      "+test=fill_split +seed=5"
     ]
   },
   "flow": {

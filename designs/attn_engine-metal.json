@@ -85,11 +85,11 @@
       "+test=regs +engine=metal",
       "+test=sweep +engine=metal",
       "+test=workload +case=length_workload +engine=metal",
-      "+test=one_slot +case=length_masked +engine=metal",
       "+test=mixed +case=length_bounds +engine=metal",
-      "+test=backpressure +case=length_masked_ignored +engine=metal",
       "+test=control +engine=metal",
-      "+test=control_reset +verilator+rand+reset+2 +verilator+seed+3 +engine=metal"
+      "+test=control_reset +verilator+rand+reset+2 +verilator+seed+3 +engine=metal",
+      "+test=drain_wait +engine=metal",
+      "+test=fill_split +seed=5 +engine=metal"
     ]
   },
   "flow": {

@@ -77,7 +77,7 @@
       "+test=one_slot +case=large",
       "+test=one_slot +case=length_masked",
       "+test=mixed +case=length_bounds",
-      "+test=backpressure +case=length_masked"
+      "+test=fill_split +seed=5"
     ]
   },
   "flow": {
