@@ -363,7 +363,7 @@ one or more cycles later again.
        the held ``wdata_port[0]`` and the held address when the request is
        served, as SCALE is.
      - Sign-off ``slack`` and ``crossings`` of ``attn_engine-metal`` (run
-       metal_01). Bench runs ``control`` and ``control_reset``.
+       signoff_04). Bench runs ``control`` and ``control_reset``.
    * - M2
      - A rule keyed to the first data beat after the acknowledge cannot
        hold. A header with length 300 accepted at edge 100 leaves as a header
@@ -387,7 +387,7 @@ one or more cycles later again.
      - The metal change is routed by a stage of its own with timing repair
        and port buffering off.
      - Sign-off ``frozen`` of ``attn_engine-metal`` with its base layers
-       (same cells in the same places), run metal_01.
+       (same cells in the same places), run signoff_04.
    * - M4
      - With the bit taken from the live ``reg_wdata[16]`` and the other bits
        from the held copy, a write abandoned by ``reg_rst_n`` could set bits
@@ -423,10 +423,10 @@ one or more cycles later again.
        so four to six stages, with the islands named in the specification.
        If the chain cannot meet one cycle, a multicycle path from the
        CONTROL flop to the length gates, whose written reason is the
-       8-cycle margin above. Built: four BUFx4 repeaters at most 100 um apart,
-       one cycle, no exception.
+       8-cycle margin above. Built: six BUFx4 repeaters in four spine
+       islands 65 to 100 um apart, one cycle, no exception.
      - Sign-off ``electrical`` and ``slack`` of ``attn_engine-metal`` (run
-       metal_01). Bench run ``control`` (headers after the acknowledge).
+       signoff_04). Bench run ``control`` (headers after the acknowledge).
    * - M7
      - The plan gives no count of free spares per island and no allocation,
        yet the change needs about 17 two-input gates within reach of the
@@ -443,9 +443,9 @@ one or more cycles later again.
      - medium
      - The change's table in ``eco/`` gives every cell a spare kind, and
        the edit stage chooses its island by distance and lists the spares
-       used. 41 cells were needed, and the west end had room for all.
+       used. 40 cells were needed, and the west end had room for all.
      - ``make metal-changes`` (the table against the changed logic) and
-       ``make metal-report`` (spares by kind and island, 1,303 left).
+       ``make metal-report`` (spares by kind and island, 1,304 left).
    * - M8
      - The plan does not say where the 16 length gates sit, and two of the
        obvious places fail. On row commands the same ``cmd_data`` bits carry
@@ -461,8 +461,8 @@ one or more cycles later again.
        select, after the status bit [18] tap. Built otherwise: that branch
        runs on M5 and M6 for every bit, and routing it again would change
        those layers, so each gate stands in front of the command register's
-       D pin with the header term of the command decode. The conversion's
-       paths through it keep their slack (run metal_01).
+       D pin with a decode of any query-path command other than a row. The
+       conversion's paths through it keep their slack (run signoff_04).
      - Bench runs with ``+case=NAME_ignored`` (query rows and status bit
        [18] with the bit at 1). Sign-off ``slack``, ``equiv`` and ``rtl`` of
        ``attn_engine-metal``.

@@ -569,23 +569,24 @@ changed wiring lies on V1 to M4 (``make metal-report``). The masks cut
 again are M1 (the via landings on the cells' pins), V1, M2, V2, M3, V3 and
 M4.
 
-.. image:: ../runs/metal_01.png
+.. image:: ../runs/base13_02_metal.png
    :width: 600
 
-The metal engine's top (run metal_01): spare islands in red, the used
+The metal engine's top (run base13_02): spare islands in red, the used
 spares in green and the changed nets in yellow.
 
 Results
 ~~~~~~~
 
-Sign-off's slack, electrical, frozen and routing checks pass the metal
-engine on the present layout. Its other checks, power and IR among them,
-were not run on it, nor a whole sign-off. ``frozen`` finds no change to the
+Sign-off passes the metal engine whole on the present layout (run
+signoff_04, SIGNOFF PASS with 31 checks). ``frozen`` finds no change to the
 cells, their places and the fill, the clock tree, the ports and pins, or
 any wire or via from V4 to the pad layer, with 110 nets routed anew, and
-``routing`` finds no violation, short or open.
+``routing`` finds no violation, short or open. The engine takes 494.54 mW
+at the workload, and the top's static drop is 1.41% on VDD and 1.51% on
+VSS, 1.86% and 1.94% with the partition's.
 
-.. list-table:: The metal engine on the present layout
+.. list-table:: The metal engine on the present layout (runs base13_02 and signoff_04)
    :header-rows: 1
 
    * - Figure

@@ -36,22 +36,22 @@ attn_engine-eco,synth_cells,35655
 attn_engine-eco,timed_endpoints,46098
 attn_engine-eco,wire_length_um,998356
 attn_engine-metal,bench_lanes,4
-attn_engine-metal,bench_pass_cycles,33124
-attn_engine-metal,bench_pass_cycles_workload,33124
-attn_engine-metal,cell_area_um2,8695.67
+attn_engine-metal,bench_pass_cycles,33139
+attn_engine-metal,bench_pass_cycles_workload,33139
+attn_engine-metal,cell_area_um2,7538.87
 attn_engine-metal,core_area_um2,45780
 attn_engine-metal,die_area_um2,296908
 attn_engine-metal,excepted_endpoints,860
 attn_engine-metal,exceptions,18
-attn_engine-metal,hold_slack_ns,0.006902
+attn_engine-metal,hold_slack_ns,0.012723
 attn_engine-metal,max_delays_ns,1.25
-attn_engine-metal,pass_cycles_8_lanes,16562
+attn_engine-metal,pass_cycles_8_lanes,16569.5
 attn_engine-metal,period_ns,1.25
-attn_engine-metal,power_mw,493.929
-attn_engine-metal,setup_slack_ns,0.018768
-attn_engine-metal,synth_cells,35623
-attn_engine-metal,timed_endpoints,45800
-attn_engine-metal,wire_length_um,1.02066e+06
+attn_engine-metal,power_mw,494.538
+attn_engine-metal,setup_slack_ns,0.027546
+attn_engine-metal,synth_cells,35278
+attn_engine-metal,timed_endpoints,46100
+attn_engine-metal,wire_length_um,1.00119e+06
 attn_part,bench_lanes,4
 attn_part,bench_pass_cycles,33139
 attn_part,bench_pass_cycles_fill,33156
