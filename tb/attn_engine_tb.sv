@@ -1511,6 +1511,24 @@ module attn_engine_tb;
     reg_expect(ADDR_SCALE, {16'd0, SCALE_RESET}, "SCALE after rst_n");
     check_counters(0);
 
+    // rst_n between a header and its first data beat
+    // The reset comes 20 cycles after the header beat, when its header command has reached the
+    // partitions. rst_n frees every slot, so slot 2 must join no later pass, and the full case below
+    // must return slot 5 alone, exactly.
+    query_patch = 1'b1;
+    query_patch_slot = 3'd2;
+    query_patch_last = 1'b0;
+    query_pause_beat = 1;
+    send_queries(0, 1);
+    wait (query_paused);
+    wait_cycles(20);
+    core_reset(16);
+    query_paused = 1'b0;
+    query_pause_beat = -1;
+    query_patch = 1'b0;
+    clear_tally();
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after rst_n between a header and its data");
+
     // full case again
     reg_write_word(ADDR_SCALE, {16'd0, case_scale});
     expect_results(0, 1);
