@@ -395,11 +395,10 @@ signoff/pending is empty. These points were noticed and not done:
 * The merge and normalize units are not at the spine's west end as planned;
   placed there, the top did not route (Engine top floorplan, Spine guidance).
 * Mutants that no port test sees in a run of practical length: five of the
-  engine and six of the partition, each with its reason in the bench notes
-  (Engine testbench and Unit tests, Mutants that the bench cannot see).
-  When the engine bench alone counts, as at a release, five more of the
-  partition survive since the port repairs of release 1.3, and its draw
-  over all modules then reaches 25 of 30 against 26 (run base13_02).
+  engine and six of the partition, and four more of the partition when the
+  engine bench alone counts, as at a release, each with its reason in the
+  bench notes (Engine testbench and Unit tests, Mutants that the bench
+  cannot see).
 * Three faults in the ECO's new logic would change nothing at the pins (a
   wrong reset value of a slot's limit, a lost force of ``p``'s fraction, a
   wrong ``alpha`` at a masked row 0), so no bench can see them.
