@@ -251,3 +251,16 @@ in ps; hold before the clock tree is indicative only.
      - 0 beyond stock markers at the four whole runs; not run at the metal
        engine
      - top 48,616 cells, 7,510.6 um2; partition spare reach 33.9 um
+   * - :doc:`signoff_04`
+     - ECO'd partition, re-assembled top and metal engine on the base13_02
+       layouts, main build
+     - whole sign-off of each, with the two repairs' runs in every bench
+       list (SIGNOFF PASS at all three); own checks of the metal engine;
+       function checks of all five configurations with the new
+       ``reset_core`` check
+     - +45.0 / +33.0 (ECO); +27.5 (metal)
+     - 0
+     - +6.7 / +12.8 (FF); +12.7 (metal)
+     - not counted; sign-off's routing check passed at every level run
+     - 0 beyond stock markers at every level run
+     - as base13_02; metal top 7,538.9 um2, 494.54 mW
