@@ -42,7 +42,7 @@ model-test:
 # the final netlists; then the same for the ECO'd engine and for the metal
 # engine, whose digests also hold the four earlier layouts to release_02's.
 # Each step runs even when one before it failed.
-SIGNOFF_STEPS := part-final part-signoff top-final top-signoff check-own check-cases \
+SIGNOFF_STEPS := part-final part-fill-swap-case part-signoff top-final top-signoff check-own check-cases \
   part-spares-final top-spares-final part-equivalence-final part-equivalence-final-case \
   top-equivalence-final top-equivalence-final-case \
   eco-part-final eco-part-signoff eco-top-final eco-top-signoff eco-check-own eco-cells-cases \

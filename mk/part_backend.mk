@@ -50,6 +50,24 @@ $(eval $(call stage_inputs,$(PART_FINAL),$(STAGE_SCRIPTS)/fill.tcl $(PART_BACK_E
 $(PART_FINAL_DEF) $(PART_FINAL_SPEF): $(PART_FINAL)
 	@test -s $@
 
+# BAD SWAP LIST
+# The fill stage must stop on a swap whose cell has another master in the
+# routed database. The case runs the stage in a folder of its own, on a link
+# to the routed partition.
+.PHONY: part-fill-swap-case
+PART_SWAP_CASE := $(abspath $(BUILD))/checks/cases/fill_swap_master_wrong
+
+part-fill-swap-case: $(PART_ROUTE) $(PART_LEAKAGE) tests/cases/fill_swap_master_wrong.py
+	@rm -rf $(PART_SWAP_CASE)
+	@mkdir -p $(PART_SWAP_CASE)/route
+	@ln -s $(PART_ROUTE) $(PART_SWAP_CASE)/route/route.odb
+	@$(PYTHON) tests/cases/fill_swap_master_wrong.py $(PART_LEAKAGE) $(PART_SWAP_CASE)/swaps.txt
+	@$(PYTHON) scripts/check_case.py --name fill_swap_master_wrong --folder $(PART_SWAP_CASE) \
+	  --expect 'swap list: no [^ ]+ named [^ ]+ in the routed database' -- sh -c '$(PART_ENV) \
+	  BUILD_DIR=$(PART_SWAP_CASE) LEAKAGE_SWAPS=$(PART_SWAP_CASE)/swaps.txt \
+	  $(call layout,$(abspath $(STAGE_SCRIPTS))/fill.tcl,$(PART_SWAP_CASE)/fill.log); status=$$?; \
+	  cat $(PART_SWAP_CASE)/fill.log; exit $$status'
+
 # The memories have no layout and stay empty cells.
 $(PART_GDS):
 	$(call merge_gds,PART,$(PART_FINAL_DEF),$@)
