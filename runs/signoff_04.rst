@@ -79,6 +79,7 @@ The project's own scripts:
      flat timing: slow func setup +18.7 ps, fast func hold +8.5 ps, skew 82.8 and 71.2 ps: PASS
      ir sum: VDD 0.451% + 1.406% = 1.857%, VSS 0.426% + 1.514% = 1.941%: PASS
    make metal-digests     layout digests: PASS (8 files as in runs/base13_02.digests)
+   make part-fill-swap-case   swap list: no INVx1_ASAP7_75t_R named _27809_ in the routed database; case PASS (new)
 
 Results
 -------
@@ -146,4 +147,14 @@ configurations then ran again with this bench on the same layouts:
    attn_engine-eco    5 passed; mutants 27 of 30, 18 of 20; coverage 100 %, 99.806 %
    attn_engine-metal  5 passed; mutants 27 of 30, 18 of 20; coverage 100 %, 99.807 %
 
-The whole runs above were not repeated with this bench.
+Both partitions then passed whole again with this bench, with
+``--record`` (figures unchanged):
+
+.. code-block:: text
+
+   SIGNOFF PASS attn_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS attn_part-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     all: 86.7% by the design's own bench alone, which is what binds at a release (both)
+
+The tops' whole runs were not repeated with this bench; their function
+checks above were.
