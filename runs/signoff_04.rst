@@ -147,14 +147,16 @@ configurations then ran again with this bench on the same layouts:
    attn_engine-eco    5 passed; mutants 27 of 30, 18 of 20; coverage 100 %, 99.806 %
    attn_engine-metal  5 passed; mutants 27 of 30, 18 of 20; coverage 100 %, 99.807 %
 
-Both partitions then passed whole again with this bench, with
-``--record`` (figures unchanged):
+Both partitions and the first engine's top then passed whole again with
+this bench, one at a time, with ``--record`` (figures unchanged):
 
 .. code-block:: text
 
    SIGNOFF PASS attn_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS attn_part-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
      all: 86.7% by the design's own bench alone, which is what binds at a release (both)
+   SIGNOFF PASS attn_engine: 30 passed; not applicable: frozen, antenna, faults, record
+     setup 0.031377 ns, hold 0.016484 ns, power 493.85 mW, cell area 7510.6 um2
 
-The tops' whole runs were not repeated with this bench; their function
-checks above were.
+The whole runs of the ECO'd and the metal engine's tops were not repeated
+with this bench; their function checks above were.
